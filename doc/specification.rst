@@ -135,7 +135,8 @@ after a restart (section 8.3).
 The PL header is 90 symbols, 26 for the start-of-frame field (SOF) and 64 for
 the PLS field. The header bits h(0) to h(89) are formed as follows.
 
-* h(0) to h(25) are the bits of 0x18D2E82, most significant bit first.
+* h(0) to h(25) are the 26 bits of 0x18D2E82, most significant bit first, so
+  h(0) is 0.
 * The PLS code is seven bits b1 to b7: b1 to b5 are the MODCOD (b1 the most
   significant), b6 is the short-frame bit and b7 the pilot bit. The dummy PLS
   code is all zeros.
@@ -179,6 +180,8 @@ Each dwell is scrambled with the Gold sequence of its code index n (0 to
 * x(0) = 1, x(1) to x(17) = 0, and x(i+18) = x(i+7) + x(i) modulo 2.
 * y(0) to y(17) = 1, and y(i+18) = y(i+10) + y(i+7) + y(i+5) + y(i) modulo 2.
 * z(i) = x(i + n) + y(i) modulo 2, and R(i) = 2 z(i + 131,072) + z(i).
+
+The x sequence repeats every 262,143 symbols, so a CODE of 262,143 acts as 0.
 
 The index i is 0 at the dwell's first symbol and advances by one for every
 symbol of the dwell, whether it is scrambled or not. Payload, zero-fill and
@@ -230,9 +233,10 @@ Every beat carries L symbols. The symbols of a frame's last beat beyond its
 payload are padding and are ignored.
 
 A transfer takes place on a rising clk_core edge with valid and ready both
-high. ``sym_tready`` and ``desc_ready`` are low while the core is in reset,
-while CTRL.ENABLE is low, and while the frame buffer (8,192 symbols) or the
-descriptor queue (48 entries) is full. Each frame starts on a new 16-symbol line
+high. ``sym_tready`` and ``desc_ready`` are low while the core is in reset and
+while CTRL.ENABLE is low. Otherwise ``sym_tready`` is low only while the frame
+buffer (8,192 symbols) is full, and ``desc_ready`` only while the descriptor
+queue (48 entries) is full. Each frame starts on a new 16-symbol line
 of the buffer, so a frame takes ceil(P / 16) lines of the 512.
 
 A frame whose input ends before P symbols is zero-filled to P (section 5.4).
@@ -244,9 +248,10 @@ Input beyond P symbols, up to ``sym_tlast``, is accepted and discarded.
 5.1 Field decisions
 -------------------
 
-At each CU boundary that is not the start of a superframe, the packer starts a
-PL frame for the head descriptor if it is eligible, and a dummy frame
-otherwise. The decision is evaluated again in every cycle and frozen 2L
+At each field boundary outside the superframe header and the pilot blocks,
+the packer starts a PL frame for the head descriptor if it is eligible, and a
+dummy frame otherwise. The current dwell is the dwell in which the new field
+begins. The decision is evaluated again in every cycle and frozen 2L
 symbols before the boundary, so a frame that becomes eligible during the
 current field is never displaced by a dummy.
 
@@ -290,8 +295,8 @@ packer needs them is completed with zero symbols, so the grid is kept. The rest
 of that frame's input, up to ``sym_tlast``, is discarded on arrival, and
 FILL_COUNT and IRQ_STATUS.FILL record the event. With the output at 2.4 Gbaud
 and the input otherwise at full rate, a frame that started from a full buffer
-tolerates one input pause of up to 3,000 ns. A pause of 4,000 ns or more
-causes zero fill.
+tolerates one input pause of up to 3,000 ns. A pause of 4,000 ns or more that
+begins within the first 8,192 payload symbols of such a frame causes zero fill.
 
 6 Output
 ========
@@ -309,23 +314,25 @@ beat that completes a dwell has ``tx_keep`` low on its empty lanes. When
 
 The outcome of each strobe is given below.
 
-==========================================  ==============================================
-Strobe arrives                              Outcome
-==========================================  ==============================================
-armed, between dwells, first beat ready     the dwell starts
-armed, between dwells, first beat not ready the dwell starts when the beat arrives; UNDERRUN
-armed, inside a dwell                       ignored; EARLY
-not armed                                   ignored
-==========================================  ==============================================
+============================================  ==================================================
+Strobe arrives                                Outcome
+============================================  ==================================================
+armed, between dwells, first beat ready       the dwell starts
+armed, between dwells, first beat not ready   the dwell starts when the beat arrives; UNDERRUN
+armed, inside a dwell                         ignored; EARLY
+not armed                                     ignored
+============================================  ==================================================
 
-The output is armed by CTRL.ENABLE (section 7.3), synchronized into clk_tx.
+The output is armed when it sees CTRL.ENABLE set (section 7.3), synchronized into
+clk_tx, and stays armed until a restart or a reset of either domain.
 
 6.2 Underrun
 ------------
 
 The pulse shaper takes no backpressure. If the FIFO holds no beat when a dwell
 needs its next one, ``tx_valid`` is low for that cycle, the beat is sent when
-it arrives, and UNDERRUN_COUNT and IRQ_STATUS.UNDERRUN record the event.
+it arrives, and UNDER_COUNT and IRQ_STATUS.UNDERRUN record the event, once for
+each gap.
 
 7 Host interface
 ================
@@ -417,8 +424,11 @@ one. The packer fetches each dwell one dwell ahead of its start.
 8.1 Reset inputs
 ----------------
 
-Each domain has one reset input, synchronized in its own clock. Every
-functional register resets synchronously. The minimum lengths are below.
+Each domain has one reset input. ``rst_core_n`` and ``rst_tx_n`` are
+asynchronous and are synchronized in their own clocks. ``ahb_hresetn`` is
+released on an hclk edge, as AHB-Lite requires, and is sampled directly, so
+the slave leaves reset in the same cycle as the manager. Every functional
+register resets synchronously. The minimum lengths are below.
 
 =================  ==================  =================================================
 Reset              Minimum low time    What it must cover
@@ -457,7 +467,9 @@ first dwell, with dwell sequence number 0, and empties the output FIFO. The
 packer then waits for ENABLE, and the output ignores hop strobes until it is
 armed again, so the first strobe after the host sets ENABLE releases dwell 0.
 The host sets ENABLE with the strobes stopped. After a core reset the mapper
-must be flushed and restarted with a new frame and its descriptor.
+must be flushed and restarted with a new frame and its descriptor. Dwell
+numbering starts again from 0 after a restart, so queued frames that carry
+numbers of the old count are dropped or wait by the rules of section 5.2.
 
 9 Test modes
 ============

@@ -1,0 +1,251 @@
+.. ============================================================================
+.. design_review.rst    design review findings and their cover
+.. ============================================================================
+
+=====================================
+sfrm Superframe Framer: Design Review
+=====================================
+
+1 Review
+========
+
+The plan was reviewed before design work by reviewers who had no part in it.
+Each finding below was shown with a concrete failing case, and the plan and
+the specification were changed to remove it. No target was relaxed. Cases C1
+to C5 were found by a second reading of the plan, and the specification now
+handles each of them.
+
+A finding is serious when the failing case stops the function, loses a target
+or hangs a port, and moderate when it costs margin or data in a bounded way.
+
+2 Findings
+==========
+
+The findings are listed below with the run or check that covers each. Testbench
+runs are those of the top-level testbench ``tb/sfrm_tb.sv``, selected by
+``+test=NAME``. The status is planned until the run or check is in place, and
+then shows its last result. A failing run stays in the table as failing.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 9 32 18 6
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix, or reason for none
+     - Covered by
+     - Status
+   * - R1
+     - Back-to-back normal QPSK frames (32,400 payload symbols). The next field
+       was chosen when frame k's payload began, before any of frame k+1 could
+       be buffered. A dummy frame then followed each frame.
+     - serious
+     - The decision is taken again in each cycle and frozen 2L symbols before
+       the field boundary (Specification, section 5.1).
+     - ``+test=long_frames``, which requires zero dummy frames between them
+     - planned
+   * - R2
+     - A frame that missed its dwell by one CU, a frame longer than all dwells
+       of its beam, or a frame whose beam had no dwell stayed at the head of
+       the queue. All later dwells were filled with dummies, the buffer filled
+       and the mapper stalled until reset.
+     - serious
+     - The head frame is dropped for an invalid MODCOD, for a DWELL_SEQ earlier
+       than the current dwell's, or for the current DWELL_SEQ with another
+       beam. A frame that does not fit waits to the end of its dwell and is
+       then dropped. A drop frees the frame's lines, discards the rest of its
+       input and is counted in DROP_COUNT and IRQ_STATUS.DROP (Specification,
+       section 5.2).
+     - ``+test=drops``, one case for each cause, checking DROP_COUNT, the
+       interrupt and that the next beam's frames go out
+     - planned
+   * - R3
+     - A dwell of 45 CUs (4,050 symbols) ends in lane 1 of a beat. The next
+       dwell's first two symbols would have left before its hop, on the old
+       beam.
+     - serious
+     - The last beat of a dwell is completed with empty lanes, which are low
+       in the new ``tx_keep`` output and travel in spare bits of the output
+       FIFO entry. The next dwell starts in lane 0. A padded beat is no
+       shortfall, because the throughput figure counts beats.
+     - ``+test=odd_dwells``, checking ``tx_keep``, ``tx_dwell`` and the symbol
+       order against the model
+     - planned
+   * - R4
+     - A short 16APSK frame with pilots inside the frame occupies 4,212
+       symbols (46.8 CUs). Superframes and dwells could not close on the grid,
+       because no whole number of CUs holds it.
+     - serious
+     - Pilot blocks sit on the superframe grid after every 16th CU, since
+       612,540 = 415 x 1,476. Frames, dummy frames and dwells are whole CUs
+       (Specification, section 3.1).
+     - ``+test=superframe``, checking pilot positions and the length of one
+       whole superframe
+     - planned
+   * - R5
+     - A swap taken at the superframe start found the first dwell already
+       fetched from the old page. The first dwell after the swap had the
+       old beam, code and length.
+     - moderate
+     - The swap takes effect at the fetch of entry 0, and the new page's first
+       dwell follows the old page's last. A shadow write while the swap is
+       pending gets ERROR (C1).
+     - ``+test=swap``, with a new first dwell that differs in beam, code and
+       length
+     - planned
+   * - R6
+     - The 256x64 macro has no write mask, and the second 32-bit store to a
+       plan entry overwrote the first half. Byte stores failed the same way.
+     - moderate
+     - The core does a read-modify-write of the 64-bit entry for each AHB
+       write size.
+     - ``+test=plan_access``, writing entries by bytes, halfwords and words
+       and reading them back
+     - planned
+   * - R7
+     - At power-up, or on leaving test mode with scan_clk stopped, a
+       glitch-free multiplexer left on scan_clk never released. No functional
+       clock reached the core, and its synchronous resets did not act. A
+       scan_clk edge during the switch also gave a third capture pulse.
+     - serious
+     - While ``test_mode`` is low the multiplexer is forced to the functional
+       clock asynchronously by non-scan registers with asynchronous set and
+       reset. The gate closes before the multiplexer moves, and the test
+       protocol holds scan_clk low through the capture.
+     - controller simulation (``tests/occ/run.sh``), from all ones and random
+       states with scan_clk idle, leaving test mode with scan_clk stopped,
+       counting and measuring the two pulses of each trigger
+     - planned
+   * - R8
+     - ``rst_tx_n`` held across a hop strobe while the core carried on inside
+       a dwell. All later dwells went out one strobe late with the wrong beam
+       and code, and nothing restored step.
+     - serious
+     - A reset of the core or output domain alone restarts both sides at
+       entry 0 with dwell sequence 0, empties the output FIFO and sets
+       IRQ_STATUS.RESTART. Strobes are ignored until ENABLE arms the output
+       again (C4).
+     - ``+test=resets``, holding each reset alone across a strobe, in
+       mid-traffic and at its minimum length
+     - planned
+   * - R9
+     - A normal QPSK frame started with one line buffered, and a 200 ns pause
+       of ``sym_tvalid`` drained the 300 symbols downstream, and ``tx_valid``
+       fell inside the dwell.
+     - serious
+     - A frame that fits in the buffer starts only when wholly buffered, a
+       longer one only when every line holds data. The tolerated pause is
+       stated (Specification, section 5.4). A frame that still runs dry is
+       completed with zero symbols on the grid, its late input is discarded,
+       and FILL_COUNT and IRQ_STATUS.FILL record it.
+     - ``+test=pause``, with pauses of 3,000 ns and 4,000 ns
+     - planned
+   * - R10
+     - A NONSEQ write in the first hclk cycle after reset reached a slave
+       still held by its reset synchronizer and was lost with an OKAY
+       response. With ``rst_core_n`` held low, a plan write waited for the
+       core's acknowledge and stalled the system bus.
+     - serious
+     - ``ahb_hresetn`` is timed as an hclk input, and the slave leaves reset on
+       the same edge as the manager. The core reset is synchronized into hclk,
+       and core-side accesses get ERROR while the core is in reset.
+     - ``+test=resets``, with accesses in the first cycle after each reset and
+       during a core reset
+     - planned
+   * - R11
+     - The power grid had straps on M5, M6, M8 and M9 and none on M7. M6 and
+       M8 are both horizontal and no via joined them, and M6 ran parallel to
+       the macros' M4 supply stripes.
+     - serious
+     - Vertical M5 straps cross the rails and the macro stripes, and M6, M7,
+       M8 and M9 then alternate in direction. The M9 straps are the supply
+       pins.
+     - sign-off grid and IR checks, and the CI check for an unconnected
+       supply at placement
+     - planned
+   * - R12
+     - The insertion budget summed to 350 ps, assumed SLVT controller cells
+       without saying so, and came to 355 ps once the external port driver
+       (36 ps at SS) was counted.
+     - serious
+     - Insertion is measured from the clock port, without the external
+       driver. The controller cells are SLVT, and the macro rows are flipped
+       so that their clock pins face the middle band, which shortens the
+       longest path by about 25 um. The budget keeps 25 ps of margin
+       (Implementation Plan, section 3.2).
+     - insertion and skew script in all three modes, at placement with an
+       estimated tree and on the routed layout
+     - planned
+   * - R13
+     - The core was sized from the netlist before scan replacement. The swap
+       to scan registers (0.0729 um2 more on each of at least 3,856) lifted
+       placed utilization to 54 or 55%.
+     - moderate
+     - The 53% applies to the scan-replaced netlist with the macros.
+     - CI floorplan check of utilization
+     - planned
+   * - R14
+     - Five hold buffers on each of the 1,616 macro inputs come to about
+       8,000 cells, more than the third allowed for all growth in placement.
+     - moderate
+     - Macro hold, scan hold, tree and repair are budgeted separately, and the
+       lane count follows from their sum. It stands at 4.
+     - cell counts recorded in the run table at the first placement and the
+       first tree
+     - planned
+   * - R15
+     - The east half of the north edge, where the AHB pins lie, is covered by
+       FB5 to FB7 and HP0. The AHB logic could not sit under its pins.
+     - moderate
+     - The AHB slave sits in the north-east part of the middle band, and its
+       pins are reached over the macros on M5 and M7.
+     - CI floorplan check of pin sides, and the first placement picture
+     - planned
+   * - C1
+     - A shadow write while a swap was pending waited for the swap. With the
+       packer stopped the swap did not come, the transfer did not complete
+       and the AHB bus hung.
+     - serious
+     - A shadow write while a swap is pending gets ERROR. A swap requested
+       while the packer is not running takes effect at once.
+     - ``+test=swap``, checking ERROR without a stall and an immediate swap
+       while stopped
+     - planned
+   * - C2
+     - After a beam's frame went out, a second late frame for that beam waited
+       at the head of the queue for the beam's next dwell and blocked all
+       other beams for a whole plan round.
+     - serious
+     - Each descriptor carries the DWELL_SEQ of the dwell it is meant for. A
+       frame for an earlier dwell is dropped, and one for a later dwell waits.
+     - ``+test=drops``, checking that the other beams' frames go out
+     - planned
+   * - C3
+     - After a core reset alone, the tail of the mapper's frame in flight was
+       taken as a frame of its own, and each later frame was paired with the
+       wrong descriptor.
+     - serious
+     - After a core reset the west port stays closed until the host sets
+       ENABLE, and the mapper is flushed and restarted with a new frame and
+       its descriptor.
+     - ``+test=resets``, a core reset alone followed by a flushed mapper
+     - planned
+   * - C4
+     - A strobe that arrived after a reset, before the host had reacted,
+       released a dwell and shifted all later dwells against the plan.
+     - serious
+     - Strobes are ignored until ENABLE arms the output. The host sets ENABLE
+       with the strobes stopped, and the first strobe after it releases
+       dwell 0.
+     - ``+test=resets``, with a strobe before ENABLE and a check of dwell 0
+     - planned
+   * - C5
+     - A swap to a page without the old plan's last beam dropped the valid
+       frames of that last dwell, because drops looked for the beam in the
+       active page.
+     - moderate
+     - Drops do not consult the page contents, only the frame's DWELL_SEQ and
+       the beam of that dwell.
+     - ``+test=swap``, with a new page that lacks the last beam
+     - planned

@@ -1,0 +1,316 @@
+.. ============================================================================
+.. plan.rst    floorplan, clocking, power and scan plan
+.. ============================================================================
+
+===========================================
+sfrm Superframe Framer: Implementation Plan
+===========================================
+
+1 Design
+========
+
+sfrm is implemented flat as one level, top module ``sfrm``, with four lanes.
+Its function and ports are those of the Specification. Symbols flow from west
+to east. The west port and the descriptor queue sit at the west pins, the
+frame buffer macros lie in two rows along the north and south edges, the
+packer sits at the centre between them, and the scrambler and the write side
+of the output FIFO lie east of it. The output domain forms a small island at
+the east edge. The AHB slave sits in the north-east part of the core.
+
+The block holds 20 macros of the ASAP7 platform, listed below. Their Liberty
+is typical only. They carry a 10% derate, and timing figures through them are
+estimates.
+
+===========  ======================  ==============  ===========  ===============================
+Instances    Cell                    Size (um)       Clock        Use
+===========  ======================  ==============  ===========  ===============================
+FB0-FB15     ``fakeram_256x64``      16.72 x 42.00   clk_core     frame buffer, two symbols a word
+HP0, HP1     ``fakeram_256x64``      16.72 x 42.00   clk_core     plan pages, one dwell a word
+CDC0, CDC1   ``fakeregfile_64x64``   8.36 x 28.00    both         output FIFO, one beat an entry
+===========  ======================  ==============  ===========  ===============================
+
+All macro pins lie on one long edge, on M4, with the clock and control pins
+at one end of it. The macros obstruct M1 to M4, and M5 to M7 route over them.
+Each macro input needs about 50 ps of hold at each corner, which takes about
+five delay buffers beside the pin. The 1,616 macro inputs therefore add about
+8,000 cells in placement.
+
+2 Floorplan
+===========
+
+2.1 Outline
+-----------
+
+The core is a rectangle of aspect 1.5:1, long side west to east, sized for
+53% utilization by the scan-replaced standard cells and the macros. With
+A_cells the standard-cell area after scan replacement and A_macro the macro
+area, the core area is A_core = (A_cells + A_macro) / 0.53, its width is
+W = sqrt(1.5 A_core) and its height H = W / 1.5. W is rounded to the 0.054 um
+site and H to the 0.27 um row.
+
+The derivation is given below. A_cells waits on synthesis, and the figures
+that follow from it are estimates until the synthesis report gives it.
+
+=================================  ==============================  ============
+Quantity                           Derivation                      Value
+=================================  ==============================  ============
+A_macro                            18 x 702.24 + 2 x 234.08        13,108 um2
+A_cells (estimate)                 synthesis, scan-replaced        5,500 um2
+A_core                             (A_cells + A_macro) / 0.53      35,110 um2
+W                                  sqrt(1.5 A_core), on sites      229.50 um
+H                                  W / 1.5, on rows (567)          153.09 um
+macro share of the core            A_macro / A_core                37%
+middle band height                 H - 2 x 42.00                   69.09 um
+=================================  ==============================  ============
+
+2.2 Macro rows and channels
+---------------------------
+
+The north row holds FB0 to FB7 (group A) flush with the north edge, as four
+pairs whose pin edges face each other across a channel, and then HP0 with a
+channel of its own. The south row holds FB8 to FB15 (group B) and HP1,
+mirrored about the horizontal centre line. The rows are flipped so that the
+clock, chip enable and address pins of each macro lie at the end nearest the
+middle band. Back-to-back macros abut, since their back edges carry no pins.
+
+The orientations are given below. In R0 the pins lie on the west edge, with
+the control pins at the top.
+
+==============================  ===========  ===========  ==========================
+Macro                           North row    South row    Pins face
+==============================  ===========  ===========  ==========================
+west macro of a pair            R180         MY           east, into the channel
+east macro of a pair            MX           R0           west, into the channel
+HP0, HP1                        MX           R0           west, into their channel
+==============================  ===========  ===========  ==========================
+
+A channel is 14 um wide. It must carry the 278 signal pins of two macros
+along its length to the middle band, and it offers 388 M3, 291 M5 and 218 M7
+tracks across that width, about three times the demand. After a 2 um halo on
+each side it keeps 10 um of rows, 420 um2 along a macro. The two macros' hold
+buffers (2 x 74 x 5 at 0.073 um2) and their read and write registers (about
+276 at 0.365 um2) need about 155 um2 there, a density of 37% (estimate).
+
+A row is 4 x (2 x 16.72 + 14) + (16.72 + 14) = 220.48 um long, which leaves
+9 um of the estimated 229.50 um width east of HP0. The rows therefore fit at
+53% only while A_cells is at least 0.53 x 220.48^2 / 1.5 - A_macro, about
+4,070 um2. Below that, W is set by the rows and the utilization falls below
+53%.
+
+2.3 Regions
+-----------
+
+The regions of the core are given below.
+
+==============================  ===========================================================
+Region                          Contents
+==============================  ===========================================================
+north row                       FB0 to FB7 in four pairs, HP0
+south row                       FB8 to FB15 in four pairs, HP1
+macro channels                  hold buffers next to the pins, frame buffer read and write
+                                registers at the inner end of each channel
+middle band, west               ingress and descriptor queue at the west pins
+middle band, centre             frame buffer control, prefetch, packer, scheduler
+middle band, east               header generators, code jump, scrambler, hop plan,
+                                output FIFO write side
+middle band, north-east         AHB slave and hclk test multiplexer, under the AHB pins
+east strip                      CDC0 below CDC1 at mid-height, pins facing east, and the
+                                output island between them and the east edge
+==============================  ===========================================================
+
+CDC0 is placed in MY and CDC1 above it in R180, so that the clock and enable
+pins of both meet at mid-height, next to controller B. The stack is 56 um
+high and leaves 6.5 um of the middle band free above and below it. The output
+island is 14 um wide, like a macro channel, and holds the read side, the
+output stage and the write registers in front of the FIFO pins.
+
+2.4 Pins
+--------
+
+Pins follow the edges of the Specification, section 2.1. Pins on the west and
+east edges use M4, and pins on the north and south edges use M5 and M7. The
+pin groups are given below.
+
+==========  =====  ==============================================  ============
+Edge        Pins   Span                                            Pitch
+==========  =====  ==============================================  ============
+West        135    middle band, 42 to 111 um from the south edge   about 0.5 um
+East        105    about 50 um centred on mid-height               about 0.5 um
+North       100    east half, over FB5 to FB7 and HP0              about 1.1 um
+South       20     around the centre, ``scan_clk`` at the centre   about 2 um
+==========  =====  ==============================================  ============
+
+The AHB pins are reached over the north row on M5 and M7, about 42 um of wire
+into the middle band. The supply pins are the M9 straps of section 4.1.
+
+2.5 Keep-outs and taps
+----------------------
+
+Each macro carries a 2 um halo in which no cell or row is placed. Each
+channel carries a partial placement blockage that holds its density at 50%,
+to keep the placer from filling it with unrelated logic. Tap cells are placed
+every 25 um in each row, which meets the 30 um rule with margin, with end caps
+at the rows beside the macros. Signals route on M1 to M7, and M8 and M9 carry
+supply only.
+
+3 Clocking
+==========
+
+3.1 Structure
+-------------
+
+Insertion is measured from each clock port, through its controller, to all
+registers and macro clock pins, in each of the three modes. The external driver
+lies outside the block and is not counted. The limits are 350 ps of insertion
+and 80 ps of skew in each domain.
+
+Controller A is placed at the centre of the core and fed from the mid-west
+``clk_core`` port by a buffered trunk. The clk_core tree fans out from A, so
+that sinks east and west of it are balanced, and ``scan_clk`` enters at the
+centre of the south edge, 77 um below A. Controller B sits beside the
+``clk_tx`` port at mid-height of the east edge, and the hclk test multiplexer
+sits in the middle band under the ``hclk`` pin. Clock wires use M5 to M7 with
+a non-default rule, the tree uses SLVT buffers, and both controllers are SLVT
+cells. Macro clock pins hang on the register tree, after tree synthesis, not
+on a tree of their own.
+
+3.2 clk_core insertion budget
+-----------------------------
+
+The farthest clk_core sinks lie near the west edge, about 115 um west of A and
+35 um off its row. The longest path is therefore 115 um of trunk and about
+150 um of tree, 265 um in all. The budget below is for that path at the slow
+corner with the late derate, at 0.75 ps/um for a buffered trunk.
+
+=====================================  ===============================  ========
+Segment                                Derivation                       Budget
+=====================================  ===============================  ========
+port to controller A                   115 um x 0.75 ps/um              90 ps
+controller multiplexer and gate        two SLVT cells                   45 ps
+tree from A                            150 um x 0.75 ps/um              115 ps
+functional clock gate                  one cell                         35 ps
+leaf level                             one buffer and its load          40 ps
+margin                                 350 ps less the above            25 ps
+=====================================  ===============================  ========
+
+Flipping the north row moves its macro clock pins from about 76 um to 35 um
+off A's row. Unflipped, the clock pin of FB0 would be the farthest sink, at
+about 174 um of tree, and the flip shortens the longest path by about 25 um.
+
+3.3 Other clocks and modes
+--------------------------
+
+The other paths are estimated in the same way below. They are estimates until
+the insertion script measures them at placement and on the routed layout.
+
+==========================  ===============================================  ==========
+Clock, mode                 Path                                             Estimate
+==========================  ===============================================  ==========
+clk_tx, func and capture    10 um to B, B, 40 um tree, gate, leaf            160 ps
+hclk, func                  45 um over the north row, multiplexer, 60 um     175 ps
+                            tree, gate, leaf
+scan_clk to clk_core sinks  77 um to A, A, 150 um tree, gate, leaf           290 ps
+scan_clk to clk_tx sinks    185 um to B, B, 40 um tree, gate, leaf           290 ps
+scan_clk to hclk sinks      180 um to the multiplexer, multiplexer, 60 um    275 ps
+                            tree, gate, leaf
+==========================  ===============================================  ==========
+
+In capture mode clk_core and clk_tx reach their registers through A and B as
+in func, and scan_clk reaches the hclk domain as in shift.
+
+3.4 Skew
+--------
+
+Each domain's tree is balanced from its controller to 80 ps or less. Skew
+between domains is not constrained, because each crossing has a bounded
+delay that ignores clock latency and no shift path crosses a domain. The
+macro clock pins are balanced with the registers that read and write them.
+
+4 Power
+=======
+
+4.1 Grid
+--------
+
+The grid has the layers below. Each pair of adjacent strap layers crosses and
+can be joined by vias, and the via arrays between M6 and the layers
+above use a cut pitch that the DRC deck accepts.
+
+=======  ==========  ==========================================================
+Layer    Direction   Use
+=======  ==========  ==========================================================
+M1, M2   horizontal  rails along the cell rows
+M4       horizontal  supply stripes inside the macros, 0.768 um apart
+M5       vertical    straps across the rails and the macro stripes
+M6       horizontal  straps
+M7       vertical    straps, which also leave tracks for signals
+M8       horizontal  straps
+M9       vertical    straps, the block's supply pins
+=======  ==========  ==========================================================
+
+4.2 IR budget
+-------------
+
+Static IR drop is limited to 3% per rail at the slow corner (0.63 V), which
+is 18.9 mV on VDD and 18.9 mV on VSS, measured from the M9 pins. The macro
+power is 2.0 mW for each ``fakeram_256x64`` and 1.0 mW for each
+``fakeregfile_64x64``, 38 mW in all, which draws 60 mA. The logic power
+P_logic comes from the sustained workload on the final netlist and waits on
+it. The effective grid resistance of each rail must stay below
+
+   R_max = 18.9 mV x 0.63 V / (38 mW + P_logic)
+
+which is 0.31 ohm for the macros alone. The two macro rows draw 36 mW of the
+38 mW at the north and south edges, and the M5 straps over the macros and the
+M9 straps above them carry most of the current. Each ``fakeram_256x64`` draws
+3.2 mA through its M4 stripes.
+
+5 Scan
+======
+
+All functional registers are scan registers, and the clock gates take
+``scan_en`` on their test enable. The eight chains are each in one domain and
+are stitched by location after global placement, with ``scan_in`` and
+``scan_out`` on the south edge. The ASAP7 scan register has only an inverting
+output, and each chain records its inversion for the shift simulation.
+Controller state, the first stage of each synchronizer and the macros are not
+in the chains.
+
+The chains are given below. The register counts wait on synthesis, and the
+lengths follow from them.
+
+===========  ======  ===================  =================
+Domain       Chains  Length               Estimate
+===========  ======  ===================  =================
+clk_core     6       ceil(N_core / 6)     576
+clk_tx       1       N_tx                 250
+hclk         1       N_hclk               150
+===========  ======  ===================  =================
+
+The estimate takes 3,856 registers, the lower bound used in finding R13 of
+the Design Review, with about 250 in the output domain and 150 in the AHB
+slave. One load of the longest chain then takes 576 shift cycles, 5.8 us at
+100 MHz.
+
+6 Figures from runs
+===================
+
+The figures below wait on runs. Each is filled in from the run table when the
+run that gives it is recorded.
+
+=============================  ============================================  ================  ========
+Figure                         Formula or source                             Estimate          Measured
+=============================  ============================================  ================  ========
+A_cells                        synthesis area + 0.0729 um2 per register      5,500 um2         pending
+W x H                          section 2.1                                   229.50 x 153.09   pending
+cells placed                   synthesis + macro hold + scan hold + tree     43,000 to 48,000  pending
+                               + repair
+SLVT share of cells            placement report, limit 28%                   below 28%         pending
+N_core, N_tx, N_hclk           synthesis, registers by domain                3,456, 250, 150   pending
+longest chain                  ceil(N_core / 6)                              576               pending
+P_logic                        sustained workload on the final netlist       none              pending
+R_max per rail                 section 4.2                                   0.31 ohm          pending
+static IR drop                 sign-off IR check, limit 3%                   below 3%          pending
+clk_core insertion             insertion script, limit 350 ps                325 ps            pending
+skew per domain                insertion script, limit 80 ps                 below 80 ps       pending
+=============================  ============================================  ================  ========
