@@ -1,0 +1,392 @@
+// ============================================================================
+// sfrm_packer.sv    lane field select, header symbols and beat assembly
+// ============================================================================
+
+module sfrm_packer
+  import sfrm_pkg::*;
+(
+  input  logic              clk,
+  input  logic              rst,
+  input  logic              restart,
+  input  logic              restart_now,
+  input  logic              out_stall,
+  input  logic [7:0]        sf_row,
+  input  logic [3:0]        sf_format,
+
+  // Next field
+  input  logic              next_valid,
+  input  logic [1:0]        next_kind,
+  input  logic [6:0]        next_info,
+  input  logic              next_dwell_start,
+  input  logic              next_dwell_end,
+  input  logic              next_sf_start,
+  input  logic              next_frame_start,
+  input  logic              next_frame_end,
+  output logic              take,
+  output logic              freeze,
+  output logic              frame_taken,
+  output logic              frame_finished,
+
+  // Payload window
+  output logic              step,
+  output logic [2:0]        step_pop,
+  output logic [2:0]        step_pop_next,
+  output logic              step_flush,
+  input  logic [BEAT_W-1:0] window,
+  input  logic [5:0]        window_count,
+  output logic              fill_start,
+
+  // Beats
+  output logic              beat_valid,
+  output logic [BEAT_W-1:0] beat_data,
+  output logic [LANES-1:0]  beat_keep,
+  output logic [LANES-1:0]  beat_scramble,
+  output logic              beat_first,
+  output logic              beat_last,
+  output logic              dwell_pop,
+  output logic              ev_fill,
+  output logic              ev_sf_start
+);
+
+  // Field kinds
+  localparam logic [1:0] KIND_SFH   = 2'd0;
+  localparam logic [1:0] KIND_PLH   = 2'd1;
+  localparam logic [1:0] KIND_PAY   = 2'd2;
+  localparam logic [1:0] KIND_PILOT = 2'd3;
+
+  // Lane sources
+  localparam logic [2:0] LANE_EMPTY = 3'd0;
+  localparam logic [2:0] LANE_SFH   = 3'd1;
+  localparam logic [2:0] LANE_PLH   = 3'd2;
+  localparam logic [2:0] LANE_PAY   = 3'd3;
+  localparam logic [2:0] LANE_PILOT = 3'd4;
+
+  localparam int LANE_W = $clog2(LANES);
+
+  localparam logic [11:0] PLUS_A  = AMPLITUDE;
+  localparam logic [11:0] MINUS_A = -AMPLITUDE;
+
+  function automatic logic [2:0] source_of(input logic [1:0] kind);
+    case (kind)
+      KIND_SFH: return LANE_SFH;
+      KIND_PLH: return LANE_PLH;
+      KIND_PAY: return LANE_PAY;
+      default:  return LANE_PILOT;
+    endcase
+  endfunction
+
+  function automatic logic [6:0] field_length(input logic [1:0] kind);
+    return (kind == KIND_PILOT) ? 7'(PILOT_SYMBOLS) : 7'(CU_SYMBOLS);
+  endfunction
+
+  // ==========================================================================
+  // Stall
+  // ==========================================================================
+
+  // Downstream takes two beats after out_stall rises, and this register uses
+  // one of them. Restart clears the stages itself, so it stays out of the
+  // wide enable.
+  logic stall_q;
+  logic advance;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      stall_q <= 1'b0;
+    end else begin
+      stall_q <= out_stall;
+    end
+  end
+
+  assign advance = ~stall_q;
+
+  // ==========================================================================
+  // Position loop
+  // ==========================================================================
+
+  // The loop holds only the symbols left in the current field and its
+  // position. The selects of each placed beat leave it in registers.
+  logic       current_valid_q;
+  logic [1:0] current_kind_q;
+  logic [6:0] current_info_q;
+  logic       current_dwell_start_q;
+  logic       current_dwell_end_q;
+  logic       current_sf_start_q;
+  logic       current_frame_end_q;
+  logic [6:0] remaining_q;
+  logic [6:0] position_q;
+
+  logic ends;
+  logic beat;
+  logic load;
+
+  assign ends   = remaining_q <= 7'(LANES);
+  assign freeze = current_valid_q & (remaining_q <= 7'(2 * LANES));
+
+  // A field that closes a dwell leaves the rest of its last beat empty.
+  always_comb begin
+    if (!current_valid_q) begin
+      beat = 1'b0;
+      load = next_valid;
+    end else if (!ends) begin
+      beat = 1'b1;
+      load = 1'b0;
+    end else if (current_dwell_end_q) begin
+      beat = 1'b1;
+      load = next_valid;
+    end else begin
+      beat = next_valid;
+      load = next_valid;
+    end
+  end
+
+  assign take           = advance & load & ~restart;
+  assign frame_taken    = take & next_frame_start;
+  assign frame_finished = advance & beat & ends & current_frame_end_q & (current_kind_q == KIND_PAY) & ~restart;
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      current_valid_q       <= 1'b0;
+      current_kind_q        <= KIND_SFH;
+      current_info_q        <= '0;
+      current_dwell_start_q <= 1'b0;
+      current_dwell_end_q   <= 1'b0;
+      current_sf_start_q    <= 1'b0;
+      current_frame_end_q   <= 1'b0;
+      remaining_q           <= '0;
+      position_q            <= '0;
+    end else if (advance) begin
+      if (load) begin
+        current_valid_q       <= 1'b1;
+        current_kind_q        <= next_kind;
+        current_info_q        <= next_info;
+        current_dwell_start_q <= next_dwell_start;
+        current_dwell_end_q   <= next_dwell_end;
+        current_sf_start_q    <= next_sf_start;
+        current_frame_end_q   <= next_frame_end;
+        if (!current_valid_q || current_dwell_end_q) begin
+          remaining_q <= field_length(next_kind);
+          position_q  <= '0;
+        end else begin
+          remaining_q <= field_length(next_kind) - 7'(LANES) + remaining_q;
+          position_q  <= 7'(LANES) - remaining_q;
+        end
+      end else if (beat && !ends) begin
+        remaining_q <= remaining_q - 7'(LANES);
+        position_q  <= position_q + 7'(LANES);
+      end else if (beat) begin
+        current_valid_q <= 1'b0;
+      end
+    end
+  end
+
+  // Lane selects
+  logic [LANES-1:0][2:0]        lane_source;
+  logic [LANES-1:0][6:0]        lane_index;
+  logic [LANES-1:0][6:0]        lane_info;
+  logic [LANES-1:0][LANE_W-1:0] lane_fifo_index;
+  logic [2:0]                   lane_pops;
+
+  always_comb begin
+    lane_pops = '0;
+    for (int i = 0; i < LANES; i++) begin
+      if (7'(i) < remaining_q) begin
+        lane_source[i] = source_of(current_kind_q);
+        lane_index[i]  = position_q + 7'(i);
+        lane_info[i]   = current_info_q;
+      end else begin
+        lane_source[i] = current_dwell_end_q ? LANE_EMPTY : source_of(next_kind);
+        lane_index[i]  = 7'(i) - remaining_q;
+        lane_info[i]   = next_info;
+      end
+      lane_fifo_index[i] = (current_kind_q == KIND_PAY) ? LANE_W'(i) : LANE_W'(7'(i) - remaining_q);
+      if (lane_source[i] == LANE_PAY) begin
+        lane_pops = lane_pops + 1'b1;
+      end
+    end
+  end
+
+  // Placed beat
+  logic                         placed_valid_q;
+  logic [LANES-1:0][2:0]        placed_source_q;
+  logic [LANES-1:0][6:0]        placed_index_q;
+  logic [LANES-1:0][6:0]        placed_info_q;
+  logic [LANES-1:0][LANE_W-1:0] placed_fifo_index_q;
+  logic [2:0]                   placed_pops_q;
+  logic                         placed_first_q;
+  logic                         placed_last_q;
+  logic                         placed_sf_q;
+  logic                         placed_finish_q;
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      placed_valid_q <= 1'b0;
+    end else if (advance) begin
+      placed_valid_q <= beat;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && beat) begin
+      placed_source_q     <= lane_source;
+      placed_index_q      <= lane_index;
+      placed_info_q       <= lane_info;
+      placed_fifo_index_q <= lane_fifo_index;
+      placed_pops_q       <= lane_pops;
+      placed_first_q      <= current_dwell_start_q & (position_q == '0);
+      placed_last_q       <= ends & current_dwell_end_q;
+      placed_sf_q         <= (current_sf_start_q & (position_q == '0))
+                           | (~current_dwell_end_q & (remaining_q < 7'(LANES)) & next_sf_start);
+      placed_finish_q     <= ends & current_frame_end_q & (current_kind_q == KIND_PAY);
+    end
+  end
+
+  // ==========================================================================
+  // Header and pilot symbols
+  // ==========================================================================
+
+  logic [LANES-1:0]            sf_bit;
+  logic [LANES-1:0]            pl_bit;
+  logic [LANES-1:0][SYM_W-1:0] lane_symbol;
+
+  for (genvar i = 0; i < LANES; i++) begin : g_header
+    logic        bit_value;
+    logic        odd;
+    logic [11:0] in_phase;
+    logic [11:0] quadrature;
+
+    sfrm_sfhdr u_sfhdr (
+      .unit       (placed_info_q[i][2:0]),
+      .index      (placed_index_q[i]),
+      .row        (sf_row),
+      .format     (sf_format),
+      .header_bit (sf_bit[i])
+    );
+
+    sfrm_plhdr u_plhdr (
+      .index      (placed_index_q[i]),
+      .code       (placed_info_q[i]),
+      .header_bit (pl_bit[i])
+    );
+
+    // pi/2-BPSK, odd symbols turned by a quarter
+    assign bit_value  = (placed_source_q[i] == LANE_SFH) ? sf_bit[i] : pl_bit[i];
+    assign odd        = placed_index_q[i][0];
+    assign in_phase   = (placed_source_q[i] == LANE_PILOT) ? PLUS_A : ((bit_value ^ odd) ? MINUS_A : PLUS_A);
+    assign quadrature = (placed_source_q[i] == LANE_PILOT) ? PLUS_A : (bit_value ? MINUS_A : PLUS_A);
+
+    assign lane_symbol[i] = {quadrature, in_phase};
+  end
+
+  // Mapped beat
+  logic                         mapped_valid_q;
+  logic [LANES-1:0][2:0]        mapped_source_q;
+  logic [LANES-1:0][SYM_W-1:0]  mapped_symbol_q;
+  logic [LANES-1:0][LANE_W-1:0] mapped_fifo_index_q;
+  logic [2:0]                   mapped_pops_q;
+  logic                         mapped_first_q;
+  logic                         mapped_last_q;
+  logic                         mapped_sf_q;
+  logic                         mapped_finish_q;
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      mapped_valid_q <= 1'b0;
+    end else if (advance) begin
+      mapped_valid_q <= placed_valid_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (advance && placed_valid_q) begin
+      mapped_source_q     <= placed_source_q;
+      mapped_symbol_q     <= lane_symbol;
+      mapped_fifo_index_q <= placed_fifo_index_q;
+      mapped_pops_q       <= placed_pops_q;
+      mapped_first_q      <= placed_first_q;
+      mapped_last_q       <= placed_last_q;
+      mapped_sf_q         <= placed_sf_q;
+      mapped_finish_q     <= placed_finish_q;
+    end
+  end
+
+  // ==========================================================================
+  // Payload and beat assembly
+  // ==========================================================================
+
+  assign step          = advance;
+  assign step_pop      = mapped_valid_q ? mapped_pops_q : '0;
+  assign step_pop_next = placed_valid_q ? placed_pops_q : '0;
+  assign step_flush    = mapped_valid_q & mapped_finish_q;
+
+  logic                        filling_q;
+  logic [LANES-1:0]            lane_present;
+  logic [LANES-1:0]            lane_short;
+  logic [LANES-1:0][SYM_W-1:0] lane_data;
+  logic [LANES-1:0]            lane_keep;
+  logic [LANES-1:0]            lane_scramble;
+  logic                        fill_now;
+
+  // A lane without its symbol starts the zero fill, which then holds to the
+  // end of the frame.
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      lane_present[i]  = (6'(mapped_fifo_index_q[i]) < window_count) & ~filling_q;
+      lane_short[i]    = (mapped_source_q[i] == LANE_PAY) & ~lane_present[i];
+      lane_keep[i]     = mapped_source_q[i] != LANE_EMPTY;
+      lane_scramble[i] = (mapped_source_q[i] == LANE_PAY) | (mapped_source_q[i] == LANE_PILOT);
+      case (mapped_source_q[i])
+        LANE_EMPTY: lane_data[i] = '0;
+        LANE_PAY:   lane_data[i] = lane_present[i] ? window[mapped_fifo_index_q[i] * SYM_W +: SYM_W] : '0;
+        default:    lane_data[i] = mapped_symbol_q[i];
+      endcase
+    end
+  end
+
+  assign fill_now   = mapped_valid_q & (|lane_short) & ~filling_q;
+  assign fill_start = advance & fill_now & ~restart;
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      filling_q <= 1'b0;
+      ev_fill   <= 1'b0;
+    end else begin
+      ev_fill <= advance & fill_now;
+      if (advance && mapped_valid_q && mapped_finish_q) begin
+        filling_q <= 1'b0;
+      end else if (advance && fill_now) begin
+        filling_q <= 1'b1;
+      end
+    end
+  end
+
+  // The restart pulse itself, ahead of its registered copy, keeps the beat
+  // and dwell strobes of that cycle from leaving.
+  always_ff @(posedge clk) begin
+    if (rst || restart || restart_now) begin
+      beat_valid  <= 1'b0;
+      beat_first  <= 1'b0;
+      beat_last   <= 1'b0;
+      dwell_pop   <= 1'b0;
+      ev_sf_start <= 1'b0;
+    end else begin
+      beat_valid  <= advance & mapped_valid_q;
+      beat_first  <= advance & mapped_valid_q & mapped_first_q;
+      beat_last   <= advance & mapped_valid_q & mapped_last_q;
+      dwell_pop   <= advance & mapped_valid_q & mapped_first_q;
+      ev_sf_start <= advance & mapped_valid_q & mapped_sf_q;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (rst || restart) begin
+      beat_data     <= '0;
+      beat_keep     <= '0;
+      beat_scramble <= '0;
+    end else if (advance && mapped_valid_q) begin
+      beat_data     <= lane_data;
+      beat_keep     <= lane_keep;
+      beat_scramble <= lane_scramble;
+    end
+  end
+
+endmodule
