@@ -390,8 +390,9 @@ Offset   Name          Access  Reset      Fields
 ``ahb_irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set. Setting
 ENABLE starts the packer at the plan's first dwell if it is not running, opens
 the west port, and arms the output. Clearing it closes the west port only.
-SWAP_PENDING, ACTIVE_PAGE and RUNNING are core state and ARMED is ENABLE as seen
-in clk_tx.
+SWAP_PENDING, ACTIVE_PAGE and RUNNING are core state. ARMED is the output's
+armed state (section 6.1) as seen in clk_core. While a reset of the output
+domain is seen in the core, ENABLE is held at 0 and a write of 1 is ignored.
 
 7.4 Plan pages
 --------------

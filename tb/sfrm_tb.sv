@@ -1,0 +1,2391 @@
+// ============================================================================
+// sfrm_tb.sv    self-checking top-level testbench
+// ============================================================================
+
+module sfrm_tb;
+
+  import sfrm_model_pkg::*;
+
+  localparam int      L              = sfrm_pkg::LANES;
+  localparam realtime SKEW           = 0.1;
+  localparam int      AHB_WAIT_LIMIT = 40;
+  localparam int      HOP_LIMIT      = 8;
+
+  // Address map
+  localparam logic [15:0] ADDR_ID          = 16'h0000;
+  localparam logic [15:0] ADDR_HSTATUS     = 16'h0004;
+  localparam logic [15:0] ADDR_CTRL        = 16'h0010;
+  localparam logic [15:0] ADDR_STATUS      = 16'h0014;
+  localparam logic [15:0] ADDR_IRQ_STATUS  = 16'h0018;
+  localparam logic [15:0] ADDR_IRQ_ENABLE  = 16'h001C;
+  localparam logic [15:0] ADDR_DROP_COUNT  = 16'h0020;
+  localparam logic [15:0] ADDR_FILL_COUNT  = 16'h0024;
+  localparam logic [15:0] ADDR_UNDER_COUNT = 16'h0028;
+  localparam logic [15:0] ADDR_SF_CONFIG   = 16'h002C;
+  localparam logic [15:0] ADDR_SF_COUNT    = 16'h0030;
+  localparam logic [15:0] ADDR_DWELL_SEQ   = 16'h0034;
+  localparam logic [15:0] ADDR_SHADOW      = 16'h1000;
+  localparam logic [15:0] ADDR_ACTIVE      = 16'h1800;
+  localparam logic [31:0] ID_VALUE         = 32'h5346524D;
+
+  // Register bits
+  localparam int CTRL_ENABLE    = 0;
+  localparam int CTRL_SWAP      = 1;
+  localparam int STATUS_RUNNING = 0;
+  localparam int STATUS_PENDING = 1;
+  localparam int STATUS_PAGE    = 2;
+  localparam int STATUS_ARMED   = 3;
+  localparam int IRQ_DROP       = 0;
+  localparam int IRQ_FILL       = 1;
+  localparam int IRQ_RESTART    = 2;
+  localparam int IRQ_UNDERRUN   = 3;
+  localparam int IRQ_EARLY      = 4;
+
+  // Strobe kinds
+  localparam int STROBE_START  = 0;
+  localparam int STROBE_IGNORE = 1;
+
+  // A short frame of 32APSK takes 37 units, the shortest PL frame.
+  localparam int SHORT_32APSK = 24;
+
+  // ==========================================================================
+  // Design
+  // ==========================================================================
+
+  logic              clk_core;
+  logic              rst_core_n;
+  logic [24*L-1:0]   sym_tdata;
+  logic              sym_tvalid;
+  logic              sym_tlast;
+  logic              sym_tready;
+  logic [31:0]       desc_data;
+  logic              desc_valid;
+  logic              desc_ready;
+  logic              clk_tx;
+  logic              rst_tx_n;
+  logic [24*L-1:0]   tx_data;
+  logic              tx_valid;
+  logic              tx_dwell;
+  logic [L-1:0]      tx_keep;
+  logic              hop_strobe;
+  logic              hclk;
+  logic              ahb_hresetn;
+  logic              ahb_hsel;
+  logic [15:0]       ahb_haddr;
+  logic [1:0]        ahb_htrans;
+  logic              ahb_hwrite;
+  logic [2:0]        ahb_hsize;
+  logic [2:0]        ahb_hburst;
+  logic [3:0]        ahb_hprot;
+  logic [31:0]       ahb_hwdata;
+  logic              ahb_hready;
+  logic [31:0]       ahb_hrdata;
+  logic              ahb_hreadyout;
+  logic              ahb_hresp;
+  logic              ahb_irq;
+  logic              scan_clk;
+  logic              scan_en;
+  logic              test_mode;
+  logic              test_at_speed;
+  logic [7:0]        scan_in;
+  logic [7:0]        scan_out;
+
+  // One slave on the bus
+  assign ahb_hready = ahb_hreadyout;
+
+  sfrm dut (
+    .clk_core      (clk_core),
+    .rst_core_n    (rst_core_n),
+    .sym_tdata     (sym_tdata),
+    .sym_tvalid    (sym_tvalid),
+    .sym_tlast     (sym_tlast),
+    .sym_tready    (sym_tready),
+    .desc_data     (desc_data),
+    .desc_valid    (desc_valid),
+    .desc_ready    (desc_ready),
+    .clk_tx        (clk_tx),
+    .rst_tx_n      (rst_tx_n),
+    .tx_data       (tx_data),
+    .tx_valid      (tx_valid),
+    .tx_dwell      (tx_dwell),
+    .tx_keep       (tx_keep),
+    .hop_strobe    (hop_strobe),
+    .hclk          (hclk),
+    .ahb_hresetn   (ahb_hresetn),
+    .ahb_hsel      (ahb_hsel),
+    .ahb_haddr     (ahb_haddr),
+    .ahb_htrans    (ahb_htrans),
+    .ahb_hwrite    (ahb_hwrite),
+    .ahb_hsize     (ahb_hsize),
+    .ahb_hburst    (ahb_hburst),
+    .ahb_hprot     (ahb_hprot),
+    .ahb_hwdata    (ahb_hwdata),
+    .ahb_hready    (ahb_hready),
+    .ahb_hrdata    (ahb_hrdata),
+    .ahb_hreadyout (ahb_hreadyout),
+    .ahb_hresp     (ahb_hresp),
+    .ahb_irq       (ahb_irq),
+    .scan_clk      (scan_clk),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .test_at_speed (test_at_speed),
+    .scan_in       (scan_in),
+    .scan_out      (scan_out)
+  );
+
+  // ==========================================================================
+  // Run state
+  // ==========================================================================
+
+  string       test_name;
+  int          seed;
+  int          failures = 0;
+  bit          finished = 1'b0;
+  realtime     deadline = 1.0e6;
+  sfrm_checker chk;
+  logic [15:0] sf_config = 16'h0000;
+
+  longint core_cycles = 0;
+  longint tx_cycles   = 0;
+  longint hclk_cycles = 0;
+
+  task automatic fail(string text);
+    failures++;
+    if (failures <= 60) begin
+      $display("[%0.3f ns] ERROR %s: %s", $realtime, test_name, text);
+    end
+  endtask
+
+  task automatic info(string text);
+    $display("[%0.3f ns] %s: %s", $realtime, test_name, text);
+  endtask
+
+  // ==========================================================================
+  // Clocks
+  // ==========================================================================
+
+  realtime core_period = 1.0;
+  bit      scan_clock_on = 1'b0;
+
+  initial begin
+    real period_value;
+    period_value = 1.0;
+    void'($value$plusargs("period_ns=%f", period_value));
+    core_period = period_value;
+    clk_core = 1'b0;
+    forever begin
+      #(core_period / 2.0);
+      clk_core = ~clk_core;
+    end
+  end
+
+  // 600 MHz as 0.833 ns high and 0.834 ns low
+  initial begin
+    clk_tx = 1'b0;
+    #0.3;
+    forever begin
+      clk_tx = 1'b1;
+      #0.833;
+      clk_tx = 1'b0;
+      #0.834;
+    end
+  end
+
+  initial begin
+    hclk = 1'b0;
+    #0.7;
+    forever begin
+      hclk = 1'b1;
+      #2.0;
+      hclk = 1'b0;
+      #2.0;
+    end
+  end
+
+  initial begin
+    scan_clk = 1'b0;
+    forever begin
+      #5.0;
+      scan_clk = scan_clock_on ? ~scan_clk : 1'b0;
+    end
+  end
+
+  // Cycle numbers change on the falling edge, so that they are stable at
+  // every rising edge where they are read.
+  always @(negedge clk_core) begin
+    core_cycles++;
+  end
+
+  always @(negedge clk_tx) begin
+    tx_cycles++;
+  end
+
+  always @(negedge hclk) begin
+    hclk_cycles++;
+  end
+
+  // ==========================================================================
+  // Plan pages as the host knows them
+  // ==========================================================================
+
+  plan_page_t plan_mem [2];
+  int         active_page = 0;
+
+  function automatic plan_page_t empty_page();
+    plan_page_t page;
+    for (int index = 0; index < 256; index++) begin
+      page[index] = '0;
+    end
+    return page;
+  endfunction
+
+  // ==========================================================================
+  // AHB-Lite master
+  // ==========================================================================
+
+  int ahb_worst_waits = 0;
+
+  // Called just after a rising hclk edge, with the address phase to be driven.
+  task automatic ahb_transfer_now(input bit write, input logic [15:0] address, input logic [2:0] size,
+                                  input logic [31:0] data, output logic [31:0] read_data, output bit error_seen,
+                                  output int waits, output bit aborted);
+    bit first_error;
+    read_data   = '0;
+    error_seen  = 1'b0;
+    first_error = 1'b0;
+    waits       = 0;
+    aborted     = 1'b0;
+    ahb_hsel    = 1'b1;
+    ahb_haddr   = address;
+    ahb_htrans  = 2'b10;
+    ahb_hwrite  = write;
+    ahb_hsize   = size;
+    ahb_hburst  = 3'b000;
+    ahb_hprot   = 4'b0011;
+
+    // Address phase
+    forever begin
+      @(posedge hclk);
+      if (!ahb_hresetn) begin
+        aborted = 1'b1;
+        break;
+      end
+      if (ahb_hready) begin
+        break;
+      end
+    end
+    #SKEW;
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = write ? data : 32'h0;
+    if (aborted) begin
+      ahb_hwdata = '0;
+      return;
+    end
+
+    // Data phase
+    forever begin
+      @(posedge hclk);
+      if (!ahb_hresetn) begin
+        aborted = 1'b1;
+        break;
+      end
+      if (ahb_hreadyout) begin
+        break;
+      end
+      if (ahb_hresp) begin
+        first_error = 1'b1;
+      end
+      waits++;
+      if (waits > AHB_WAIT_LIMIT) begin
+        fail($sformatf("AHB %s of 0x%04h stalls the bus for over %0d wait states", write ? "write" : "read",
+                       address, AHB_WAIT_LIMIT));
+        aborted = 1'b1;
+        break;
+      end
+    end
+    if (!aborted) begin
+      read_data  = ahb_hrdata;
+      error_seen = ahb_hresp;
+      if (error_seen && !first_error) begin
+        fail($sformatf("ERROR response to 0x%04h without its first cycle", address));
+      end
+      if (!error_seen && first_error) begin
+        fail($sformatf("hresp high with hreadyout low, then OKAY, at 0x%04h", address));
+      end
+      if (waits > ahb_worst_waits) begin
+        ahb_worst_waits = waits;
+      end
+    end
+    #SKEW;
+    ahb_hwdata = '0;
+  endtask
+
+  // Every transfer goes through one server process, so that the bus code is
+  // compiled once rather than at each call.
+  typedef struct {
+    bit          write;
+    logic [15:0] address;
+    logic [2:0]  size;
+    logic [31:0] data;
+    bit          now;
+  } ahb_request_t;
+
+  ahb_request_t ahb_requests [$];
+  int           ahb_posted  = 0;
+  int           ahb_started = 0;
+  int           ahb_served  = 0;
+  logic [31:0]  ahb_result_data;
+  bit           ahb_result_error;
+  int           ahb_result_waits;
+  bit           ahb_result_aborted;
+  event         ahb_posted_event;
+  event         ahb_served_event;
+
+  initial begin
+    ahb_request_t request;
+    logic [31:0]  read_data;
+    bit           error_seen;
+    int           waits;
+    bit           aborted;
+    forever begin
+      while (ahb_posted == ahb_started) begin
+        @(ahb_posted_event);
+      end
+      request = ahb_requests.pop_front();
+      ahb_started++;
+      if (!request.now) begin
+        @(posedge hclk);
+        #SKEW;
+      end
+      ahb_transfer_now(request.write, request.address, request.size, request.data, read_data, error_seen, waits,
+                       aborted);
+      ahb_result_data    = read_data;
+      ahb_result_error   = error_seen;
+      ahb_result_waits   = waits;
+      ahb_result_aborted = aborted;
+      ahb_served++;
+      ->ahb_served_event;
+    end
+  end
+
+  // now: the caller is just after a rising hclk edge and the address phase
+  // starts at once.
+  task automatic ahb_request(input bit write, input logic [15:0] address, input logic [2:0] size,
+                             input logic [31:0] data, input bit now, output logic [31:0] read_data,
+                             output bit error_seen, output int waits, output bit aborted);
+    ahb_request_t request;
+    int           ticket;
+    request.write   = write;
+    request.address = address;
+    request.size    = size;
+    request.data    = data;
+    request.now     = now;
+    ahb_requests.push_back(request);
+    ahb_posted++;
+    ticket = ahb_posted;
+    ->ahb_posted_event;
+    while (ahb_served < ticket) begin
+      @(ahb_served_event);
+    end
+    read_data  = ahb_result_data;
+    error_seen = ahb_result_error;
+    waits      = ahb_result_waits;
+    aborted    = ahb_result_aborted;
+  endtask
+
+  task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [2:0] size,
+                              input logic [31:0] data, output logic [31:0] read_data, output bit error_seen,
+                              output int waits);
+    bit aborted;
+    ahb_request(write, address, size, data, 1'b0, read_data, error_seen, waits, aborted);
+    if (aborted && ahb_hresetn) begin
+      error_seen = 1'b1;
+    end
+  endtask
+
+  task automatic reg_write(logic [15:0] address, logic [31:0] value);
+    logic [31:0] unused;
+    bit          error_seen;
+    int          waits;
+    ahb_transfer(1'b1, address, 3'b010, value, unused, error_seen, waits);
+    if (error_seen) begin
+      fail($sformatf("write of 0x%08h to 0x%04h got ERROR", value, address));
+    end
+  endtask
+
+  task automatic reg_read(logic [15:0] address, output logic [31:0] value);
+    bit error_seen;
+    int waits;
+    ahb_transfer(1'b0, address, 3'b010, 32'h0, value, error_seen, waits);
+    if (error_seen) begin
+      fail($sformatf("read of 0x%04h got ERROR", address));
+    end
+  endtask
+
+  task automatic reg_expect(logic [15:0] address, logic [31:0] mask, logic [31:0] wanted, string what);
+    logic [31:0] value;
+    reg_read(address, value);
+    if ((value & mask) != (wanted & mask)) begin
+      fail($sformatf("%s: 0x%04h reads 0x%08h, expected 0x%08h under mask 0x%08h", what, address, value, wanted,
+                     mask));
+    end
+  endtask
+
+  task automatic expect_error(bit write, logic [15:0] address, logic [2:0] size, string what);
+    logic [31:0] value;
+    bit          error_seen;
+    int          waits;
+    ahb_transfer(write, address, size, 32'hA5A5_5A5A, value, error_seen, waits);
+    if (!error_seen) begin
+      fail($sformatf("%s: %s of 0x%04h (size %0d) got OKAY, expected ERROR", what, write ? "write" : "read",
+                     address, size));
+    end
+  endtask
+
+  // IDLE and BUSY get a zero-wait OKAY.
+  task automatic check_idle_transfer(logic [1:0] kind);
+    @(posedge hclk);
+    #SKEW;
+    ahb_hsel   = 1'b1;
+    ahb_haddr  = ADDR_IRQ_ENABLE;
+    ahb_htrans = kind;
+    ahb_hwrite = 1'b1;
+    ahb_hsize  = 3'b010;
+    @(posedge hclk);
+    #SKEW;
+    ahb_hsel   = 1'b0;
+    ahb_htrans = 2'b00;
+    ahb_hwrite = 1'b0;
+    ahb_hwdata = 32'h0000_001B;
+    @(posedge hclk);
+    if (!ahb_hreadyout || ahb_hresp) begin
+      fail($sformatf("htrans %b: hreadyout %b, hresp %b, expected a zero-wait OKAY", kind, ahb_hreadyout, ahb_hresp));
+    end
+    #SKEW;
+    ahb_hwdata = '0;
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Plan access
+  // --------------------------------------------------------------------------
+
+  // Byte, halfword or word write into the shadow window; value right-aligned.
+  task automatic plan_store(logic [10:0] offset, logic [2:0] size, logic [31:0] value);
+    logic [31:0] bus;
+    logic [31:0] unused;
+    bit          error_seen;
+    int          waits;
+    int          bytes;
+    int          page;
+    bus   = value << (8 * offset[1:0]);
+    bytes = 1 << size;
+    ahb_transfer(1'b1, ADDR_SHADOW + {5'b0, offset}, size, bus, unused, error_seen, waits);
+    if (error_seen) begin
+      fail($sformatf("plan write to shadow offset 0x%03h got ERROR", offset));
+      return;
+    end
+    page = 1 - active_page;
+    for (int index = 0; index < bytes; index++) begin
+      plan_mem[page][offset / 8][8 * ((offset % 8) + index) +: 8] = value[8 * index +: 8];
+    end
+  endtask
+
+  task automatic plan_write_entry(int entry, logic [63:0] value);
+    plan_store(11'(8 * entry), 3'b010, value[31:0]);
+    plan_store(11'(8 * entry + 4), 3'b010, value[63:32]);
+  endtask
+
+  task automatic plan_write_page(plan_page_t page, int entries);
+    for (int entry = 0; entry < entries; entry++) begin
+      plan_write_entry(entry, page[entry]);
+    end
+  endtask
+
+  // Reads entries back through a window and compares with the host's copy.
+  task automatic plan_check(bit shadow, int first, int count, string what);
+    logic [31:0] value;
+    logic [63:0] wanted;
+    int          page;
+    page = shadow ? 1 - active_page : active_page;
+    for (int entry = first; entry < first + count; entry++) begin
+      wanted = plan_mem[page][entry];
+      reg_read((shadow ? ADDR_SHADOW : ADDR_ACTIVE) + 16'(8 * entry), value);
+      if (value != wanted[31:0]) begin
+        fail($sformatf("%s: %s entry %0d low word 0x%08h, expected 0x%08h", what, shadow ? "shadow" : "active",
+                       entry, value, wanted[31:0]));
+      end
+      reg_read((shadow ? ADDR_SHADOW : ADDR_ACTIVE) + 16'(8 * entry + 4), value);
+      if (value != wanted[63:32]) begin
+        fail($sformatf("%s: %s entry %0d high word 0x%08h, expected 0x%08h", what, shadow ? "shadow" : "active",
+                       entry, value, wanted[63:32]));
+      end
+    end
+  endtask
+
+  // ==========================================================================
+  // West port
+  // ==========================================================================
+
+  typedef struct {
+    logic [31:0] descriptor;
+    int          beats;
+    int          pause_beat;
+    realtime     pause_ns;
+  } west_frame_t;
+
+  west_frame_t descriptor_jobs [$];
+  west_frame_t data_jobs [$];
+  bit          west_flush         = 1'b0;
+  bit          west_data_hold     = 1'b0;
+  int          descriptors_taken  = 0;
+  bit          west_monitor_on    = 1'b0;
+  int          west_pause_percent = 0;
+  int          west_pause_cycles  = 8;
+  int          desc_gap_percent   = 0;
+  int          frames_generated   = 0;
+  realtime     pause_started      = 0.0;
+  realtime     pause_ended        = 0.0;
+
+  // First-burst measurement
+  bit          measure_armed  = 1'b0;
+  bit          measuring      = 1'b0;
+  bit          measure_done   = 1'b0;
+  longint      measure_first  = 0;
+  longint      measure_last   = 0;
+  longint      measure_beats  = 0;
+  longint      measure_cycles = 0;
+
+  function automatic logic [24*L-1:0] random_beat();
+    logic [24*L-1:0] data;
+    logic [23:0]     value;
+    for (int lane = 0; lane < L; lane++) begin
+      do begin
+        value = 24'($urandom());
+        case ($urandom_range(0, 15))
+          0:       value[11:0] = 12'h800;
+          1:       value[23:12] = 12'h800;
+          2:       value[11:0] = 12'h7FF;
+          default: ;
+        endcase
+      end while (value == '0);
+      data[24 * lane +: 24] = value;
+    end
+    return data;
+  endfunction
+
+  task automatic queue_frame(logic [31:0] descriptor, int symbols, int pause_beat, realtime pause_ns);
+    west_frame_t job;
+    job.descriptor = descriptor;
+    job.beats      = (symbols + L - 1) / L;
+    if (job.beats < 1) begin
+      job.beats = 1;
+    end
+    job.pause_beat = pause_beat;
+    job.pause_ns   = pause_ns;
+    descriptor_jobs.push_back(job);
+    data_jobs.push_back(job);
+    frames_generated++;
+  endtask
+
+  function automatic int frame_symbols(logic [31:0] descriptor);
+    return UNIT_SYMBOLS * payload_slots(descriptor[4:0], descriptor[5]);
+  endfunction
+
+  task automatic flush_west();
+    west_flush = 1'b1;
+    descriptor_jobs.delete();
+    data_jobs.delete();
+    repeat (3) @(posedge clk_core);
+    descriptor_jobs.delete();
+    data_jobs.delete();
+  endtask
+
+  // Descriptors
+  initial begin
+    west_frame_t job;
+    desc_valid = 1'b0;
+    desc_data  = '0;
+    forever begin
+      @(posedge clk_core);
+      if (west_flush || descriptor_jobs.size() == 0) begin
+        continue;
+      end
+      if (desc_gap_percent > 0 && $urandom_range(0, 99) < desc_gap_percent) begin
+        repeat ($urandom_range(1, 20)) @(posedge clk_core);
+      end
+      if (west_flush || descriptor_jobs.size() == 0) begin
+        continue;
+      end
+      job = descriptor_jobs.pop_front();
+      #SKEW;
+      desc_valid = 1'b1;
+      desc_data  = job.descriptor;
+      forever begin
+        @(posedge clk_core);
+        if (desc_ready || west_flush) begin
+          break;
+        end
+      end
+      #SKEW;
+      desc_valid = 1'b0;
+      desc_data  = '0;
+    end
+  end
+
+  // Frame data
+  initial begin
+    west_frame_t job;
+    bit          busy;
+    int          beat;
+    int          pause;
+    sym_tvalid = 1'b0;
+    sym_tlast  = 1'b0;
+    sym_tdata  = '0;
+    busy       = 1'b0;
+    beat       = 0;
+    @(posedge clk_core);
+    forever begin
+      if (west_flush) begin
+        busy = 1'b0;
+      end
+      if (!busy && !west_flush && !west_data_hold && data_jobs.size() > 0) begin
+        job  = data_jobs.pop_front();
+        busy = 1'b1;
+        beat = 0;
+      end
+      if (!busy) begin
+        #SKEW;
+        sym_tvalid = 1'b0;
+        sym_tlast  = 1'b0;
+        sym_tdata  = '0;
+        @(posedge clk_core);
+        continue;
+      end
+
+      // Random pause before a beat
+      if (!measuring && !measure_armed && west_pause_percent > 0 && $urandom_range(0, 99) < west_pause_percent) begin
+        pause = $urandom_range(1, west_pause_cycles);
+        #SKEW;
+        sym_tvalid = 1'b0;
+        sym_tlast  = 1'b0;
+        repeat (pause) @(posedge clk_core);
+      end
+
+      #SKEW;
+      sym_tvalid = 1'b1;
+      sym_tdata  = random_beat();
+      sym_tlast  = (beat == job.beats - 1);
+      forever begin
+        @(posedge clk_core);
+        if (sym_tready || west_flush) begin
+          break;
+        end
+      end
+      if (west_flush) begin
+        continue;
+      end
+      beat++;
+
+      // Planned pause
+      if (beat == job.pause_beat) begin
+        #SKEW;
+        sym_tvalid    = 1'b0;
+        sym_tlast     = 1'b0;
+        pause_started = $realtime;
+        #(job.pause_ns - SKEW);
+        pause_ended = $realtime;
+        @(posedge clk_core);
+      end
+      if (beat == job.beats) begin
+        busy = 1'b0;
+      end
+    end
+  end
+
+  // Transfers at the west port
+  always @(posedge clk_core) begin
+    if (west_monitor_on) begin
+      if (sym_tvalid && sym_tready) begin
+        chk.input_beat(sym_tdata, sym_tlast, $realtime);
+      end
+      if (desc_valid && desc_ready) begin
+        chk.input_descriptor(desc_data, $realtime);
+        descriptors_taken++;
+      end
+    end
+    if (measuring) begin
+      if (sym_tvalid && sym_tready) begin
+        measure_beats++;
+        measure_last = core_cycles;
+      end else begin
+        measure_cycles = sym_tvalid ? core_cycles - measure_first : measure_last - measure_first + 1;
+        measuring      = 1'b0;
+        measure_done   = 1'b1;
+      end
+    end else if (measure_armed && sym_tvalid && sym_tready) begin
+      measure_armed = 1'b0;
+      measuring     = 1'b1;
+      measure_first = core_cycles;
+      measure_last  = core_cycles;
+      measure_beats = 1;
+    end
+  end
+
+  // ==========================================================================
+  // Traffic generator
+  // ==========================================================================
+
+  plan_page_t traffic_page;
+  plan_page_t traffic_next_page;
+  longint     traffic_swap_dwell = -1;
+  longint     traffic_dwell      = 0;
+  int         traffic_entry      = 0;
+  longint     traffic_unit       = 0;
+  bit         traffic_on         = 1'b0;
+  longint     traffic_stop_dwell = 1 << 30;
+  int         traffic_ahead      = 600;
+  int         traffic_gap_percent = 10;
+  bit         traffic_normals    = 1'b0;
+  bit         traffic_odd_input  = 1'b0;
+  int         traffic_long_slack = 60;
+
+  task automatic traffic_restart(plan_page_t page);
+    traffic_page       = page;
+    traffic_swap_dwell = -1;
+    traffic_dwell      = 0;
+    traffic_entry      = 0;
+    traffic_unit       = 0;
+  endtask
+
+  // One frame that fits in room units, or a zero descriptor.
+  function automatic logic [31:0] pick_frame(longint room, logic [7:0] beam, logic [7:0] seq);
+    int          choices [$];
+    int          slots;
+    int          kind;
+    logic [4:0]  modcod;
+    logic        short_frame;
+    for (int candidate = 0; candidate < 8; candidate++) begin
+      short_frame = (candidate < 4);
+      modcod      = (candidate % 4 == 0) ? 5'd1 : (candidate % 4 == 1) ? 5'd12 : (candidate % 4 == 2) ? 5'd18 : 5'd24;
+      slots       = payload_slots(modcod, short_frame);
+      if (!short_frame && (!traffic_normals || 1 + slots + traffic_long_slack > room)) begin
+        continue;
+      end
+      if (1 + slots <= room) begin
+        choices.push_back(candidate);
+      end
+    end
+    if (choices.size() == 0) begin
+      return '0;
+    end
+    kind        = choices[$urandom_range(0, choices.size() - 1)];
+    short_frame = (kind < 4);
+    case (kind % 4)
+      0:       modcod = 5'($urandom_range(1, 11));
+      1:       modcod = 5'($urandom_range(12, 17));
+      2:       modcod = 5'($urandom_range(18, 23));
+      default: modcod = 5'($urandom_range(24, 28));
+    endcase
+    return make_descriptor(modcod, short_frame, 1'($urandom_range(0, 1)), beam, seq);
+  endfunction
+
+  task automatic traffic_plan_dwell();
+    logic [63:0] value;
+    logic [31:0] descriptor;
+    logic [7:0]  beam;
+    longint      position;
+    longint      finish;
+    longint      room;
+    longint      sf_position;
+    int          symbols;
+    int          roll;
+    if (traffic_swap_dwell >= 0 && traffic_dwell >= traffic_swap_dwell && traffic_entry == 0) begin
+      traffic_page       = traffic_next_page;
+      traffic_swap_dwell = -1;
+    end
+    value    = traffic_page[traffic_entry];
+    beam     = value[7:0];
+    position = traffic_unit;
+    finish   = traffic_unit + entry_units(value);
+    while (position < finish) begin
+      sf_position = position % SF_UNITS;
+      if (sf_position < SF_HEADER_UNITS) begin
+        position = position - sf_position + SF_HEADER_UNITS;
+        continue;
+      end
+      room = position - sf_position + SF_UNITS - position;
+      if (finish - position < room) begin
+        room = finish - position;
+      end
+      if ($urandom_range(0, 99) < traffic_gap_percent) begin
+        position++;
+        continue;
+      end
+      descriptor = pick_frame(room, beam, 8'(traffic_dwell % 256));
+      if (descriptor == '0) begin
+        position += room;
+        continue;
+      end
+      symbols = frame_symbols(descriptor);
+      // Every fifth frame ends its input early, every seventh runs past P.
+      if (traffic_odd_input) begin
+        roll = frames_generated % 35;
+        if (roll % 5 == 2) begin
+          symbols = symbols - 90 * $urandom_range(1, 5) - $urandom_range(0, 3);
+        end else if (roll % 7 == 3) begin
+          symbols = symbols + $urandom_range(1, 12);
+        end
+      end
+      queue_frame(descriptor, symbols, -1, 0.0);
+      if (chk.verbose) begin
+        info($sformatf("frame %0d for dwell %0d at unit %0d: modcod %0d, %s, %0d units, %0d symbols", frames_generated - 1,
+                       traffic_dwell, position, descriptor[4:0], descriptor[5] ? "short" : "normal",
+                       1 + payload_slots(descriptor[4:0], descriptor[5]), symbols));
+      end
+      position += 1 + payload_slots(descriptor[4:0], descriptor[5]);
+    end
+    traffic_unit  = finish;
+    traffic_entry = next_entry(value, traffic_entry);
+    traffic_dwell++;
+  endtask
+
+  initial begin
+    forever begin
+      @(posedge clk_tx);
+      if (traffic_on && traffic_dwell < traffic_stop_dwell && traffic_unit < chk.unit + traffic_ahead) begin
+        traffic_plan_dwell();
+      end
+    end
+  end
+
+  // ==========================================================================
+  // East port
+  // ==========================================================================
+
+  bit     east_monitor_on    = 1'b0;
+  bit     expect_quiet       = 1'b0;
+  bit     strobe_auto        = 1'b0;
+  int     strobe_gap_min     = 2;
+  int     strobe_gap_max     = 12;
+  int     strobe_width_max   = 3;
+  bit     start_pending      = 1'b0;
+  longint start_cycle        = 0;
+  int     idle_cycles        = 0;
+  bit     late_start_allowed = 1'b0;
+  int     hop_worst          = -1;
+  int     hop_count          = 0;
+  int     late_starts        = 0;
+  int     strobes_ignored    = 0;
+
+  // Called just after a rising clk_tx edge.
+  task automatic send_strobe(int kind, int width);
+    #SKEW;
+    hop_strobe = 1'b1;
+    if (kind == STROBE_START) begin
+      start_pending = 1'b1;
+      start_cycle   = tx_cycles + 1;
+    end else begin
+      strobes_ignored++;
+    end
+    repeat (width) @(posedge clk_tx);
+    #SKEW;
+    hop_strobe = 1'b0;
+  endtask
+
+  initial begin
+    int gap;
+    hop_strobe = 1'b0;
+    gap = 4;
+    forever begin
+      @(posedge clk_tx);
+      if (strobe_auto && !start_pending && !chk.in_dwell && idle_cycles >= gap) begin
+        send_strobe(STROBE_START, $urandom_range(1, strobe_width_max));
+        gap = $urandom_range(strobe_gap_min, strobe_gap_max);
+      end
+    end
+  end
+
+  always @(posedge clk_tx) begin
+    int latency;
+    if (east_monitor_on) begin
+      chk.tx_cycle(tx_valid, tx_dwell, tx_keep, tx_data, tx_cycles, $realtime);
+      if (tx_valid && expect_quiet) begin
+        fail("a beat left the east port while the output was not armed");
+      end
+      if (tx_valid && tx_dwell) begin
+        if (!start_pending) begin
+          fail("a dwell started without a hop strobe");
+        end else begin
+          latency = int'(tx_cycles - start_cycle);
+          start_pending = 1'b0;
+          if (latency <= HOP_LIMIT) begin
+            hop_count++;
+            if (latency > hop_worst) begin
+              hop_worst = latency;
+            end
+          end else if (late_start_allowed) begin
+            late_starts++;
+          end else begin
+            hop_count++;
+            hop_worst = latency;
+            fail($sformatf("dwell %0d started %0d clk_tx cycles after its strobe", chk.dwell_count - 1, latency));
+          end
+        end
+      end
+      if (chk.in_dwell) begin
+        idle_cycles = 0;
+      end else begin
+        idle_cycles++;
+      end
+    end
+  end
+
+  // Ports behind a reset: no transfer once the reset has passed its
+  // synchronizer, and no output beat once a held core reset has reached the
+  // output side (the 40 ns minimum covers every synchronizer).
+  int      tx_reset_cycles   = 0;
+  int      core_reset_cycles = 0;
+  realtime core_reset_fell   = 0.0;
+
+  always @(negedge rst_core_n) begin
+    core_reset_fell = $realtime;
+  end
+
+  always @(posedge clk_tx) begin
+    tx_reset_cycles = rst_tx_n ? 0 : tx_reset_cycles + 1;
+    if (tx_valid && tx_reset_cycles > 6) begin
+      fail($sformatf("tx_valid is high %0d clk_tx cycles into rst_tx_n", tx_reset_cycles));
+    end
+    if (tx_valid && !rst_core_n && $realtime - core_reset_fell > 40.0) begin
+      fail("tx_valid is high 40 ns into rst_core_n");
+    end
+  end
+
+  // Set by the runs while CTRL.ENABLE is known to be low
+  bit west_closed_expected = 1'b0;
+
+  always @(posedge clk_core) begin
+    core_reset_cycles = rst_core_n ? 0 : core_reset_cycles + 1;
+    if (west_closed_expected && (sym_tready || desc_ready)) begin
+      fail($sformatf("sym_tready %b, desc_ready %b with CTRL.ENABLE low", sym_tready, desc_ready));
+    end
+    if ((sym_tready || desc_ready) && core_reset_cycles > 6) begin
+      fail($sformatf("sym_tready %b, desc_ready %b, %0d cycles into rst_core_n", sym_tready, desc_ready,
+                     core_reset_cycles));
+    end
+  end
+
+  bit irq_seen = 1'b0;
+
+  always @(posedge hclk) begin
+    if (ahb_hresetn && ahb_irq) begin
+      irq_seen = 1'b1;
+    end
+  end
+
+  // ==========================================================================
+  // Waiting
+  // ==========================================================================
+
+  task automatic wait_dwells(longint count, realtime limit, string what);
+    realtime give_up_at;
+    give_up_at = $realtime + limit;
+    while (chk.dwells_done < count) begin
+      if ($realtime > give_up_at) begin
+        fail($sformatf("%s: %0d dwells done after %0.0f ns, %0d expected", what, chk.dwells_done, limit, count));
+        finish_run();
+      end
+      #10.0;
+    end
+  endtask
+
+  task automatic wait_dwell_started(longint count, realtime limit, string what);
+    realtime give_up_at;
+    give_up_at = $realtime + limit;
+    while (chk.dwells_started < count || !chk.in_dwell) begin
+      if ($realtime > give_up_at) begin
+        fail($sformatf("%s: %0d dwells started after %0.0f ns, %0d expected", what, chk.dwells_started, limit,
+                       count));
+        finish_run();
+      end
+      #5.0;
+    end
+  endtask
+
+  task automatic wait_core_out_of_reset(string what);
+    logic [31:0] value;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      reg_read(ADDR_HSTATUS, value);
+      if (!value[0]) begin
+        return;
+      end
+    end
+    fail($sformatf("%s: HSTATUS still shows the core in reset", what));
+  endtask
+
+  task automatic wait_armed(bit armed, string what);
+    logic [31:0] value;
+    for (int attempt = 0; attempt < 40; attempt++) begin
+      reg_read(ADDR_STATUS, value);
+      if (value[STATUS_ARMED] == armed) begin
+        return;
+      end
+    end
+    fail($sformatf("%s: STATUS.ARMED did not become %0d", what, armed));
+  endtask
+
+  // Waits give_up_at the packer has stalled on a full output FIFO, so DWELL_SEQ is
+  // steady, and returns it.
+  task automatic steady_dwell_seq(output int seq_value);
+    logic [31:0] first;
+    logic [31:0] second;
+    for (int attempt = 0; attempt < 20; attempt++) begin
+      reg_read(ADDR_DWELL_SEQ, first);
+      #200.0;
+      reg_read(ADDR_DWELL_SEQ, second);
+      if (first == second) begin
+        seq_value = int'(first[7:0]);
+        return;
+      end
+    end
+    fail("DWELL_SEQ never settled with the strobes stopped");
+    seq_value = int'(second[7:0]);
+  endtask
+
+  // ==========================================================================
+  // Host sequences
+  // ==========================================================================
+
+  task automatic power_on_reset(realtime core_ns, realtime tx_ns, int ahb_cycles);
+    rst_core_n  = 1'b0;
+    rst_tx_n    = 1'b0;
+    ahb_hresetn = 1'b0;
+    fork
+      begin
+        #(core_ns);
+        rst_core_n = 1'b1;
+      end
+      begin
+        #(tx_ns);
+        rst_tx_n = 1'b1;
+      end
+      begin
+        repeat (ahb_cycles) @(posedge hclk);
+        #SKEW;
+        ahb_hresetn = 1'b1;
+      end
+    join
+  endtask
+
+  // Clears RESTART and checks that the interrupt follows.
+  task automatic clear_irq(logic [31:0] bits);
+    logic [31:0] status;
+    logic [31:0] enable;
+    reg_write(ADDR_IRQ_STATUS, bits);
+    reg_read(ADDR_IRQ_STATUS, status);
+    reg_read(ADDR_IRQ_ENABLE, enable);
+    repeat (2) @(posedge hclk);
+    if (ahb_irq != |(status & enable & 32'h1F)) begin
+      fail($sformatf("ahb_irq is %b with IRQ_STATUS 0x%02h and IRQ_ENABLE 0x%02h", ahb_irq, status, enable));
+    end
+  endtask
+
+  task automatic check_irq_pin(string what);
+    logic [31:0] status;
+    logic [31:0] enable;
+    reg_read(ADDR_IRQ_STATUS, status);
+    reg_read(ADDR_IRQ_ENABLE, enable);
+    repeat (2) @(posedge hclk);
+    if (ahb_irq != |(status & enable & 32'h1F)) begin
+      fail($sformatf("%s: ahb_irq is %b with IRQ_STATUS 0x%02h and IRQ_ENABLE 0x%02h", what, ahb_irq, status, enable));
+    end
+  endtask
+
+  // Swap while the packer is not running: at once.
+  task automatic swap_now();
+    logic [31:0] status;
+    logic [31:0] control;
+    reg_read(ADDR_STATUS, status);
+    if (status[STATUS_RUNNING]) begin
+      fail("swap_now called while the packer runs");
+    end
+    reg_write(ADDR_CTRL, 32'h2);
+    reg_read(ADDR_STATUS, status);
+    reg_read(ADDR_CTRL, control);
+    if (status[STATUS_PENDING] || control[CTRL_SWAP]) begin
+      fail($sformatf("a swap while not running is still pending (STATUS 0x%02h, CTRL 0x%02h)", status, control));
+    end
+    if (status[STATUS_PAGE] == active_page[0]) begin
+      fail($sformatf("a swap while not running left ACTIVE_PAGE at %0d", status[STATUS_PAGE]));
+    end
+    active_page = 1 - active_page;
+  endtask
+
+  // Programs a plan into the shadow page and makes it active before ENABLE.
+  task automatic load_plan(plan_page_t page, int entries);
+    plan_write_page(page, entries);
+    swap_now();
+    plan_check(1'b0, 0, entries, "plan after the swap");
+  endtask
+
+  // The first strobe waits until the input has filled the buffer or has all
+  // gone in, so that the first dwells find their frames.
+  task automatic start_strobes();
+    for (int cycle = 0; cycle < 20000; cycle++) begin
+      @(posedge clk_core);
+      if (sym_tvalid && !sym_tready) begin
+        break;
+      end
+      if (data_jobs.size() == 0 && descriptor_jobs.size() == 0 && !sym_tvalid && !desc_valid) begin
+        break;
+      end
+    end
+    #100.0;
+    strobe_auto = 1'b1;
+  endtask
+
+  // The host sets ENABLE with the strobes stopped; the first strobe after it
+  // releases dwell 0.
+  task automatic enable_output(int resync);
+    chk.start_epoch(plan_mem[active_page], sf_config, resync);
+    expect_quiet  = 1'b0;
+    start_pending = 1'b0;
+    idle_cycles   = 0;
+    west_closed_expected = 1'b0;
+    reg_write(ADDR_CTRL, 32'h1);
+    wait_armed(1'b1, "enable");
+    reg_expect(ADDR_STATUS, 32'h9, 32'h9, "STATUS after ENABLE");
+  endtask
+
+  task automatic bring_up(plan_page_t page, int entries, logic [31:0] irq_enable);
+    chk.set_sf_config(sf_config);
+    wait_core_out_of_reset("bring-up");
+    west_closed_expected = 1'b1;
+    reg_expect(ADDR_ID, 32'hFFFF_FFFF, ID_VALUE, "ID");
+    load_plan(page, entries);
+    reg_write(ADDR_SF_CONFIG, {16'h0, sf_config});
+    reg_expect(ADDR_SF_CONFIG, 32'h0FFF, {16'h0, sf_config}, "SF_CONFIG");
+    reg_write(ADDR_IRQ_ENABLE, irq_enable);
+    clear_irq(32'h1F);
+    west_monitor_on = 1'b1;
+    east_monitor_on = 1'b1;
+  endtask
+
+  // Final register checks of a run without restarts.
+  task automatic check_counters(int drops, int fills, bit underruns_allowed, string what);
+    logic [31:0] value;
+    reg_expect(ADDR_DROP_COUNT, 32'hFFFF, 32'(drops), {what, ": DROP_COUNT"});
+    reg_expect(ADDR_FILL_COUNT, 32'hFFFF, 32'(fills), {what, ": FILL_COUNT"});
+    if (!underruns_allowed) begin
+      reg_expect(ADDR_UNDER_COUNT, 32'hFFFF, 32'h0, {what, ": UNDER_COUNT"});
+    end
+    reg_read(ADDR_SF_COUNT, value);
+    if (value[15:0] != 16'(chk.superframes_started) && value[15:0] != 16'(chk.superframes_started + 1)) begin
+      fail($sformatf("%s: SF_COUNT is %0d, the port showed %0d superframes", what, value[15:0],
+                     chk.superframes_started));
+    end
+    reg_read(ADDR_DWELL_SEQ, value);
+    if (chk.dwell_count > 0 && value[7:0] != 8'((chk.dwell_count - 1) % 256) && value[7:0] != 8'(chk.dwell_count % 256)) begin
+      fail($sformatf("%s: DWELL_SEQ is %0d, the port is at dwell %0d", what, value[7:0], chk.dwell_count - 1));
+    end
+  endtask
+
+  // ==========================================================================
+  // Plans
+  // ==========================================================================
+
+  function automatic plan_page_t workload_plan();
+    plan_page_t page;
+    page    = empty_page();
+    page[0] = make_entry(8'd10, 18'd1234, 16'd48, 1'b0);
+    page[1] = make_entry(8'd11, 18'd77777, 16'd45, 1'b0);
+    page[2] = make_entry(8'd12, 18'd262142, 16'd400, 1'b0);
+    page[3] = make_entry(8'd13, 18'd0, 16'd4, 1'b0);
+    page[4] = make_entry(8'd10, 18'd5, 16'd197, 1'b0);
+    page[5] = make_entry(8'd14, 18'd131071, 16'd161, 1'b0);
+    page[6] = make_entry(8'd15, 18'd200000, 16'd2, 1'b0);
+    page[7] = make_entry(8'd16, 18'd3, 16'd323, 1'b1);
+    return page;
+  endfunction
+
+  // ==========================================================================
+  // Run: workload
+  // ==========================================================================
+
+  task automatic run_workload();
+    plan_page_t page;
+    page = workload_plan();
+    deadline = 150000.0;
+    power_on_reset(100.0, 100.0, 4);
+    bring_up(page, 8, 32'h1F);
+    traffic_restart(page);
+    traffic_normals = 1'b1;
+    traffic_gap_percent = 5;
+    traffic_stop_dwell  = 10;
+    traffic_on = 1'b1;
+    while (frames_generated < 6) begin
+      @(posedge clk_core);
+    end
+
+    // The first burst into the empty buffer is measured, and the strobes
+    // start once it has filled the buffer.
+    measure_armed = 1'b1;
+    enable_output(0);
+    for (int cycle = 0; cycle < 20000 && !measure_done; cycle++) begin
+      @(posedge clk_core);
+    end
+    strobe_auto = 1'b1;
+    wait_dwells(3, 20000.0, "workload start");
+    west_pause_percent = 3;
+    west_pause_cycles  = 12;
+    desc_gap_percent   = 5;
+    wait_dwells(12, 100000.0, "workload");
+    strobe_auto = 1'b0;
+    #500.0;
+
+    if (!measure_done) begin
+      fail("the first input burst was not measured");
+    end
+    if (chk.pending_frames() != 0) begin
+      fail($sformatf("%0d frames are still queued at the end", chk.pending_frames()));
+    end
+    if (chk.frames_sent != frames_generated) begin
+      fail($sformatf("%0d frames generated, %0d sent", frames_generated, chk.frames_sent));
+    end
+    if (chk.frames_dropped != 0 || chk.frames_filled != 0 || chk.underrun_cycles != 0) begin
+      fail($sformatf("drops %0d, fills %0d, underrun cycles %0d in the workload", chk.frames_dropped,
+                     chk.frames_filled, chk.underrun_cycles));
+    end
+    check_counters(0, 0, 1'b0, "workload");
+    reg_expect(ADDR_IRQ_STATUS, 32'h1F, 32'h0, "workload IRQ_STATUS");
+    check_irq_pin("workload");
+    $display("FIGURE sym_beats_per_cycle %0.4f", (measure_cycles == 0) ? 0.0 : real'(measure_beats) / real'(measure_cycles));
+    $display("FIGURE tx_beats_per_cycle %0.4f", chk.tx_beats_per_cycle());
+    info($sformatf("first burst: %0d beats in %0d cycles; dwells: %0d beats in %0d cycles; %0d frames, %0d dummies",
+                   measure_beats, measure_cycles, chk.dwell_beats, chk.dwell_cycles, chk.frames_sent, chk.dummies));
+  endtask
+
+  // ==========================================================================
+  // Run: long frames back to back over a whole superframe
+  // ==========================================================================
+
+  task automatic run_longframes();
+    plan_page_t page;
+    page    = empty_page();
+    page[0] = make_entry(8'd7, 18'd4242, 16'd6640, 1'b0);
+    page[1] = make_entry(8'd8, 18'd99, 16'd100, 1'b1);
+    deadline = 400000.0;
+    power_on_reset(100.0, 100.0, 4);
+    bring_up(page, 2, 32'h1F);
+    for (int frame = 0; frame < 18; frame++) begin
+      queue_frame(make_descriptor(5'($urandom_range(1, 11)), 1'b0, 1'b0, 8'd7, 8'd0), 32400, -1, 0.0);
+    end
+    queue_frame(make_descriptor(5'd25, 1'b1, 1'b0, 8'd8, 8'd1), 3240, -1, 0.0);
+    queue_frame(make_descriptor(5'd27, 1'b1, 1'b1, 8'd8, 8'd1), 3240, -1, 0.0);
+    enable_output(0);
+
+    // The first strobe waits for a full buffer, so the first frame is eligible
+    // at unit 8.
+    for (int cycle = 0; cycle < 20000 && sym_tready; cycle++) begin
+      @(posedge clk_core);
+    end
+    #100.0;
+    strobe_auto = 1'b1;
+    wait_dwells(2, 300000.0, "long frames");
+    strobe_auto = 1'b0;
+    #200.0;
+
+    if (chk.frames_sent != 20) begin
+      fail($sformatf("%0d frames sent, 20 expected", chk.frames_sent));
+    end
+    if (chk.dummies_between_frames != 0) begin
+      fail($sformatf("%0d dummy frames between back-to-back long frames", chk.dummies_between_frames));
+    end
+    // 6640 - 8 - 18 x 361 = 134 units in the first superframe, 100 - 8 - 2 x 37 = 18 in the second
+    if (chk.dummies_per_dwell.size() < 2 || chk.dummies_per_dwell[0] != 134 || chk.dummies_per_dwell[1] != 18) begin
+      fail($sformatf("dummy frames per dwell %p, 134 and 18 expected", chk.dummies_per_dwell));
+    end
+    if (chk.pilot_blocks != 415 + 6) begin
+      fail($sformatf("%0d pilot blocks, 421 expected", chk.pilot_blocks));
+    end
+    if (chk.superframes_started != 2 || chk.sf_headers_done != 2) begin
+      fail($sformatf("%0d superframes started, %0d headers, 2 expected", chk.superframes_started, chk.sf_headers_done));
+    end
+    check_counters(0, 0, 1'b0, "long frames");
+  endtask
+
+  // ==========================================================================
+  // Run: drops, and a swap whose new page lacks the last dwell's beam
+  // ==========================================================================
+
+  task automatic run_drops();
+    plan_page_t page;
+    plan_page_t next_page;
+    int         seq_value;
+    int         sent_wanted [$];
+    int         dropped_wanted [$];
+    logic [31:0] value;
+    page    = empty_page();
+    page[0] = make_entry(8'd1, 18'd100, 16'd8, 1'b0);
+    page[1] = make_entry(8'd2, 18'd200, 16'd36, 1'b0);
+    page[2] = make_entry(8'd3, 18'd300, 16'd80, 1'b0);
+    page[3] = make_entry(8'd4, 18'd400, 16'd60, 1'b0);
+    page[4] = make_entry(8'd5, 18'd500, 16'd140, 1'b0);
+    page[5] = make_entry(8'd6, 18'd600, 16'd80, 1'b0);
+    page[6] = make_entry(8'd7, 18'd700, 16'd80, 1'b0);
+    page[7] = make_entry(8'd8, 18'd800, 16'd80, 1'b1);
+    next_page    = empty_page();
+    next_page[0] = make_entry(8'd20, 18'd777, 16'd60, 1'b0);
+    next_page[1] = make_entry(8'd21, 18'd888, 16'd40, 1'b1);
+    deadline = 200000.0;
+    power_on_reset(100.0, 100.0, 4);
+    bring_up(page, 8, 32'h01);
+    plan_write_page(next_page, 2);
+
+    // Frame 0 misses dwell 1 by one unit.
+    queue_frame(make_descriptor(SHORT_32APSK, 1'b1, 1'b0, 8'd2, 8'd1), 3240, -1, 0.0);
+    // Frame 1 goes in dwell 2.
+    queue_frame(make_descriptor(5'd25, 1'b1, 1'b0, 8'd3, 8'd2), 3240, -1, 0.0);
+    // Frame 2 is longer than every dwell of beam 4.
+    queue_frame(make_descriptor(5'd2, 1'b1, 1'b0, 8'd4, 8'd3), 8100, -1, 0.0);
+    // Frame 3 names a beam that dwell 4 does not carry; frame 4 goes in dwell 4.
+    queue_frame(make_descriptor(5'd26, 1'b1, 1'b0, 8'd9, 8'd4), 3240, -1, 0.0);
+    queue_frame(make_descriptor(5'd27, 1'b1, 1'b1, 8'd5, 8'd4), 3240, -1, 0.0);
+    // Frame 5 has an invalid MODCOD; frame 6 goes in dwell 5.
+    queue_frame(make_descriptor(5'd29, 1'b1, 1'b0, 8'd6, 8'd5), 40, -1, 0.0);
+    queue_frame(make_descriptor(5'd28, 1'b1, 1'b0, 8'd6, 8'd5), 3240, -1, 0.0);
+    // Frames 7 and 8 are late for beam 2; frame 9 goes in dwell 6.
+    queue_frame(make_descriptor(5'd24, 1'b1, 1'b0, 8'd2, 8'd1), 3240, -1, 0.0);
+    queue_frame(make_descriptor(5'd24, 1'b1, 1'b0, 8'd2, 8'd1), 3240, -1, 0.0);
+    queue_frame(make_descriptor(5'd24, 1'b1, 1'b1, 8'd7, 8'd6), 3240, -1, 0.0);
+    // Frames 10 and 11 belong to the old page's last dwell, frame 12 to the new page.
+    queue_frame(make_descriptor(5'd24, 1'b1, 1'b0, 8'd8, 8'd7), 3240, -1, 0.0);
+    queue_frame(make_descriptor(5'd24, 1'b1, 1'b1, 8'd8, 8'd7), 3240, -1, 0.0);
+    queue_frame(make_descriptor(5'd24, 1'b1, 1'b0, 8'd20, 8'd8), 3240, -1, 0.0);
+    sent_wanted    = '{1, 4, 6, 9, 10, 11, 12};
+    dropped_wanted = '{0, 2, 3, 5, 7, 8};
+
+    enable_output(0);
+    start_strobes();
+
+    // Swap while the packer waits inside dwell 6
+    wait_dwells(6, 40000.0, "drops");
+    strobe_auto = 1'b0;
+    steady_dwell_seq(seq_value);
+    if (seq_value != 6) begin
+      fail($sformatf("DWELL_SEQ is %0d with the port waiting for dwell 6", seq_value));
+    end
+    reg_write(ADDR_CTRL, 32'h3);
+    reg_expect(ADDR_DWELL_SEQ, 32'hFF, 32'(seq_value), "DWELL_SEQ across the swap request");
+    chk.schedule_swap(plan_mem[1 - active_page], chk.packer_dwell(seq_value) + 2);
+    reg_expect(ADDR_CTRL, 32'h3, 32'h3, "CTRL with a swap pending");
+    reg_expect(ADDR_STATUS, 32'h7, {29'h0, active_page[0], 2'b11}, "STATUS with a swap pending");
+    expect_error(1'b1, ADDR_SHADOW + 16'h0010, 3'b010, "shadow write while a swap is pending");
+    strobe_auto = 1'b1;
+
+    wait_dwells(10, 40000.0, "drops after the swap");
+    strobe_auto = 1'b0;
+    #300.0;
+    reg_read(ADDR_STATUS, value);
+    if (value[STATUS_PENDING] || value[STATUS_PAGE] == active_page[0]) begin
+      fail($sformatf("STATUS 0x%02h after the swap", value));
+    end else begin
+      active_page = 1 - active_page;
+    end
+    plan_check(1'b0, 0, 2, "new active page");
+    plan_check(1'b1, 0, 8, "old page now shadow");
+
+    if (!same_numbers(chk.sent_numbers, sent_wanted)) begin
+      fail($sformatf("frames sent %p, expected %p", chk.sent_numbers, sent_wanted));
+    end
+    if (!same_numbers(chk.dropped_numbers, dropped_wanted)) begin
+      fail($sformatf("frames dropped %p, expected %p", chk.dropped_numbers, dropped_wanted));
+    end
+    if (chk.swaps_taken != 1) begin
+      fail("the swap did not reach the east port at dwell 8");
+    end
+    if (!irq_seen || !ahb_irq) begin
+      fail($sformatf("ahb_irq after the drops: seen %b, now %b", irq_seen, ahb_irq));
+    end
+    reg_expect(ADDR_IRQ_STATUS, 32'h1F, 32'h01, "IRQ_STATUS after the drops");
+    check_counters(6, 0, 1'b0, "drops");
+    clear_irq(32'h01);
+    if (ahb_irq) begin
+      fail("ahb_irq stays high after DROP is cleared");
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: plan access, register errors and swaps
+  // ==========================================================================
+
+  task automatic check_byte_access();
+    logic [31:0] value;
+    logic [63:0] wanted;
+    int          entry;
+    entry = 200;
+
+    // Words, then bytes over them, then halfwords
+    plan_store(11'(8 * entry), 3'b010, 32'h8765_4321);
+    plan_store(11'(8 * entry + 4), 3'b010, 32'hFEDC_BA98);
+    plan_store(11'(8 * entry + 1), 3'b000, 32'h0000_00A1);
+    plan_store(11'(8 * entry + 6), 3'b000, 32'h0000_00B6);
+    plan_store(11'(8 * entry + 2), 3'b001, 32'h0000_C3C2);
+    plan_store(11'(8 * entry + 4), 3'b001, 32'h0000_D5D4);
+    plan_store(11'(8 * entry + 7), 3'b000, 32'h0000_00E7);
+    plan_check(1'b1, entry, 1, "bytes and halfwords");
+    wanted = 64'hE7B6_D5D4_C3C2_A121;
+    if (plan_mem[1 - active_page][entry] != wanted) begin
+      fail($sformatf("host copy of entry %0d is %h, expected %h", entry, plan_mem[1 - active_page][entry], wanted));
+    end
+
+    // Every byte by itself, reserved bits included
+    for (int index = 0; index < 8; index++) begin
+      plan_store(11'(8 * (entry + 1) + index), 3'b000, 32'(8'h11 * (index + 1)));
+    end
+    plan_check(1'b1, entry + 1, 1, "single bytes");
+
+    // Byte and halfword reads
+    for (int index = 0; index < 8; index++) begin
+      ahb_read_sized(ADDR_SHADOW + 16'(8 * entry + index), 3'b000, value);
+      if (value[8 * (index % 4) +: 8] != wanted[8 * index +: 8]) begin
+        fail($sformatf("byte read %0d of entry %0d is 0x%02h, expected 0x%02h", index, entry,
+                       value[8 * (index % 4) +: 8], wanted[8 * index +: 8]));
+      end
+    end
+    for (int index = 0; index < 8; index += 2) begin
+      ahb_read_sized(ADDR_SHADOW + 16'(8 * entry + index), 3'b001, value);
+      if (value[8 * (index % 4) +: 16] != wanted[8 * index +: 16]) begin
+        fail($sformatf("halfword read %0d of entry %0d is 0x%04h, expected 0x%04h", index, entry,
+                       value[8 * (index % 4) +: 16], wanted[8 * index +: 16]));
+      end
+    end
+  endtask
+
+  task automatic ahb_read_sized(logic [15:0] address, logic [2:0] size, output logic [31:0] value);
+    bit error_seen;
+    int waits;
+    ahb_transfer(1'b0, address, size, 32'h0, value, error_seen, waits);
+    if (error_seen) begin
+      fail($sformatf("read of 0x%04h, size %0d, got ERROR", address, size));
+    end
+  endtask
+
+  task automatic check_register_errors();
+    logic [31:0] value;
+    bit          error_seen;
+    int          waits;
+
+    // hclk-side registers answer at once
+    ahb_transfer(1'b0, ADDR_ID, 3'b010, 32'h0, value, error_seen, waits);
+    if (error_seen || value != ID_VALUE || waits != 0) begin
+      fail($sformatf("ID read: 0x%08h, error %b, %0d wait states", value, error_seen, waits));
+    end
+    ahb_transfer(1'b0, ADDR_HSTATUS, 3'b010, 32'h0, value, error_seen, waits);
+    if (error_seen || value[0] || waits != 0) begin
+      fail($sformatf("HSTATUS read: 0x%08h, error %b, %0d wait states", value, error_seen, waits));
+    end
+
+    // Unmapped
+    expect_error(1'b0, 16'h0008, 3'b010, "unmapped");
+    expect_error(1'b1, 16'h000C, 3'b010, "unmapped");
+    expect_error(1'b0, 16'h0038, 3'b010, "unmapped");
+    expect_error(1'b1, 16'h0100, 3'b010, "unmapped");
+    expect_error(1'b0, 16'h0FFC, 3'b010, "unmapped");
+    expect_error(1'b0, 16'h2000, 3'b010, "unmapped");
+    expect_error(1'b1, 16'hFFFC, 3'b010, "unmapped");
+
+    // Not a word
+    expect_error(1'b0, ADDR_ID, 3'b000, "byte read of ID");
+    expect_error(1'b0, ADDR_CTRL, 3'b000, "byte read of CTRL");
+    expect_error(1'b1, ADDR_IRQ_ENABLE, 3'b001, "halfword write of IRQ_ENABLE");
+    expect_error(1'b1, ADDR_SF_CONFIG + 16'h1, 3'b000, "byte write into SF_CONFIG");
+
+    // Read-only
+    expect_error(1'b1, ADDR_ID, 3'b010, "write to ID");
+    expect_error(1'b1, ADDR_HSTATUS, 3'b010, "write to HSTATUS");
+    expect_error(1'b1, ADDR_STATUS, 3'b010, "write to STATUS");
+    expect_error(1'b1, ADDR_DROP_COUNT, 3'b010, "write to DROP_COUNT");
+    expect_error(1'b1, ADDR_FILL_COUNT, 3'b010, "write to FILL_COUNT");
+    expect_error(1'b1, ADDR_UNDER_COUNT, 3'b010, "write to UNDER_COUNT");
+    expect_error(1'b1, ADDR_SF_COUNT, 3'b010, "write to SF_COUNT");
+    expect_error(1'b1, ADDR_DWELL_SEQ, 3'b010, "write to DWELL_SEQ");
+    expect_error(1'b1, ADDR_ACTIVE, 3'b010, "write to the active page");
+    expect_error(1'b1, ADDR_ACTIVE + 16'h07FD, 3'b000, "byte write to the active page");
+
+    // The refused writes changed nothing
+    reg_expect(ADDR_SF_CONFIG, 32'hFFFF_FFFF, 32'h0, "SF_CONFIG after refused writes");
+    reg_expect(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h04, "IRQ_ENABLE after refused writes");
+
+    // IDLE and BUSY
+    check_idle_transfer(2'b00);
+    check_idle_transfer(2'b01);
+    reg_expect(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h04, "IRQ_ENABLE after IDLE and BUSY transfers");
+  endtask
+
+  task automatic run_swap();
+    plan_page_t  first_page;
+    plan_page_t  second_page;
+    int          seq_value;
+    logic [31:0] value;
+    deadline = 100000.0;
+    power_on_reset(100.0, 100.0, 4);
+    chk.set_sf_config(sf_config);
+    wait_core_out_of_reset("swap");
+
+    // Reset values
+    reg_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after reset");
+    reg_expect(ADDR_STATUS, 32'hF, 32'h0, "STATUS after reset");
+    reg_expect(ADDR_IRQ_STATUS, 32'h1F, 32'h04, "IRQ_STATUS after reset");
+    reg_expect(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h04, "IRQ_ENABLE after reset");
+    reg_expect(ADDR_DROP_COUNT, 32'hFFFF_FFFF, 32'h0, "DROP_COUNT after reset");
+    reg_expect(ADDR_FILL_COUNT, 32'hFFFF_FFFF, 32'h0, "FILL_COUNT after reset");
+    reg_expect(ADDR_UNDER_COUNT, 32'hFFFF_FFFF, 32'h0, "UNDER_COUNT after reset");
+    reg_expect(ADDR_SF_CONFIG, 32'hFFFF_FFFF, 32'h0, "SF_CONFIG after reset");
+    reg_expect(ADDR_SF_COUNT, 32'hFFFF_FFFF, 32'h0, "SF_COUNT after reset");
+    reg_expect(ADDR_DWELL_SEQ, 32'hFFFF_FFFF, 32'h0, "DWELL_SEQ after reset");
+    repeat (4) @(posedge hclk);
+    if (!ahb_irq) begin
+      fail("ahb_irq is low after reset with RESTART set and enabled");
+    end
+
+    // IRQ_STATUS clears only the bits written as one.
+    reg_write(ADDR_IRQ_STATUS, 32'h1B);
+    reg_expect(ADDR_IRQ_STATUS, 32'h1F, 32'h04, "IRQ_STATUS after writing ones to the clear bits");
+    reg_write(ADDR_IRQ_ENABLE, 32'h1B);
+    repeat (4) @(posedge hclk);
+    if (ahb_irq) begin
+      fail("ahb_irq is high with RESTART set and masked");
+    end
+    reg_write(ADDR_IRQ_ENABLE, 32'h04);
+    repeat (4) @(posedge hclk);
+    if (!ahb_irq) begin
+      fail("ahb_irq is low with RESTART set and enabled");
+    end
+    reg_write(ADDR_IRQ_STATUS, 32'h04);
+    reg_expect(ADDR_IRQ_STATUS, 32'h1F, 32'h00, "IRQ_STATUS after clearing RESTART");
+    repeat (4) @(posedge hclk);
+    if (ahb_irq) begin
+      fail("ahb_irq is high with IRQ_STATUS clear");
+    end
+    reg_write(ADDR_SF_CONFIG, 32'h0000_0ABC);
+    reg_expect(ADDR_SF_CONFIG, 32'h0FFF, 32'h0ABC, "SF_CONFIG written");
+    reg_write(ADDR_SF_CONFIG, 32'h0);
+
+    check_register_errors();
+    check_byte_access();
+
+    // First page
+    first_page    = empty_page();
+    first_page[0] = make_entry(8'd30, 18'd11, 16'd60, 1'b0);
+    first_page[1] = make_entry(8'd31, 18'd12, 16'd12, 1'b0);
+    first_page[2] = make_entry(8'd32, 18'd13, 16'd9, 1'b1);
+    first_page[3] = 64'hFFFF_F800_0000_0000;
+    second_page    = empty_page();
+    second_page[0] = make_entry(8'd40, 18'd262000, 16'd47, 1'b0);
+    second_page[1] = make_entry(8'd41, 18'd4000, 16'd45, 1'b1);
+    second_page[2] = 64'hABCD_E800_0000_0000;
+    load_plan(first_page, 4);
+    plan_check(1'b0, 200, 2, "byte-written entries in the active page");
+    plan_write_page(second_page, 3);
+    reg_write(ADDR_SF_CONFIG, {16'h0, sf_config});
+    reg_write(ADDR_IRQ_ENABLE, 32'h1F);
+    clear_irq(32'h1F);
+    west_monitor_on = 1'b1;
+    east_monitor_on = 1'b1;
+    queue_frame(make_descriptor(5'd24, 1'b1, 1'b1, 8'd30, 8'd0), 3240, -1, 0.0);
+    queue_frame(make_descriptor(5'd28, 1'b1, 1'b0, 8'd40, 8'd6), 3240, -1, 0.0);
+    enable_output(0);
+    start_strobes();
+
+    // Swap requested while the packer waits in dwell 3, the second round's
+    // entry 0, so dwell 4 (entry 1) is fetched from the old page and dwell 6
+    // is the new page's entry 0.
+    wait_dwells(3, 20000.0, "swap");
+    strobe_auto = 1'b0;
+    steady_dwell_seq(seq_value);
+    if (seq_value != 3) begin
+      fail($sformatf("DWELL_SEQ is %0d with the port waiting for dwell 3", seq_value));
+    end
+    reg_write(ADDR_CTRL, 32'h3);
+    chk.schedule_swap(plan_mem[1 - active_page], chk.packer_dwell(seq_value) + 2);
+    reg_expect(ADDR_STATUS, 32'h2, 32'h2, "STATUS.SWAP_PENDING");
+    expect_error(1'b1, ADDR_SHADOW + 16'h0008, 3'b010, "shadow word write while a swap is pending");
+    expect_error(1'b1, ADDR_SHADOW + 16'h0011, 3'b000, "shadow byte write while a swap is pending");
+    plan_check(1'b1, 0, 3, "shadow read while a swap is pending");
+    expect_error(1'b1, ADDR_ACTIVE + 16'h0008, 3'b010, "active page write while a swap is pending");
+    strobe_auto = 1'b1;
+
+    wait_dwells(9, 40000.0, "swap taken");
+    strobe_auto = 1'b0;
+    #300.0;
+    reg_read(ADDR_STATUS, value);
+    if (value[STATUS_PENDING] || value[STATUS_PAGE] == active_page[0]) begin
+      fail($sformatf("STATUS 0x%02h after the swap", value));
+    end else begin
+      active_page = 1 - active_page;
+    end
+    reg_expect(ADDR_CTRL, 32'h3, 32'h1, "CTRL after the swap");
+    plan_check(1'b0, 0, 3, "active page after the swap");
+    plan_check(1'b1, 0, 4, "shadow page after the swap");
+    if (chk.swaps_taken != 1) begin
+      fail("the new page's first dwell did not reach the port as dwell 6");
+    end
+    if (chk.frames_sent != 2) begin
+      fail($sformatf("%0d frames sent, 2 expected", chk.frames_sent));
+    end
+    check_counters(0, 0, 1'b0, "swap");
+  endtask
+
+  // ==========================================================================
+  // Run: odd-length dwells
+  // ==========================================================================
+
+  task automatic run_oddlen();
+    plan_page_t page;
+    page    = empty_page();
+    page[0] = make_entry(8'd50, 18'd17, 16'd45, 1'b0);
+    page[1] = make_entry(8'd51, 18'd99999, 16'd47, 1'b0);
+    page[2] = make_entry(8'd52, 18'd262141, 16'd5, 1'b0);
+    page[3] = make_entry(8'd53, 18'd3, 16'd13, 1'b0);
+    page[4] = make_entry(8'd54, 18'd65536, 16'd61, 1'b0);
+    page[5] = make_entry(8'd55, 18'd1, 16'd3, 1'b0);
+    page[6] = make_entry(8'd56, 18'd150000, 16'd101, 1'b0);
+    page[7] = make_entry(8'd57, 18'd42, 16'd46, 1'b1);
+    deadline = 150000.0;
+    power_on_reset(100.0, 100.0, 4);
+    bring_up(page, 8, 32'h1F);
+    traffic_restart(page);
+    traffic_odd_input   = 1'b1;
+    traffic_gap_percent = 20;
+    traffic_stop_dwell  = 30;
+    traffic_on          = 1'b1;
+    strobe_gap_min      = 1;
+    strobe_gap_max      = 3;
+    strobe_width_max    = 6;
+    west_pause_percent  = 5;
+    desc_gap_percent    = 10;
+    enable_output(0);
+    start_strobes();
+    wait_dwells(32, 120000.0, "odd-length dwells");
+    strobe_auto = 1'b0;
+    #300.0;
+    if (chk.partial_beats < 20) begin
+      fail($sformatf("only %0d dwells ended inside a beat", chk.partial_beats));
+    end
+    if (chk.frames_short_input == 0) begin
+      fail("no frame with short input reached the port");
+    end
+    if (chk.frames_sent != frames_generated || chk.frames_dropped != 0) begin
+      fail($sformatf("%0d frames generated, %0d sent, %0d dropped", frames_generated, chk.frames_sent,
+                     chk.frames_dropped));
+    end
+    check_counters(0, int'(chk.frames_short_input), 1'b0, "odd-length dwells");
+  endtask
+
+  // ==========================================================================
+  // Run: a full descriptor queue, then frames and drops through every entry
+  // ==========================================================================
+
+  task automatic run_queue();
+    plan_page_t  page;
+    logic [31:0] value;
+    logic [4:0]  invalid [4] = '{5'd0, 5'd29, 5'd30, 5'd31};
+    page    = empty_page();
+    page[0] = make_entry(8'd90, 18'd9000, 16'd3300, 1'b1);
+    deadline = 250000.0;
+    power_on_reset(100.0, 100.0, 4);
+    bring_up(page, 1, 32'h1F);
+
+    // A hundred frames pass through the 48 entries, so that each entry is
+    // used more than once with a frame that is sent. One in five has an
+    // invalid MODCOD and very little input.
+    west_data_hold = 1'b1;
+    for (int frame = 0; frame < 100; frame++) begin
+      if (frame % 5 != 0) begin
+        queue_frame(make_descriptor(5'($urandom_range(24, 28)), 1'b1, 1'($urandom_range(0, 1)), 8'd90, 8'd0), 3240,
+                    -1, 0.0);
+      end else begin
+        queue_frame(make_descriptor(invalid[(frame / 5) % 4], 1'b1, 1'b0, 8'd90, 8'd0), 4 * $urandom_range(1, 3), -1,
+                    0.0);
+      end
+    end
+
+    // Descriptors alone: the queue takes exactly 48.
+    enable_output(0);
+    repeat (400) @(posedge clk_core);
+    if (descriptors_taken != 48 || desc_ready) begin
+      fail($sformatf("the descriptor queue took %0d descriptors (desc_ready %b), 48 expected", descriptors_taken,
+                     desc_ready));
+    end
+
+    // Frame 0 is dropped before any of its input has arrived, and its input
+    // is discarded when it comes.
+    strobe_auto = 1'b1;
+    #2000.0;
+    if (chk.frames_dropped != 1 || chk.frames_sent != 0) begin
+      fail($sformatf("%0d frames dropped and %0d sent with the input held, 1 and 0 expected", chk.frames_dropped,
+                     chk.frames_sent));
+    end
+    west_data_hold = 1'b0;
+    wait_dwells(1, 200000.0, "descriptor queue");
+    strobe_auto = 1'b0;
+    #300.0;
+    if (chk.frames_sent != 80 || chk.frames_dropped != 20 || chk.pending_frames() != 0) begin
+      fail($sformatf("%0d frames sent, %0d dropped, %0d queued; 80, 20 and 0 expected", chk.frames_sent,
+                     chk.frames_dropped, chk.pending_frames()));
+    end
+    check_counters(20, 0, 1'b0, "descriptor queue");
+    reg_read(ADDR_IRQ_STATUS, value);
+    if (value[4:0] != 5'b00001) begin
+      fail($sformatf("IRQ_STATUS 0x%02h after the drops, DROP alone expected", value));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: a plan of 256 entries, sequence numbers past 255
+  // ==========================================================================
+
+  task automatic run_wrap();
+    plan_page_t  page;
+    logic [31:0] value;
+    int          seq_value;
+    int          near;
+    int          sent_wanted [$];
+    int          dropped_wanted [$];
+
+    // No entry sets LAST; lengths of 0 to 3 units are taken as 4.
+    page = empty_page();
+    for (int entry = 0; entry < 256; entry++) begin
+      page[entry] = make_entry(8'(entry), 18'(1000 + 997 * entry), 16'(entry % 4), 1'b0);
+    end
+    page[0]   = make_entry(8'd0, 18'd5, 16'd50, 1'b0);
+    page[255] = make_entry(8'd255, 18'd262000, 16'd45, 1'b0);
+    deadline = 250000.0;
+    power_on_reset(100.0, 100.0, 4);
+    bring_up(page, 256, 32'h1F);
+    queue_frame(make_descriptor(5'd24, 1'b1, 1'b0, 8'd0, 8'd0), 3240, -1, 0.0);
+    enable_output(0);
+    start_strobes();
+
+    // A frame 128 dwells ahead is late; one 127 ahead waits for its dwell,
+    // where it does not fit, and is dropped after it.
+    wait_dwells(12, 20000.0, "wrap");
+    strobe_auto = 1'b0;
+    steady_dwell_seq(seq_value);
+    near = (seq_value + 127) % 256;
+    queue_frame(make_descriptor(5'd25, 1'b1, 1'b0, 8'd7, 8'((seq_value + 128) % 256)), 3240, -1, 0.0);
+    queue_frame(make_descriptor(5'd26, 1'b1, 1'b0, 8'(near), 8'(near)), 3240, -1, 0.0);
+    // These wait behind it for dwell 255 and for dwell 256, which is 0 again.
+    queue_frame(make_descriptor(5'd27, 1'b1, 1'b1, 8'd255, 8'd255), 3240, -1, 0.0);
+    queue_frame(make_descriptor(5'd28, 1'b1, 1'b0, 8'd0, 8'd0), 3240, -1, 0.0);
+    strobe_auto = 1'b1;
+    wait_dwells(seq_value + 40, 40000.0, "wrap, frames queued");
+    reg_expect(ADDR_DROP_COUNT, 32'hFFFF, 32'h1, "DROP_COUNT with a frame 127 dwells ahead waiting");
+    wait_dwells(258, 150000.0, "wrap, second round");
+    strobe_auto = 1'b0;
+    #300.0;
+
+    sent_wanted    = '{0, 3, 4};
+    dropped_wanted = '{1, 2};
+    if (!same_numbers(chk.sent_numbers, sent_wanted) || !same_numbers(chk.dropped_numbers, dropped_wanted)) begin
+      fail($sformatf("frames sent %p and dropped %p; %p and %p expected", chk.sent_numbers, chk.dropped_numbers,
+                     sent_wanted, dropped_wanted));
+    end
+    check_counters(2, 0, 1'b0, "wrap");
+    reg_read(ADDR_DWELL_SEQ, value);
+    info($sformatf("DWELL_SEQ %0d after %0d dwells", value[7:0], chk.dwell_count));
+  endtask
+
+  // ==========================================================================
+  // Run: input pause within and beyond the stated limit
+  // ==========================================================================
+
+  task automatic run_pause();
+    plan_page_t  page;
+    logic [31:0] value;
+    page    = empty_page();
+    page[0] = make_entry(8'd5, 18'd321, 16'd1200, 1'b1);
+    deadline = 150000.0;
+    power_on_reset(100.0, 100.0, 4);
+    bring_up(page, 1, 32'h1F);
+
+    // Each pause starts at symbol 12,000 of a 32,400-symbol frame, well after
+    // the frame started from a full buffer.
+    queue_frame(make_descriptor(5'd3, 1'b0, 1'b0, 8'd5, 8'd0), 32400, 3000, 3000.0);
+    queue_frame(make_descriptor(5'd7, 1'b0, 1'b1, 8'd5, 8'd0), 32400, 3000, 4000.0);
+    queue_frame(make_descriptor(5'd24, 1'b1, 1'b0, 8'd5, 8'd0), 3240, -1, 0.0);
+    queue_frame(make_descriptor(5'd13, 1'b1, 1'b1, 8'd5, 8'd0), 5400, -1, 0.0);
+    enable_output(0);
+    start_strobes();
+
+    // First frame at the port, then its registers
+    while (chk.frames_sent < 2) begin
+      if ($realtime > 60000.0) begin
+        fail("the second frame never started");
+        finish_run();
+      end
+      #50.0;
+    end
+    if (chk.frames_filled != 0) begin
+      fail("a pause of 3,000 ns zero-filled the frame");
+    end
+    reg_expect(ADDR_FILL_COUNT, 32'hFFFF, 32'h0, "FILL_COUNT after a pause of 3,000 ns");
+    info($sformatf("first pause %0.0f ns", pause_ended - pause_started));
+
+    wait_dwells(1, 80000.0, "pause");
+    strobe_auto = 1'b0;
+    #300.0;
+    info($sformatf("second pause %0.0f ns", pause_ended - pause_started));
+    if (chk.frames_sent != 4 || chk.frames_filled != 1) begin
+      fail($sformatf("%0d frames sent, %0d zero-filled; 4 and 1 expected", chk.frames_sent, chk.frames_filled));
+    end
+    check_counters(0, 1, 1'b0, "pause");
+    reg_read(ADDR_IRQ_STATUS, value);
+    if (value[4:0] != 5'b00010) begin
+      fail($sformatf("IRQ_STATUS 0x%02h after the zero fill, FILL alone expected", value));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: hop strobe events and underrun
+  // ==========================================================================
+
+  task automatic run_events();
+    plan_page_t  page;
+    logic [31:0] value;
+    longint      started_count;
+    page    = empty_page();
+    page[0] = make_entry(8'd60, 18'd600, 16'd30, 1'b0);
+    page[1] = make_entry(8'd61, 18'd601, 16'd23, 1'b0);
+    page[2] = make_entry(8'd62, 18'd602, 16'd40, 1'b1);
+    deadline = 150000.0;
+    power_on_reset(100.0, 100.0, 4);
+    bring_up(page, 3, 32'h18);
+    traffic_restart(page);
+    traffic_stop_dwell = 40;
+    traffic_on = 1'b1;
+
+    // Strobes while not armed are ignored.
+    expect_quiet = 1'b1;
+    for (int strobe = 0; strobe < 3; strobe++) begin
+      @(posedge clk_tx);
+      send_strobe(STROBE_IGNORE, 2);
+      repeat (20) @(posedge clk_tx);
+    end
+    reg_expect(ADDR_STATUS, 32'h9, 32'h0, "STATUS before ENABLE");
+    enable_output(0);
+    start_strobes();
+    wait_dwells(2, 20000.0, "events");
+
+    // An early strobe is ignored and the next dwell still waits for its own.
+    wait_dwell_started(4, 20000.0, "events");
+    strobe_auto = 1'b0;
+    repeat (20) @(posedge clk_tx);
+    send_strobe(STROBE_IGNORE, 1);
+    started_count = chk.dwells_started;
+    wait_dwells(chk.dwells_done + 1, 20000.0, "early strobe");
+    repeat (40) @(posedge clk_tx);
+    if (chk.dwells_started != started_count) begin
+      fail("a dwell started after an early strobe without its own strobe");
+    end
+    reg_read(ADDR_IRQ_STATUS, value);
+    if (!value[IRQ_EARLY]) begin
+      fail($sformatf("IRQ_STATUS 0x%02h after an early strobe", value));
+    end
+    check_irq_pin("early strobe");
+    clear_irq(32'h10);
+    strobe_auto = 1'b1;
+    wait_dwells(chk.dwells_done + 2, 20000.0, "after the early strobe");
+
+    // A slow core cannot keep the FIFO filled.
+    late_start_allowed = 1'b1;
+    core_period = 4.0;
+    wait_dwells(chk.dwells_done + 4, 60000.0, "slow core");
+    core_period = 1.0;
+    wait_dwells(chk.dwells_done + 3, 20000.0, "core back at speed");
+    late_start_allowed = 1'b0;
+    wait_dwells(chk.dwells_done + 3, 20000.0, "full speed");
+    // Clearing ENABLE closes the west port and leaves the packer running.
+    strobe_auto = 1'b0;
+    reg_write(ADDR_CTRL, 32'h0);
+    repeat (20) @(posedge clk_core);
+    west_closed_expected = 1'b1;
+    repeat (200) @(posedge clk_core);
+    reg_expect(ADDR_STATUS, 32'h1, 32'h1, "STATUS.RUNNING with ENABLE cleared");
+    reg_expect(ADDR_CTRL, 32'h3, 32'h0, "CTRL with ENABLE cleared");
+    west_closed_expected = 1'b0;
+    reg_write(ADDR_CTRL, 32'h1);
+    wait_armed(1'b1, "ENABLE set again");
+    strobe_auto = 1'b1;
+    wait_dwells(chk.dwells_done + 3, 20000.0, "ENABLE set again");
+    strobe_auto = 1'b0;
+    traffic_on  = 1'b0;
+    #300.0;
+
+    if (chk.underrun_cycles == 0) begin
+      fail("the slow core caused no underrun");
+    end
+    reg_read(ADDR_UNDER_COUNT, value);
+    if (value[15:0] < 16'(chk.underrun_gaps) || value[15:0] > 16'(chk.underrun_cycles + late_starts)) begin
+      fail($sformatf("UNDER_COUNT %0d outside %0d gaps to %0d cycles and %0d late starts", value[15:0],
+                     chk.underrun_gaps, chk.underrun_cycles, late_starts));
+    end
+    reg_read(ADDR_IRQ_STATUS, value);
+    if (!value[IRQ_UNDERRUN]) begin
+      fail($sformatf("IRQ_STATUS 0x%02h after underruns", value));
+    end
+    check_irq_pin("underrun");
+    info($sformatf("underrun: %0d cycles in %0d gaps, %0d late starts, UNDER_COUNT read above", chk.underrun_cycles,
+                   chk.underrun_gaps, late_starts));
+  endtask
+
+  // ==========================================================================
+  // Run: each reset alone in mid-traffic
+  // ==========================================================================
+
+  function automatic plan_page_t short_plan();
+    plan_page_t page;
+    page    = empty_page();
+    page[0] = make_entry(8'd70, 18'd7000, 16'd50, 1'b0);
+    page[1] = make_entry(8'd71, 18'd7100, 16'd41, 1'b0);
+    page[2] = make_entry(8'd72, 18'd7200, 16'd39, 1'b1);
+    return page;
+  endfunction
+
+  // Host restart after a restart or a core reset; the strobes are stopped.
+  task automatic restart_host(int resync, logic [31:0] irq_enable);
+    logic [31:0] value;
+    reg_read(ADDR_STATUS, value);
+    if (value[STATUS_RUNNING] || value[STATUS_ARMED] || value[STATUS_PENDING]) begin
+      fail($sformatf("STATUS 0x%02h after the restart", value));
+    end
+    reg_expect(ADDR_CTRL, 32'h3, 32'h0, "CTRL after the restart");
+    west_closed_expected = 1'b1;
+    reg_read(ADDR_IRQ_STATUS, value);
+    if (!value[IRQ_RESTART]) begin
+      fail($sformatf("IRQ_STATUS 0x%02h after the restart, RESTART expected", value));
+    end
+
+    // Strobes before the host re-arms are ignored.
+    expect_quiet = 1'b1;
+    @(posedge clk_tx);
+    send_strobe(STROBE_IGNORE, 2);
+    repeat (30) @(posedge clk_tx);
+    reg_write(ADDR_SF_CONFIG, {16'h0, sf_config});
+    reg_write(ADDR_IRQ_ENABLE, irq_enable);
+    clear_irq(32'h1F);
+    enable_output(resync);
+    start_strobes();
+  endtask
+
+  task automatic run_resets();
+    plan_page_t  page;
+    logic [31:0] value;
+    bit          error_seen;
+    int          waits;
+    bit          aborted;
+    bit          accepted;
+    longint      done_before;
+    longint      dropped_before;
+    longint      sent_before;
+    plan_page_t  second;
+    page = short_plan();
+    second    = empty_page();
+    second[0] = make_entry(8'd80, 18'd8000, 16'd44, 1'b0);
+    second[1] = make_entry(8'd81, 18'd8100, 16'd57, 1'b1);
+    deadline = 200000.0;
+    scan_clock_on = 1'b1;
+    power_on_reset(100.0, 100.0, 4);
+    bring_up(page, 3, 32'h1F);
+    plan_write_page(second, 2);
+    traffic_restart(page);
+    traffic_gap_percent = 10;
+    traffic_on = 1'b1;
+    west_pause_percent = 2;
+    enable_output(0);
+    start_strobes();
+    wait_dwell_started(3, 20000.0, "resets");
+
+    // AHB reset alone; a write in its first cycle after release
+    info("AHB reset in mid-traffic");
+    @(posedge hclk);
+    #SKEW;
+    ahb_hresetn = 1'b0;
+    repeat (3) @(posedge hclk);
+    #SKEW;
+    ahb_hresetn = 1'b1;
+    ahb_request(1'b1, ADDR_IRQ_ENABLE, 3'b010, 32'h1B, 1'b1, value, error_seen, waits, aborted);
+    if (error_seen || aborted) begin
+      fail("the write in the first cycle after the AHB reset was refused");
+    end
+    reg_expect(ADDR_IRQ_ENABLE, 32'h1F, 32'h1B, "IRQ_ENABLE written in the first cycle after the AHB reset");
+    reg_write(ADDR_IRQ_ENABLE, 32'h1F);
+    done_before = chk.dwells_done;
+    wait_dwells(done_before + 2, 20000.0, "traffic across the AHB reset");
+
+    // Output reset alone, held across a strobe
+    info("output reset in mid-traffic");
+    wait_dwell_started(chk.dwells_started + 1, 20000.0, "output reset");
+    #300.0;
+    chk.begin_restart();
+    rst_tx_n = 1'b0;
+    strobe_auto = 1'b0;
+    repeat (10) @(posedge clk_tx);
+    send_strobe(STROBE_IGNORE, 2);
+    #60.0;
+    @(posedge hclk);
+    #SKEW;
+    rst_tx_n = 1'b1;
+    ahb_request(1'b0, ADDR_IRQ_ENABLE, 3'b010, 32'h0, 1'b1, value, error_seen, waits, aborted);
+    if (error_seen || aborted || value[4:0] != 5'h1F) begin
+      fail($sformatf("read in the first cycle after the output reset: 0x%08h, error %b", value, error_seen));
+    end
+    #300.0;
+    // Queued frames are kept, and the new epoch numbers its dwells as the
+    // old one did, so the generator carries on and the kept frames go out
+    // when their dwells come round again.
+    sent_before = chk.frames_sent;
+    restart_host(2, 32'h1F);
+    done_before = chk.dwells_done;
+    wait_dwells(done_before + 12, 60000.0, "traffic after the output reset");
+    if (chk.frames_sent < sent_before + 5) begin
+      fail($sformatf("%0d frames went out in 12 dwells after the output reset", chk.frames_sent - sent_before));
+    end
+
+    // Core reset alone, held across a strobe; accesses during it get ERROR.
+    info("core reset in mid-traffic");
+    wait_dwell_started(chk.dwells_started + 1, 20000.0, "core reset");
+    #300.0;
+    chk.begin_restart();
+    traffic_on = 1'b0;
+    west_monitor_on = 1'b0;
+    rst_core_n = 1'b0;
+    flush_west();
+    strobe_auto = 1'b0;
+    repeat (12) @(posedge clk_tx);
+    send_strobe(STROBE_IGNORE, 2);
+    reg_expect(ADDR_HSTATUS, 32'h1, 32'h1, "HSTATUS during the core reset");
+    expect_error(1'b0, ADDR_CTRL, 3'b010, "core register read during the core reset");
+    expect_error(1'b1, ADDR_SHADOW, 3'b010, "plan write during the core reset");
+    #40.0;
+    @(posedge hclk);
+    #SKEW;
+    rst_core_n = 1'b1;
+    ahb_request(1'b1, ADDR_IRQ_ENABLE, 3'b010, 32'h11, 1'b1, value, error_seen, waits, aborted);
+    accepted = !error_seen && !aborted;
+    wait_core_out_of_reset("core reset");
+    reg_expect(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, accepted ? 32'h11 : 32'h04,
+               "IRQ_ENABLE after a write in the first cycle after the core reset");
+    reg_expect(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 32'h04, "IRQ_STATUS after the core reset");
+    reg_expect(ADDR_SF_CONFIG, 32'hFFFF_FFFF, 32'h0, "SF_CONFIG after the core reset");
+    reg_expect(ADDR_DROP_COUNT, 32'hFFFF_FFFF, 32'h0, "DROP_COUNT after the core reset");
+    reg_expect(ADDR_SF_COUNT, 32'hFFFF_FFFF, 32'h0, "SF_COUNT after the core reset");
+    reg_expect(ADDR_DWELL_SEQ, 32'hFFFF_FFFF, 32'h0, "DWELL_SEQ after the core reset");
+    reg_expect(ADDR_STATUS, 32'hF, 32'h0, "STATUS after the core reset");
+    check_irq_pin("core reset");
+
+    // Page 0 is active again and both pages are kept.
+    active_page = 0;
+    plan_check(1'b0, 0, 2, "active page after the core reset");
+    plan_check(1'b1, 0, 3, "shadow page after the core reset");
+
+    // The mapper is flushed and restarted with new frames.
+    chk.flush_input();
+    dropped_before = chk.frames_dropped;
+    west_flush = 1'b0;
+    west_monitor_on = 1'b1;
+    traffic_restart(plan_mem[0]);
+    traffic_on = 1'b1;
+    restart_host(0, 32'h1F);
+    done_before = chk.dwells_done;
+    wait_dwells(done_before + 5, 40000.0, "traffic after the core reset");
+    strobe_auto = 1'b0;
+    traffic_on  = 1'b0;
+    #300.0;
+    if (chk.frames_sent < 10) begin
+      fail($sformatf("only %0d frames went out in the resets run", chk.frames_sent));
+    end
+    reg_read(ADDR_DROP_COUNT, value);
+    if (value[15:0] != 16'(chk.frames_dropped - dropped_before)) begin
+      fail($sformatf("DROP_COUNT %0d after the core reset, the port showed %0d drops", value[15:0],
+                     chk.frames_dropped - dropped_before));
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: resets at their minimum length, from a random state
+  // ==========================================================================
+
+  // Kinds of reset
+  localparam int RESET_CORE = 0;
+  localparam int RESET_TX   = 1;
+  localparam int RESET_AHB  = 2;
+  localparam int RESET_ALL  = 3;
+
+  task automatic pulse_resets(int kind);
+    fork
+      begin
+        if (kind == RESET_CORE || kind == RESET_ALL) begin
+          rst_core_n = 1'b0;
+          #40.0;
+          rst_core_n = 1'b1;
+        end
+      end
+      begin
+        if (kind == RESET_TX || kind == RESET_ALL) begin
+          rst_tx_n = 1'b0;
+          #40.0;
+          rst_tx_n = 1'b1;
+        end
+      end
+      begin
+        if (kind == RESET_AHB || kind == RESET_ALL) begin
+          @(posedge hclk);
+          #SKEW;
+          ahb_hresetn = 1'b0;
+          repeat (2) @(posedge hclk);
+          #SKEW;
+          ahb_hresetn = 1'b1;
+        end
+      end
+    join
+  endtask
+
+  // Core write raced by a reset asserted delay_ns after its address phase
+  task automatic reset_during_write(int kind, realtime delay_ns, logic [31:0] pattern, output bit completed,
+                                    output bit error_seen);
+    logic [31:0] unused;
+    int          waits;
+    bit          aborted;
+    completed  = 1'b0;
+    error_seen = 1'b0;
+    fork
+      begin
+        @(posedge hclk);
+        #SKEW;
+        ahb_request(1'b1, ADDR_IRQ_ENABLE, 3'b010, pattern, 1'b1, unused, error_seen, waits, aborted);
+        completed = !aborted;
+      end
+      begin
+        @(posedge hclk);
+        #(SKEW + delay_ns);
+        pulse_resets(kind);
+      end
+    join
+    if (ahb_hsel || ahb_htrans != 2'b00) begin
+      #SKEW;
+      ahb_hsel   = 1'b0;
+      ahb_htrans = 2'b00;
+    end
+  endtask
+
+  task automatic run_minresets();
+    plan_page_t  page;
+    logic [31:0] value;
+    logic [31:0] pattern;
+    logic [31:0] earlier;
+    bit          completed;
+    bit          error_seen;
+    int          waits;
+    bit          aborted;
+    int          write_waits;
+    realtime     delay_ns;
+    page = short_plan();
+    deadline = 300000.0;
+
+    // Every reset at its minimum from the start state that the run was given
+    rst_core_n  = 1'b0;
+    rst_tx_n    = 1'b0;
+    ahb_hresetn = 1'b0;
+    #0.5;
+    fork
+      begin
+        #40.0;
+        rst_core_n = 1'b1;
+      end
+      begin
+        #40.0;
+        rst_tx_n = 1'b1;
+      end
+    join_none
+    repeat (2) @(posedge hclk);
+    #SKEW;
+    ahb_hresetn = 1'b1;
+    // The first hclk cycle after the AHB reset carries a read of ID.
+    ahb_request(1'b0, ADDR_ID, 3'b010, 32'h0, 1'b1, value, error_seen, waits, aborted);
+    if (error_seen || aborted || value != ID_VALUE || waits != 0) begin
+      fail($sformatf("ID in the first cycle after the AHB reset: 0x%08h, error %b, %0d waits", value, error_seen,
+                     waits));
+    end
+    #50.0;
+    bring_up(page, 3, 32'h1F);
+    plan_write_page(page, 3);
+    enable_output(0);
+    start_strobes();
+    wait_dwells(2, 20000.0, "after the first reset");
+
+    // Length of a core-side write in hclk cycles
+    ahb_transfer(1'b1, ADDR_IRQ_ENABLE, 3'b010, 32'h1F, value, error_seen, write_waits);
+    info($sformatf("a core-side write takes %0d wait states", write_waits));
+
+    for (int kind = RESET_CORE; kind <= RESET_ALL; kind++) begin
+      for (int step = 0; step <= write_waits + 2; step++) begin
+        delay_ns = 4.0 * step + 0.25 * (step % 4);
+        pattern  = 32'(5'($urandom_range(0, 31)));
+        reg_read(ADDR_IRQ_ENABLE, earlier);
+        if (kind != RESET_AHB) begin
+          strobe_auto = 1'b0;
+          chk.begin_restart();
+        end
+        reset_during_write(kind, delay_ns, pattern, completed, error_seen);
+        if (kind != RESET_AHB && kind != RESET_TX) begin
+          wait_core_out_of_reset("minimum core reset");
+        end
+        #100.0;
+        reg_read(ADDR_IRQ_ENABLE, value);
+        case (kind)
+          RESET_AHB: begin
+            if (value[4:0] != earlier[4:0] && value[4:0] != pattern[4:0]) begin
+              fail($sformatf("IRQ_ENABLE 0x%02h after an AHB reset during its write of 0x%02h", value, pattern));
+            end
+          end
+          RESET_TX: begin
+            if (!completed || error_seen) begin
+              fail($sformatf("a core-side write got %s at an output reset %0.2f ns into it",
+                             completed ? "ERROR" : "no response", delay_ns));
+            end else if (value[4:0] != pattern[4:0]) begin
+              fail($sformatf("IRQ_ENABLE 0x%02h after an OKAY write of 0x%02h across an output reset", value, pattern));
+            end
+          end
+          default: begin
+            if (kind == RESET_CORE && !completed) begin
+              fail($sformatf("a core-side write stalled at a core reset %0.2f ns into it", delay_ns));
+            end
+            if (value[4:0] != 5'h04 && !(completed && !error_seen && value[4:0] == pattern[4:0])) begin
+              fail($sformatf("IRQ_ENABLE 0x%02h after a core reset during a write of 0x%02h", value, pattern));
+            end
+          end
+        endcase
+        reg_write(ADDR_IRQ_ENABLE, 32'h1F);
+        reg_expect(ADDR_IRQ_ENABLE, 32'h1F, 32'h1F, "IRQ_ENABLE after the reset");
+
+        // Core or output restart: the host brings the output up again.
+        if (kind != RESET_AHB) begin
+          if (kind != RESET_TX) begin
+            active_page = 0;
+          end
+          restart_host(0, 32'h1F);
+          wait_dwells(chk.dwells_done + 1, 20000.0, "dwell after a minimum reset");
+        end
+      end
+    end
+    strobe_auto = 1'b0;
+    #300.0;
+  endtask
+
+  // ==========================================================================
+  // End of run
+  // ==========================================================================
+
+  function automatic bit same_numbers(int got [$], int wanted [$]);
+    if (got.size() != wanted.size()) begin
+      return 1'b0;
+    end
+    foreach (got[index]) begin
+      if (got[index] != wanted[index]) begin
+        return 1'b0;
+      end
+    end
+    return 1'b1;
+  endfunction
+
+  task automatic finish_run();
+    int total;
+    if (finished) begin
+      return;
+    end
+    finished = 1'b1;
+    chk.summary();
+    if (hop_count > 0) begin
+      $display("FIGURE hop_latency_cycles %0d", hop_worst);
+    end
+    info($sformatf("worst AHB wait states %0d, strobes ignored %0d, late starts %0d", ahb_worst_waits,
+                   strobes_ignored, late_starts));
+    total = failures + chk.errors;
+    if (total == 0) begin
+      $display("BENCH PASS");
+      $finish;
+    end else begin
+      $display("%0d bench errors and %0d east-port errors", failures, chk.errors);
+      $display("BENCH FAIL");
+      $error("%s failed", test_name);
+      $finish;
+    end
+  endtask
+
+  initial begin
+    while (!finished) begin
+      #1000.0;
+      if ($realtime > deadline && !finished) begin
+        fail($sformatf("watchdog: the run did not finish in %0.0f ns", deadline));
+        finish_run();
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Main
+  // ==========================================================================
+
+  initial begin
+    rst_core_n    = 1'b0;
+    rst_tx_n      = 1'b0;
+    ahb_hresetn   = 1'b0;
+    ahb_hsel      = 1'b0;
+    ahb_haddr     = '0;
+    ahb_htrans    = 2'b00;
+    ahb_hwrite    = 1'b0;
+    ahb_hsize     = 3'b010;
+    ahb_hburst    = 3'b000;
+    ahb_hprot     = 4'b0011;
+    ahb_hwdata    = '0;
+    scan_en       = 1'b0;
+    test_mode     = 1'b0;
+    test_at_speed = 1'b0;
+    scan_in       = '0;
+    plan_mem[0]   = empty_page();
+    plan_mem[1]   = empty_page();
+    traffic_page      = empty_page();
+    traffic_next_page = empty_page();
+    chk = new("east port");
+
+    test_name = "workload";
+    seed      = 1;
+    void'($value$plusargs("test=%s", test_name));
+    void'($value$plusargs("seed=%d", seed));
+    void'($urandom(seed));
+    chk.verbose = $test$plusargs("verbose");
+    sf_config = {4'h0, 4'($urandom()), 8'($urandom())};
+    info($sformatf("seed %0d, clk_core period %0.3f ns, SF_CONFIG 0x%03h", seed, core_period, sf_config));
+
+    case (test_name)
+      "workload":   run_workload();
+      "longframes": run_longframes();
+      "drops":      run_drops();
+      "swap":       run_swap();
+      "oddlen":     run_oddlen();
+      "pause":      run_pause();
+      "queue":      run_queue();
+      "wrap":       run_wrap();
+      "events":     run_events();
+      "resets":     run_resets();
+      "minresets":  run_minresets();
+      default:      fail($sformatf("unknown test %s", test_name));
+    endcase
+    finish_run();
+  end
+
+endmodule
