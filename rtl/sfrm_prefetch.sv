@@ -290,7 +290,8 @@ module sfrm_prefetch
 
   // Four banks hold symbol index modulo four, so a window of four symbols at
   // any position reads one row of each bank.
-  logic [SYM_W-1:0]  fifo_q [LANES][ROWS];
+  // Packed, so that synthesis keeps these as plain registers
+  logic [LANES-1:0][ROWS-1:0][SYM_W-1:0] fifo_q;
   logic [FIFO_W-1:0] fifo_ptr_q;
   logic [FIFO_W-1:0] fifo_ptr_after_q;
   logic [5:0]        fifo_count_q;
@@ -345,10 +346,12 @@ module sfrm_prefetch
   assign copy_line = copy_group_q ? read_line[1] : read_line[0];
 
   always_ff @(posedge clk) begin
-    if (copy) begin
-      for (int b = 0; b < LANES; b++) begin
-        for (int r = 0; r < LINE_ROWS; r++) begin
-          fifo_q[b][ROW_W'(int'(write_half_q) * LINE_ROWS + r)] <= copy_line[(r * LANES + b) * SYM_W +: SYM_W];
+    for (int half = 0; half < 2; half++) begin
+      if (copy && (int'(write_half_q) == half)) begin
+        for (int b = 0; b < LANES; b++) begin
+          for (int r = 0; r < LINE_ROWS; r++) begin
+            fifo_q[b][half * LINE_ROWS + r] <= copy_line[(r * LANES + b) * SYM_W +: SYM_W];
+          end
         end
       end
     end
