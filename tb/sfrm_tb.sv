@@ -164,14 +164,16 @@ module sfrm_tb;
   // Clocks
   // ==========================================================================
 
-  realtime core_period = 1.0;
+  realtime core_period  = 1.0;
+  realtime core_nominal = 1.0;
   bit      scan_clock_on = 1'b0;
 
   initial begin
     real period_value;
     period_value = 1.0;
     void'($value$plusargs("period_ns=%f", period_value));
-    core_period = period_value;
+    core_period  = period_value;
+    core_nominal = period_value;
     clk_core = 1'b0;
     forever begin
       #(core_period / 2.0);
@@ -877,6 +879,7 @@ module sfrm_tb;
   int     hop_worst          = -1;
   int     hop_count          = 0;
   int     late_starts        = 0;
+  int     slow_latency [$];
   int     strobes_ignored    = 0;
 
   // Called just after a rising clk_tx edge.
@@ -920,6 +923,9 @@ module sfrm_tb;
         end else begin
           latency = int'(tx_cycles - start_cycle);
           start_pending = 1'b0;
+          if (late_start_allowed) begin
+            slow_latency.push_back(latency);
+          end
           if (latency <= HOP_LIMIT) begin
             hop_count++;
             if (latency > hop_worst) begin
@@ -1036,7 +1042,7 @@ module sfrm_tb;
     fail($sformatf("%s: STATUS.ARMED did not become %0d", what, armed));
   endtask
 
-  // Waits give_up_at the packer has stalled on a full output FIFO, so DWELL_SEQ is
+  // Waits until the packer has stalled on a full output FIFO, so DWELL_SEQ is
   // steady, and returns it.
   task automatic steady_dwell_seq(output int seq_value);
     logic [31:0] first;
@@ -1502,6 +1508,9 @@ module sfrm_tb;
     expect_error(1'b0, ADDR_CTRL, 3'b000, "byte read of CTRL");
     expect_error(1'b1, ADDR_IRQ_ENABLE, 3'b001, "halfword write of IRQ_ENABLE");
     expect_error(1'b1, ADDR_SF_CONFIG + 16'h1, 3'b000, "byte write into SF_CONFIG");
+    expect_error(1'b0, ADDR_STATUS, 3'b011, "doubleword read of STATUS");
+    expect_error(1'b1, ADDR_IRQ_ENABLE, 3'b011, "doubleword write of IRQ_ENABLE");
+    expect_error(1'b0, ADDR_HSTATUS, 3'b001, "halfword read of HSTATUS");
 
     // Read-only
     expect_error(1'b1, ADDR_ID, 3'b010, "write to ID");
@@ -1856,7 +1865,9 @@ module sfrm_tb;
   task automatic run_events();
     plan_page_t  page;
     logic [31:0] value;
+    logic [31:0] under_count;
     longint      started_count;
+    longint      slow_starts;
     page    = empty_page();
     page[0] = make_entry(8'd60, 18'd600, 16'd30, 1'b0);
     page[1] = make_entry(8'd61, 18'd601, 16'd23, 1'b0);
@@ -1900,13 +1911,20 @@ module sfrm_tb;
     strobe_auto = 1'b1;
     wait_dwells(chk.dwells_done + 2, 20000.0, "after the early strobe");
 
-    // A slow core cannot keep the FIFO filled.
+    // A core at a twentieth of its rate cannot keep the FIFO filled, and a
+    // strobe right after a dwell finds the next first beat not yet there.
     late_start_allowed = 1'b1;
-    core_period = 4.0;
-    wait_dwells(chk.dwells_done + 4, 60000.0, "slow core");
-    core_period = 1.0;
+    strobe_gap_min     = 0;
+    strobe_gap_max     = 1;
+    slow_starts        = chk.dwells_started;
+    core_period        = 20.0 * core_nominal;
+    wait_dwells(chk.dwells_done + 4, 80000.0, "slow core");
+    core_period = core_nominal;
     wait_dwells(chk.dwells_done + 3, 20000.0, "core back at speed");
+    slow_starts        = chk.dwells_started - slow_starts;
     late_start_allowed = 1'b0;
+    strobe_gap_min     = 2;
+    strobe_gap_max     = 12;
     wait_dwells(chk.dwells_done + 3, 20000.0, "full speed");
     // Clearing ENABLE closes the west port and leaves the packer running.
     strobe_auto = 1'b0;
@@ -1925,21 +1943,21 @@ module sfrm_tb;
     traffic_on  = 1'b0;
     #300.0;
 
-    if (chk.underrun_cycles == 0) begin
-      fail("the slow core caused no underrun");
+    if (chk.underrun_cycles == 0 || late_starts == 0) begin
+      fail($sformatf("the slow core caused %0d underrun cycles and %0d late starts", chk.underrun_cycles, late_starts));
     end
-    reg_read(ADDR_UNDER_COUNT, value);
-    if (value[15:0] < 16'(chk.underrun_gaps) || value[15:0] > 16'(chk.underrun_cycles + late_starts)) begin
-      fail($sformatf("UNDER_COUNT %0d outside %0d gaps to %0d cycles and %0d late starts", value[15:0],
-                     chk.underrun_gaps, chk.underrun_cycles, late_starts));
+    reg_read(ADDR_UNDER_COUNT, under_count);
+    if (under_count[15:0] < 16'(chk.underrun_gaps) || under_count[15:0] > 16'(chk.underrun_cycles + slow_starts)) begin
+      fail($sformatf("UNDER_COUNT %0d outside %0d gaps to %0d cycles and %0d dwell starts", under_count[15:0],
+                     chk.underrun_gaps, chk.underrun_cycles, slow_starts));
     end
     reg_read(ADDR_IRQ_STATUS, value);
     if (!value[IRQ_UNDERRUN]) begin
       fail($sformatf("IRQ_STATUS 0x%02h after underruns", value));
     end
     check_irq_pin("underrun");
-    info($sformatf("underrun: %0d cycles in %0d gaps, %0d late starts, UNDER_COUNT read above", chk.underrun_cycles,
-                   chk.underrun_gaps, late_starts));
+    info($sformatf("underrun: %0d cycles in %0d gaps, UNDER_COUNT %0d, hop latency with the core slow %p",
+                   chk.underrun_cycles, chk.underrun_gaps, under_count[15:0], slow_latency));
   endtask
 
   // ==========================================================================
@@ -2155,8 +2173,8 @@ module sfrm_tb;
   endtask
 
   // Core write raced by a reset asserted delay_ns after its address phase
-  task automatic reset_during_write(int kind, realtime delay_ns, logic [31:0] pattern, output bit completed,
-                                    output bit error_seen);
+  task automatic reset_during_write(int kind, realtime delay_ns, logic [15:0] address, logic [31:0] pattern,
+                                    output bit completed, output bit error_seen);
     logic [31:0] unused;
     int          waits;
     bit          aborted;
@@ -2166,7 +2184,7 @@ module sfrm_tb;
       begin
         @(posedge hclk);
         #SKEW;
-        ahb_request(1'b1, ADDR_IRQ_ENABLE, 3'b010, pattern, 1'b1, unused, error_seen, waits, aborted);
+        ahb_request(1'b1, address, 3'b010, pattern, 1'b1, unused, error_seen, waits, aborted);
         completed = !aborted;
       end
       begin
@@ -2193,6 +2211,9 @@ module sfrm_tb;
     bit          aborted;
     int          write_waits;
     realtime     delay_ns;
+    bit          to_plan;
+    int          written;
+    int          next_active;
     page = short_plan();
     deadline = 300000.0;
 
@@ -2231,44 +2252,74 @@ module sfrm_tb;
     ahb_transfer(1'b1, ADDR_IRQ_ENABLE, 3'b010, 32'h1F, value, error_seen, write_waits);
     info($sformatf("a core-side write takes %0d wait states", write_waits));
 
+    // Odd steps race a plan write instead of a register write; plan contents
+    // are kept through every reset.
     for (int kind = RESET_CORE; kind <= RESET_ALL; kind++) begin
       for (int step = 0; step <= write_waits + 2; step++) begin
-        delay_ns = 4.0 * step + 0.25 * (step % 4);
-        pattern  = 32'(5'($urandom_range(0, 31)));
-        reg_read(ADDR_IRQ_ENABLE, earlier);
+        delay_ns    = 4.0 * step + 0.25 * (step % 4);
+        to_plan     = (step % 2 == 1);
+        written     = 1 - active_page;
+        next_active = (kind == RESET_CORE || kind == RESET_ALL) ? 0 : active_page;
+        if (to_plan) begin
+          pattern = $urandom();
+          reg_read(ADDR_SHADOW + 16'd800, earlier);
+        end else begin
+          pattern = 32'(5'($urandom_range(0, 31)));
+          reg_read(ADDR_IRQ_ENABLE, earlier);
+        end
         if (kind != RESET_AHB) begin
           strobe_auto = 1'b0;
           chk.begin_restart();
         end
-        reset_during_write(kind, delay_ns, pattern, completed, error_seen);
+        reset_during_write(kind, delay_ns, to_plan ? ADDR_SHADOW + 16'd800 : ADDR_IRQ_ENABLE, pattern, completed,
+                           error_seen);
         if (kind != RESET_AHB && kind != RESET_TX) begin
           wait_core_out_of_reset("minimum core reset");
         end
         #100.0;
-        reg_read(ADDR_IRQ_ENABLE, value);
-        case (kind)
-          RESET_AHB: begin
-            if (value[4:0] != earlier[4:0] && value[4:0] != pattern[4:0]) begin
-              fail($sformatf("IRQ_ENABLE 0x%02h after an AHB reset during its write of 0x%02h", value, pattern));
-            end
+        if (to_plan) begin
+          reg_read(((written == next_active) ? ADDR_ACTIVE : ADDR_SHADOW) + 16'd800, value);
+          if (kind == RESET_CORE && !completed) begin
+            fail($sformatf("a plan write stalled at a core reset %0.2f ns into it", delay_ns));
           end
-          RESET_TX: begin
-            if (!completed || error_seen) begin
-              fail($sformatf("a core-side write got %s at an output reset %0.2f ns into it",
-                             completed ? "ERROR" : "no response", delay_ns));
-            end else if (value[4:0] != pattern[4:0]) begin
-              fail($sformatf("IRQ_ENABLE 0x%02h after an OKAY write of 0x%02h across an output reset", value, pattern));
-            end
+          if (kind == RESET_TX && (!completed || error_seen)) begin
+            fail($sformatf("a plan write got %s at an output reset %0.2f ns into it", completed ? "ERROR" : "no response",
+                           delay_ns));
           end
-          default: begin
-            if (kind == RESET_CORE && !completed) begin
-              fail($sformatf("a core-side write stalled at a core reset %0.2f ns into it", delay_ns));
-            end
-            if (value[4:0] != 5'h04 && !(completed && !error_seen && value[4:0] == pattern[4:0])) begin
-              fail($sformatf("IRQ_ENABLE 0x%02h after a core reset during a write of 0x%02h", value, pattern));
-            end
+          if (completed && !error_seen && kind != RESET_ALL && value != pattern) begin
+            fail($sformatf("plan word 0x%08h after an OKAY write of 0x%08h raced by a reset", value, pattern));
+          end else if (value != pattern && value != earlier) begin
+            fail($sformatf("plan word 0x%08h after a write of 0x%08h over 0x%08h raced by a reset", value, pattern,
+                           earlier));
           end
-        endcase
+          plan_mem[written][100][31:0] = value;
+        end else begin
+          reg_read(ADDR_IRQ_ENABLE, value);
+          case (kind)
+            RESET_AHB: begin
+              if (value[4:0] != earlier[4:0] && value[4:0] != pattern[4:0]) begin
+                fail($sformatf("IRQ_ENABLE 0x%02h after an AHB reset during its write of 0x%02h", value, pattern));
+              end
+            end
+            RESET_TX: begin
+              if (!completed || error_seen) begin
+                fail($sformatf("a core-side write got %s at an output reset %0.2f ns into it",
+                               completed ? "ERROR" : "no response", delay_ns));
+              end else if (value[4:0] != pattern[4:0]) begin
+                fail($sformatf("IRQ_ENABLE 0x%02h after an OKAY write of 0x%02h across an output reset", value,
+                               pattern));
+              end
+            end
+            default: begin
+              if (kind == RESET_CORE && !completed) begin
+                fail($sformatf("a core-side write stalled at a core reset %0.2f ns into it", delay_ns));
+              end
+              if (value[4:0] != 5'h04 && !(completed && !error_seen && value[4:0] == pattern[4:0])) begin
+                fail($sformatf("IRQ_ENABLE 0x%02h after a core reset during a write of 0x%02h", value, pattern));
+              end
+            end
+          endcase
+        end
         reg_write(ADDR_IRQ_ENABLE, 32'h1F);
         reg_expect(ADDR_IRQ_ENABLE, 32'h1F, 32'h1F, "IRQ_ENABLE after the reset");
 
