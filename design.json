@@ -30,19 +30,50 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 1.0, "target_ns": 1.0},
-    {"port": "clk_tx", "period_ns": 1.6667, "target_ns": 1.6667},
-    {"port": "hclk", "period_ns": 4.0, "target_ns": 4.0},
-    {"port": "scan_clk", "period_ns": 10.0, "target_ns": 10.0}
+    {
+      "port": "clk_core",
+      "period_ns": 1.0,
+      "target_ns": 1.0
+    },
+    {
+      "port": "clk_tx",
+      "period_ns": 1.6667,
+      "target_ns": 1.6667
+    },
+    {
+      "port": "hclk",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    },
+    {
+      "port": "scan_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_tx_n", "active": "low", "sync": false},
-    {"port": "ahb_hresetn", "active": "low", "sync": false}
+    {
+      "port": "rst_tx_n",
+      "active": "low",
+      "sync": false
+    },
+    {
+      "port": "ahb_hresetn",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "sfrm_tb",
-    "files": ["model/sfrm_model_pkg.sv", "tb/sfrm_tb.sv"],
+    "files": [
+      "model/sfrm_model_pkg.sv",
+      "tb/sfrm_tb.sv"
+    ],
     "inc": [],
     "data": [],
     "seconds": 6,
@@ -63,9 +94,25 @@
   },
   "spec": "doc/specification.rst",
   "model": "model/sfrm_model_pkg.sv",
-  "macros": ["fakeram_256x64", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram_256x64",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.tcl", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_tx_beats_per_cycle", "claimed": null},
-  "lineage": {"kind": "own", "documents": ["ETSI EN 302 307-1"]}
+  "flow": {
+    "config": "flow/config.tcl",
+    "sdc": [
+      "constraints/flow.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_tx_beats_per_cycle",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": [
+      "ETSI EN 302 307-1"
+    ]
+  }
 }

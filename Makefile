@@ -1,0 +1,181 @@
+# ============================================================================
+# Makefile    sfrm implementation flow and its checks
+# ============================================================================
+
+SHELL       := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+.DELETE_ON_ERROR:
+.SUFFIXES:
+
+.DEFAULT_GOAL := place
+
+PYTHON   ?= python3
+BUILD    ?= build/sfrm
+REPORTS  := $(BUILD)/reports
+LOGS     := $(BUILD)/logs
+STAMPS   := $(BUILD)/stamps
+OPENROAD := openroad -exit -no_init -no_splash
+
+# ----------------------------------------------------------------------------
+# Design inputs
+# ----------------------------------------------------------------------------
+
+# RTL in the order of design.json, or every file in rtl/ until it exists
+ifneq ($(wildcard design.json),)
+RTL_FILES ?= $(shell $(PYTHON) -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))')
+else
+RTL_FILES ?= rtl/sfrm_pkg.sv $(filter-out rtl/sfrm_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+ifeq ($(strip $(RTL_FILES)),)
+$(error no RTL files: design.json could not be read)
+endif
+
+# The flow constraints leave the test pins free; every file they source is
+# an input too.
+SDC_FILES ?= constraints/flow.sdc
+SDC_INPUTS := $(sort $(SDC_FILES) $(wildcard constraints/*.sdc) /opt/signoff/sdc.tcl)
+
+# Tool versions go into every stage's hash, so a new tool reruns the flow.
+TOOL_VERSIONS := $(shell yosys -V 2>&1; openroad -version 2>&1)
+
+export FLOW_BUILD := $(BUILD)
+export FLOW_RTL   := $(RTL_FILES)
+export FLOW_SDC   := $(SDC_FILES)
+
+# ----------------------------------------------------------------------------
+# Stages
+# ----------------------------------------------------------------------------
+
+# Each stage names its script, its inputs and the sections of config.tcl it
+# reads. A stage runs again only when the hash of these changes.
+STAGES := synth floorplan pdn place
+
+LIBRARY := flow/lib/common.tcl flow/lib/report.tcl
+
+synth_output       := $(BUILD)/synth.v
+synth_command      := yosys -c flow/synth.tcl
+synth_inputs       := flow/synth.tcl flow/lib/report.tcl $(RTL_FILES)
+synth_sections     := Design Platform Synthesis Scan
+
+floorplan_output   := $(BUILD)/floorplan.odb
+floorplan_command  := $(OPENROAD) flow/floorplan.tcl
+floorplan_inputs   := flow/floorplan.tcl flow/scan.tcl $(LIBRARY) $(BUILD)/synth.v
+floorplan_sections := Design Platform Scan Floorplan
+
+pdn_output         := $(BUILD)/pdn.odb
+pdn_command        := $(OPENROAD) flow/pdn.tcl
+pdn_inputs         := flow/pdn.tcl $(LIBRARY) $(BUILD)/floorplan.odb
+pdn_sections       := Design Platform Floorplan Power
+
+place_output       := $(BUILD)/place.odb
+place_command      := $(OPENROAD) flow/place.tcl
+place_inputs       := flow/place.tcl flow/scan.tcl $(LIBRARY) $(SDC_INPUTS) $(BUILD)/pdn.odb
+place_sections     := Design Platform Scan Floorplan Placement
+
+# Sections of config.tcl by their ruled titles
+config_sections = awk -v wanted=" $(1) " \
+  'previous ~ /^\# -+$$/ && /^\# [A-Z]/ { title = $$2 } { previous = $$0 } index(wanted, " " title " ")' \
+  flow/config.tcl
+
+define stage_rules
+$(STAMPS)/$(1).sha: $$($(1)_inputs) FORCE
+	@mkdir -p $(STAMPS)
+	@{ sha256sum $$($(1)_inputs) && \
+	   $$(call config_sections,$$($(1)_sections)) | grep -q . && \
+	   $$(call config_sections,$$($(1)_sections)) && \
+	   echo "$$(FLOW_BUILD) $$(FLOW_RTL) $$(FLOW_SDC) $$(TOOL_VERSIONS)"; } | sha256sum > $$@.new
+	@if cmp -s $$@.new $$@; then rm $$@.new; else mv $$@.new $$@; fi
+
+$$($(1)_output): $(STAMPS)/$(1).sha
+	@mkdir -p $(LOGS) $(REPORTS)
+	@echo "$(1): running, log in $(LOGS)/$(1).log"
+	@start=$$$$(date +%s); \
+	if ! $$($(1)_command) > $(LOGS)/$(1).log 2>&1; then \
+	  tail -n 20 $(LOGS)/$(1).log; echo "$(1): FAILED"; exit 1; \
+	fi; \
+	seconds=$$$$(( $$$$(date +%s) - start )); \
+	touch $(REPORTS)/runtime.txt; sed -i "/^$(1) /d" $(REPORTS)/runtime.txt; \
+	echo "$(1) $$$$seconds" >> $(REPORTS)/runtime.txt; \
+	echo "$(1): done in $$$$seconds s"
+
+.PHONY: $(1)
+$(1): $$($(1)_output)
+endef
+
+$(foreach stage,$(STAGES),$(eval $(call stage_rules,$(stage))))
+
+.PHONY: FORCE
+FORCE:
+
+# ----------------------------------------------------------------------------
+# Checks and reports on the placed design
+# ----------------------------------------------------------------------------
+PLACED ?= $(BUILD)/place.odb
+
+.PHONY: check-floorplan check-constraints clock-estimate slvt-share image ci-flow
+
+check-floorplan: $(PLACED)
+	CHECK_ODB=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan.txt
+
+check-constraints: $(PLACED)
+	CHECK_ODB=$(PLACED) $(OPENROAD) scripts/check_constraints.tcl 2>&1 | tee $(REPORTS)/check_constraints.txt
+
+# At placement the tree is a trial one, thrown away afterwards, so insertion
+# and skew are reported and not held to their limits (CLOCK_GATE=1 holds them).
+TRIAL      := $(BUILD)/clock_trial.odb
+CLOCK_GATE ?= 0
+CLOCK_MODES ?= func shift capture
+
+$(TRIAL): $(PLACED)
+	CHECK_ODB=$(PLACED) CHECK_TRIAL=$@ $(OPENROAD) scripts/clock_trial.tcl > $(LOGS)/clock_trial.log 2>&1
+
+clock-estimate: $(TRIAL)
+	@rm -f $(REPORTS)/clock_estimate.txt; status=0; \
+	for mode in $(CLOCK_MODES); do \
+	  CHECK_ODB=$(TRIAL) CHECK_MODE=$$mode CHECK_GATE=$(CLOCK_GATE) \
+	    $(OPENROAD) scripts/clock_estimate.tcl > $(LOGS)/clock_estimate_$$mode.log 2>&1 || status=1; \
+	  sed -n '/^mode /,$$p' $(LOGS)/clock_estimate_$$mode.log >> $(REPORTS)/clock_estimate.txt; \
+	done; \
+	cat $(REPORTS)/clock_estimate.txt; exit $$status
+
+slvt-share: $(PLACED)
+	CHECK_ODB=$(PLACED) $(OPENROAD) scripts/slvt_share.tcl 2>&1 | tee $(REPORTS)/slvt_share.txt
+
+image: $(PLACED)
+	CHECK_ODB=$(PLACED) CHECK_IMAGE=$(REPORTS)/place.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD) scripts/layout_image.tcl > $(LOGS)/image.log 2>&1
+
+# Every check runs even after one has failed, and the target then fails.
+ci-flow: place
+	$(MAKE) --no-print-directory -k check-constraints check-floorplan slvt-share clock-estimate image
+
+.PHONY: clean-flow
+clean-flow:
+	rm -rf $(BUILD)
+
+# ----------------------------------------------------------------------------
+# Function: testbench, coverage, mutants, model and controller simulations
+# ----------------------------------------------------------------------------
+SIGNOFF      := signoff run signoff/sfrm.toml
+SIGNOFF_JOBS ?= 6
+
+.PHONY: bench model-test occ-sim early ci
+
+bench:
+	$(SIGNOFF) --only lock,design,bench,goals,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+
+model-test:
+	bash tests/model/run.sh
+
+occ-sim:
+	bash tests/occ/run.sh
+
+# Constraints and taps in every mode and corner, on the placed database
+early: $(PLACED)
+	$(SIGNOFF) --early $(PLACED) -j $(SIGNOFF_JOBS)
+
+# ----------------------------------------------------------------------------
+# Continuous integration
+# ----------------------------------------------------------------------------
+ci:
+	$(MAKE) --no-print-directory -k bench model-test occ-sim ci-flow early

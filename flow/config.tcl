@@ -1,0 +1,201 @@
+# ============================================================================
+# config.tcl    implementation settings by flow stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+
+# Source lists come from make, which reads them from design.json.
+set design_top        sfrm
+set build_dir         $::env(FLOW_BUILD)
+set report_dir        $build_dir/reports
+set rtl_files         $::env(FLOW_RTL)
+set sdc_files         $::env(FLOW_SDC)
+
+# Pinned so that placement repeats exactly from run to run
+set thread_count      4
+
+# ----------------------------------------------------------------------------
+# Platform
+# ----------------------------------------------------------------------------
+set platform_dir      $::env(FLOW_HOME)/platforms/asap7
+set corner            SS
+set site_name         asap7sc7p5t
+set row_height        0.270
+set site_width        0.054
+set manufacturing_grid 0.001
+
+# Vt flavours in order of preference. The first gives the flops, ties, taps
+# and repair buffers.
+set vt_flavours       {L R SL}
+set vt_names          {L LVT R RVT SL SLVT}
+
+set tech_lef          $platform_dir/lef/asap7_tech_1x_201209.lef
+set cell_lefs         {}
+set liberty_files     {}
+foreach vt $vt_flavours {
+  set vt_name [dict get $vt_names $vt]
+  lappend cell_lefs     $platform_dir/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+  lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_AO_${vt_name}_${corner}_nldm_211120.lib.gz
+  lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_INVBUF_${vt_name}_${corner}_nldm_220122.lib.gz
+  lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_OA_${vt_name}_${corner}_nldm_211120.lib.gz
+  lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt_name}_${corner}_nldm_220123.lib
+  lappend liberty_files $platform_dir/lib/NLDM/asap7sc7p5t_SIMPLE_${vt_name}_${corner}_nldm_211120.lib.gz
+}
+set flop_liberty      $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_LVT_${corner}_nldm_220123.lib
+
+# The macros have a typical view only, which the SDC derates.
+set ram_master        fakeram_256x64
+set regfile_master    fakeregfile_64x64
+set macro_lefs        [list $platform_dir/lef/$ram_master.lef $platform_dir/lef/$regfile_master.lef]
+set macro_liberty     [list $platform_dir/lib/NLDM/$ram_master.lib $platform_dir/lib/NLDM/$regfile_master.lib]
+
+set tap_cell          TAPCELL_ASAP7_75t_L
+set tie_low_cell      {TIELOx1_ASAP7_75t_L L}
+set tie_high_cell     {TIEHIx1_ASAP7_75t_L H}
+set rc_script         $platform_dir/setRC.tcl
+set track_script      $platform_dir/openRoad/make_tracks.tcl
+
+# DFFHQx4 and DFFLQx4 have no scan twin, so flops must map to the QN types.
+set dont_use_cells    {*x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+
+# Scan flops, clock gates, latches and asynchronous flops are instantiated
+# only on purpose, never inferred.
+set synth_dont_use    [concat $dont_use_cells {SDF* ICG* DHL* DLL* DFFASRHQN*}]
+
+# The SE pin is tied low here and taken to scan_en by the scan step.
+set synth_clock_gate  ICGx1_ASAP7_75t_SL
+set synth_gate_pins   ENA:CLK:GCLK
+set synth_gate_test   SE
+set synth_gate_min    8
+
+# ABC maps for delay at the clk_core period, in the Liberty unit (ps).
+set synth_abc_delay   1000
+set synth_abc_driver  BUFx2_ASAP7_75t_L
+set synth_abc_load    3.898
+set synth_buffer      {BUFx2_ASAP7_75t_L A Y}
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_enable_port  scan_en
+set scan_in_port      scan_in
+set scan_out_port     scan_out
+
+# Flops left out of the chains, by the last part of their name
+set scan_exclude      [list {^occ_} {^sync_stage1(\[|$)}]
+
+# Domain of a flop, by the controller that its clock pin traces back to
+set scan_domains      {u_occ_core clk_core u_occ_tx clk_tx u_hclk_mux hclk}
+
+# Chain numbers per domain, in the order of the scan_in bits
+set scan_chains       {clk_core {0 1 2 3 4 5} clk_tx {6} hclk {7}}
+
+set scan_flop_map     {
+  DFFHQNx1 SDFHx1  DFFHQNx2 SDFHx2  DFFHQNx3 SDFHx3
+  DFFLQNx1 SDFLx1  DFFLQNx2 SDFLx2  DFFLQNx3 SDFLx3
+}
+set scan_band_height  8.0
+set scan_parity_file  $build_dir/scan_chains.txt
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+
+# Utilization counts the scan-replaced netlist and the macros.
+set fp_utilization    0.53
+set fp_aspect_ratio   1.5
+set fp_core_margin    2.16
+
+# Macro instances by master and name
+set fp_bank_pattern   {^u_framer\.u_fbuf\.g_bank\[([0-9]+)\]\.u_ram\.u_macro$}
+set fp_page_pattern   {^u_hopplan\.u_page([01])\.u_macro$}
+set fp_fifo_pattern   {^u_cdc_out\.u_fifo_(lo|hi)\.u_macro$}
+set fp_banks_per_row  8
+
+# Pin channels and keep-outs
+set fp_channel        14.0
+set fp_macro_halo     2.0
+set fp_channel_density 40
+set fp_fifo_gap       0.0
+set fp_fifo_east_space 16.2
+
+# M4 track offset and pitch of the platform, for the macro pins
+set macro_pin_track   {0.012 0.048}
+
+# Ports by edge. West and east groups stay within the middle band.
+set pin_hor_layer     M4
+set pin_ver_layer     {M5 M7}
+set pin_west          {^(sym_|desc_)|^clk_core$|^rst_core_n$}
+set pin_east          {^(tx_)|^hop_strobe$|^clk_tx$|^rst_tx_n$}
+set pin_north         {^ahb_|^hclk$}
+set pin_south         {^(scan_|test_)}
+set pin_east_span     60.0
+set pin_south_span    40.0
+set pin_centre_south  scan_clk
+
+set tap_distance      25
+set tap_rule          30.0
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+
+# Strap sets: layer, width, spacing, pitch, offset (um)
+set pdn_rail_width    0.018
+set pdn_straps {
+  M5 0.120 0.072  5.40  0.300
+  M6 0.288 0.096  5.40  0.513
+  M7 0.544 0.096 21.60  2.000
+  M8 1.600 0.400 43.20  4.000
+  M9 1.600 0.400 43.20  4.000
+}
+
+# Via pitches that the kit's spacing rules need above M6
+set pdn_cut_pitch     {M6 0.078 M8 0.114}
+set pdn_pin_layer     M9
+set pdn_macro_halo    2.0
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+set place_density     0.62
+set clock_wire_layer  M5
+
+# Clock multiplexers, gates and inverters keep their instances and sizes.
+set clock_cell_pattern {^(u_occ_core|u_occ_tx|u_hclk_mux)\.|\.u_cell$|\.u_inv$}
+
+# Clock-path cells of each controller, held at their anchor during global
+# placement: controller A at the core centre, B and the hclk multiplexer
+# just inside their clock ports.
+set place_anchors     {u_occ_core centre u_occ_tx clk_tx u_hclk_mux hclk}
+set place_anchor_inset 6.0
+set place_anchor_cells {\.(u_mux|u_cell|u_inv)$}
+
+# Signals stay on M1 to M7, and M8 and M9 carry the supply alone.
+set route_min_layer   M2
+set route_max_layer   M7
+set route_clock_min   M4
+set route_clock_max   M7
+
+# ----------------------------------------------------------------------------
+# Clock tree
+# ----------------------------------------------------------------------------
+
+# SLVT buffers, with clock wires estimated on M5. The placement estimate
+# builds a trial tree with the same settings.
+set cts_buffers       {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
+set cts_root_buffer   BUFx12_ASAP7_75t_SL
+set cts_modes         {func constraints/func.sdc shift constraints/shift.sdc capture constraints/capture.sdc}
+
+# ----------------------------------------------------------------------------
+# Estimate limits
+# ----------------------------------------------------------------------------
+set limit_insertion_ps 350
+set limit_skew_ps      80
+set limit_slvt_share   0.28

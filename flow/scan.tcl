@@ -1,0 +1,344 @@
+# ============================================================================
+# scan.tcl    scan flop swap and chain stitching on the database
+# ============================================================================
+
+# OpenROAD's scan_replace crashes on ASAP7, so the swap and the stitch are
+# done here on odb. SDFH cells have QN only, so every chain inverts once a
+# flop, and the parity of each chain is written for the shift simulation.
+
+# Domain of a clock pin, found by tracing back through buffers, inverters
+# and clock gates to the controller that drives it. Empty when none does.
+proc scan_domain {iterm} {
+  global scan_domains
+  for {set depth 0} {$depth < 64} {incr depth} {
+    set net [$iterm getNet]
+    if {$net eq "NULL"} {
+      return ""
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+        break
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set name [plain_name $inst]
+    foreach {controller domain} $scan_domains {
+      if {[string first "$controller." $name] == 0} {
+        return $domain
+      }
+    }
+    set master [[$inst getMaster] getName]
+    if {[regexp {^ICG} $master]} {
+      set iterm [$inst findITerm CLK]
+    } elseif {[regexp {^(BUF|INV|HB)} $master]} {
+      set iterm [$inst findITerm A]
+    } else {
+      return ""
+    }
+  }
+  return ""
+}
+
+proc scan_excluded {inst} {
+  global scan_exclude scan_domains
+  set name [plain_name $inst]
+  foreach {controller domain} $scan_domains {
+    if {[string first "$controller." $name] == 0} {
+      return 1
+    }
+  }
+  set leaf [lindex [split $name .] end]
+  foreach pattern $scan_exclude {
+    if {[regexp $pattern $leaf]} {
+      return 1
+    }
+  }
+  return 0
+}
+
+proc scan_enable_net {} {
+  global scan_enable_port
+  set bterm [[ord::get_db_block] findBTerm $scan_enable_port]
+  if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
+    error "port $scan_enable_port is missing"
+  }
+  return [$bterm getNet]
+}
+
+# Remove a buffer or tie cell whose output drives nothing any more, and the
+# same for its own driver in turn.
+proc remove_dangling {net} {
+  set block [ord::get_db_block]
+  while {$net ne "NULL" && [llength [$net getBTerms]] == 0} {
+    set driver ""
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver $iterm
+      } elseif {[$iterm isInputSignal]} {
+        incr loads
+      }
+    }
+    if {$loads > 0 || $driver eq ""} {
+      return
+    }
+    set inst [$driver getInst]
+    if {![regexp {^(BUF|TIE)} [[$inst getMaster] getName]]} {
+      return
+    }
+    set input [$inst findITerm A]
+    set next [expr {$input eq "NULL" ? "NULL" : [$input getNet]}]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    set net $next
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Swap
+# ----------------------------------------------------------------------------
+proc scan_swap {} {
+  global scan_flop_map scan_domains
+  set block [ord::get_db_block]
+  set db [ord::get_db]
+  set enable [scan_enable_net]
+
+  set swapped 0
+  set kept {}
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {![regexp {^(DFF[HL]QNx[0-9]+)_ASAP7_75t_([A-Z]+)$} $master -> base flavour]} {
+      continue
+    }
+    if {[scan_excluded $inst]} {
+      lappend kept [plain_name $inst]
+      continue
+    }
+    if {![dict exists $scan_flop_map $base]} {
+      error "no scan twin for $master"
+    }
+    set target [$db findMaster [dict get $scan_flop_map $base]_ASAP7_75t_$flavour]
+
+    # A master with more pins cannot be swapped in place, so the scan flop
+    # is created beside it and takes over its pins and then its name.
+    set name [$inst getName]
+    set twin [odb::dbInst_create $block $target "${name}_scan"]
+    foreach pin {CLK D QN} {
+      set net [[$inst findITerm $pin] getNet]
+      if {$net ne "NULL"} {
+        [$twin findITerm $pin] connect $net
+      }
+    }
+    [$twin findITerm SE] connect $enable
+    odb::dbInst_destroy $inst
+    $twin rename $name
+    incr swapped
+  }
+
+  # Clock gates from synthesis have their test enable tied low. Those of the
+  # clock controllers are wired in the RTL and stay as they are.
+  set gates 0
+  foreach inst [$block getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+      continue
+    }
+    if {[scan_excluded $inst]} {
+      continue
+    }
+    set test [$inst findITerm SE]
+    set net [$test getNet]
+    if {$net eq $enable} {
+      continue
+    }
+    set tied 0
+    if {$net ne "NULL"} {
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal] && [regexp {^TIELO} [[[$iterm getInst] getMaster] getName]]} {
+          set tied 1
+        }
+      }
+    }
+    if {$net ne "NULL" && !$tied} {
+      error "clock gate [plain_name $inst] has its test enable on [$net getName]"
+    }
+    $test disconnect
+    $test connect $enable
+    if {$net ne "NULL"} {
+      remove_dangling $net
+    }
+    incr gates
+  }
+
+  # A gate whose enable synthesis found constant never passes a clock, and
+  # the timer then sees its registers unclocked.
+  set stopped {}
+  foreach inst [$block getInsts] {
+    if {![regexp {^ICG} [[$inst getMaster] getName]] || [scan_excluded $inst]} {
+      continue
+    }
+    set net [[$inst findITerm ENA] getNet]
+    foreach iterm [expr {$net eq "NULL" ? {} : [$net getITerms]}] {
+      if {[$iterm isOutputSignal] && [regexp {^TIE} [[[$iterm getInst] getMaster] getName]]} {
+        lappend stopped [$inst getName]
+      }
+    }
+  }
+  foreach name $stopped {
+    puts "scan: clock gate $name has a constant enable"
+  }
+
+  puts "scan: $swapped flops swapped, [llength $kept] kept, $gates clock gates on scan_en"
+  foreach name $kept {
+    puts "scan: not scanned $name"
+  }
+  return [list swapped $swapped kept [llength $kept] gates $gates stopped [llength $stopped]]
+}
+
+# ----------------------------------------------------------------------------
+# Stitch
+# ----------------------------------------------------------------------------
+
+# Chain order within one region: up the west half in serpentine bands, then
+# down the east half, so that both ends of a chain lie near the south edge.
+proc scan_order {flops band} {
+  if {[llength $flops] == 0} {
+    return {}
+  }
+  set xs [lsort -real [lmap flop $flops {lindex $flop 1}]]
+  set split [lindex $xs [expr {[llength $xs] / 2}]]
+  set west {}
+  set east {}
+  foreach flop $flops {
+    if {[lindex $flop 1] < $split} {
+      lappend west $flop
+    } else {
+      lappend east $flop
+    }
+  }
+  set order {}
+  foreach half [list $west $east] direction {1 -1} {
+    set bands [dict create]
+    foreach flop $half {
+      dict lappend bands [expr {int(floor([lindex $flop 2] / $band))}] $flop
+    }
+    set keys [lsort -integer [dict keys $bands]]
+    if {$direction < 0} {
+      set keys [lreverse $keys]
+    }
+    set step 0
+    foreach key $keys {
+      set row [lsort -real -index 1 [dict get $bands $key]]
+      if {$step % 2} {
+        set row [lreverse $row]
+      }
+      lappend order {*}$row
+      incr step
+    }
+  }
+  return $order
+}
+
+proc scan_stitch {} {
+  global scan_chains scan_in_port scan_out_port scan_band_height scan_parity_file
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+  set domains [dict create]
+  foreach inst [$block getInsts] {
+    set master [[$inst getMaster] getName]
+    if {[regexp {^SDFL} $master]} {
+      error "falling-edge scan flop [plain_name $inst] would need a lockup stage"
+    }
+    if {![regexp {^SDFH} $master]} {
+      continue
+    }
+    set domain [scan_domain [$inst findITerm CLK]]
+    if {$domain eq ""} {
+      error "scan flop [plain_name $inst] is clocked by no controller"
+    }
+    set box [$inst getBBox]
+    set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+    set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+    dict lappend domains $domain [list $inst $x $y]
+  }
+
+  set chains {}
+  dict for {domain numbers} $scan_chains {
+    if {![dict exists $domains $domain]} {
+      error "no scan flops in domain $domain"
+    }
+    set flops [lsort -real -index 1 [dict get $domains $domain]]
+    set count [llength $numbers]
+    set total [llength $flops]
+
+    # Vertical stripes of equal flop count, one a chain
+    for {set index 0} {$index < $count} {incr index} {
+      set first [expr {$index * $total / $count}]
+      set last [expr {($index + 1) * $total / $count - 1}]
+      set order [scan_order [lrange $flops $first $last] $scan_band_height]
+      lappend chains [list [lindex $numbers $index] $domain [lmap flop $order {lindex $flop 0}]]
+    }
+    dict unset domains $domain
+  }
+  if {[dict size $domains] > 0} {
+    error "scan flops in domains without a chain: [dict keys $domains]"
+  }
+
+  file mkdir [file dirname $scan_parity_file]
+  set handle [open $scan_parity_file w]
+  puts $handle "# Scan chains written by flow/scan.tcl. Each SDFH inverts, so an odd chain inverts its data."
+  puts $handle [format "%-6s %-9s %-12s %-13s %7s %s" chain domain scan_in scan_out flops parity]
+  foreach chain [lsort -integer -index 0 $chains] {
+    lassign $chain number domain insts
+    set in_name "$scan_in_port\[$number\]"
+    set out_name "$scan_out_port\[$number\]"
+    set in_port [$block findBTerm $in_name]
+    set out_port [$block findBTerm $out_name]
+    if {$in_port eq "NULL" || $out_port eq "NULL"} {
+      error "port $in_name or $out_name is missing"
+    }
+    set previous [$in_port getNet]
+    if {$previous eq "NULL"} {
+      set previous [odb::dbNet_create $block $in_name]
+      $in_port connect $previous
+    }
+    foreach inst $insts {
+      set scan_input [$inst findITerm SI]
+      $scan_input disconnect
+      $scan_input connect $previous
+      set previous [[$inst findITerm QN] getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block "[$inst getName]_qn"]
+        [$inst findITerm QN] connect $previous
+      }
+    }
+
+    # scan_out was tied low in the RTL
+    set old [$out_port getNet]
+    $out_port disconnect
+    if {$old ne "NULL"} {
+      remove_dangling $old
+    }
+    $out_port connect $previous
+
+    set length [llength $insts]
+    puts $handle [format "%-6d %-9s %-12s %-13s %7d %s" $number $domain $in_name $out_name $length \
+      [expr {$length % 2 ? "inverting" : "true"}]]
+  }
+  close $handle
+
+  set handle [open [file rootname $scan_parity_file]_order.txt w]
+  foreach chain [lsort -integer -index 0 $chains] {
+    lassign $chain number domain insts
+    foreach inst $insts {
+      puts $handle "$number [plain_name $inst]"
+    }
+  }
+  close $handle
+  puts "scan: [llength $chains] chains stitched"
+}
