@@ -1,0 +1,23 @@
+.. ============================================================================
+.. index.rst    table of implementation runs
+.. ============================================================================
+
+==================
+sfrm Run Table
+==================
+
+Each row is one run of the flow on the full design at four lanes. Slack is at
+the slow corner (SS, 0.63 V, 100 C) with 5% OCV derates and the specified
+uncertainty, on estimated parasitics and ideal clocks until a tree is built.
+Overflow and DRC count stay empty until the design is routed. The record of
+each run that decided something is linked in the last column.
+
+=====  ===========  ============  =============  ==========  ============  ==========  =====  ===========  ==============================
+Run    Stage        clk_core WNS  clk_core TNS   Worst hold  GR overflow   DRC count   Util   Cells        Record
+=====  ===========  ============  =============  ==========  ============  ==========  =====  ===========  ==============================
+r01    placement    +38.5 ps      0              -9.6 ps     not routed    not routed  53.6%  24,447       r01_first_placement.rst
+r02    placement    +37.7 ps      0              -7.7 ps     not routed    not routed  53.7%  23,652       r02_prefetch_registers.rst
+=====  ===========  ============  =============  ==========  ============  ==========  =====  ===========  ==============================
+
+Hold is the worst over all clocks before any hold repair. Cells are placed
+standard cells without taps, with the 20 macros counted apart.
