@@ -2,7 +2,9 @@
 // sfrm_codejump.sv    Gold x-sequence start states for a code index
 // ============================================================================
 
-module sfrm_codejump (
+module sfrm_codejump
+  import sfrm_pkg::*;
+(
   input  logic        clk,
   input  logic        rst,
   input  logic        cancel,
@@ -21,21 +23,9 @@ module sfrm_codejump (
   // sum gives bit r of the state after the jump. Matrix b of the table
   // advances the sequence by 2^b symbols.
 
-  localparam int SIZE   = 18;
-  localparam int MATRIX = SIZE * SIZE;
+  localparam int SIZE   = GOLD_SIZE;
+  localparam int MATRIX = GOLD_MATRIX;
 
-  function automatic logic [MATRIX-1:0] multiply(logic [MATRIX-1:0] left, logic [MATRIX-1:0] right);
-    logic [MATRIX-1:0] product;
-    product = '0;
-    for (int r = 0; r < SIZE; r++) begin
-      for (int k = 0; k < SIZE; k++) begin
-        if (left[r*SIZE + k]) begin
-          product[r*SIZE +: SIZE] = product[r*SIZE +: SIZE] ^ right[k*SIZE +: SIZE];
-        end
-      end
-    end
-    return product;
-  endfunction
 
   function automatic logic [SIZE*MATRIX-1:0] jump_table();
     logic [SIZE*MATRIX-1:0] powers;
@@ -48,7 +38,7 @@ module sfrm_codejump (
     advance[17*SIZE + 7] = 1'b1;
     powers[0 +: MATRIX] = advance;
     for (int b = 1; b < SIZE; b++) begin
-      powers[b*MATRIX +: MATRIX] = multiply(powers[(b-1)*MATRIX +: MATRIX], powers[(b-1)*MATRIX +: MATRIX]);
+      powers[b*MATRIX +: MATRIX] = gold_multiply(powers[(b-1)*MATRIX +: MATRIX], powers[(b-1)*MATRIX +: MATRIX]);
     end
     return powers;
   endfunction

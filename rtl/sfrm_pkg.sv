@@ -52,4 +52,21 @@ package sfrm_pkg;
     logic [7:0]  beam;
   } plan_entry_t;
 
+  // Gold sequence state matrices over GF(2), row r in bits 18r to 18r+17
+  localparam int GOLD_SIZE   = 18;
+  localparam int GOLD_MATRIX = GOLD_SIZE * GOLD_SIZE;
+
+  function automatic logic [GOLD_MATRIX-1:0] gold_multiply(logic [GOLD_MATRIX-1:0] left, logic [GOLD_MATRIX-1:0] right);
+    logic [GOLD_MATRIX-1:0] product;
+    product = '0;
+    for (int r = 0; r < GOLD_SIZE; r++) begin
+      for (int k = 0; k < GOLD_SIZE; k++) begin
+        if (left[r*GOLD_SIZE + k]) begin
+          product[r*GOLD_SIZE +: GOLD_SIZE] = product[r*GOLD_SIZE +: GOLD_SIZE] ^ right[k*GOLD_SIZE +: GOLD_SIZE];
+        end
+      end
+    end
+    return product;
+  endfunction
+
 endpackage

@@ -37,22 +37,8 @@ module sfrm_scrambler
   // The y-sequence does not depend on the code, so its states at index 0 and
   // at index 131,072 are constants.
 
-  localparam int SIZE   = 18;
-  localparam int MATRIX = SIZE * SIZE;
-
-  // Matrices are flat, row r in bits 18r to 18r+17
-  function automatic logic [MATRIX-1:0] multiply(logic [MATRIX-1:0] left, logic [MATRIX-1:0] right);
-    logic [MATRIX-1:0] product;
-    product = '0;
-    for (int r = 0; r < SIZE; r++) begin
-      for (int k = 0; k < SIZE; k++) begin
-        if (left[r*SIZE + k]) begin
-          product[r*SIZE +: SIZE] = product[r*SIZE +: SIZE] ^ right[k*SIZE +: SIZE];
-        end
-      end
-    end
-    return product;
-  endfunction
+  localparam int SIZE   = GOLD_SIZE;
+  localparam int MATRIX = GOLD_MATRIX;
 
   function automatic logic [17:0] y_offset_state();
     logic [MATRIX-1:0] jump;
@@ -66,7 +52,7 @@ module sfrm_scrambler
     jump[17*SIZE + 7]  = 1'b1;
     jump[17*SIZE + 10] = 1'b1;
     for (int b = 0; b < 17; b++) begin
-      jump = multiply(jump, jump);
+      jump = gold_multiply(jump, jump);
     end
     for (int r = 0; r < SIZE; r++) begin
       state[r] = ^jump[r*SIZE +: SIZE];
