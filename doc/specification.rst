@@ -234,10 +234,13 @@ payload are padding and are ignored.
 
 A transfer takes place on a rising clk_core edge with valid and ready both
 high. ``sym_tready`` and ``desc_ready`` are low while the core is in reset and
-while CTRL.ENABLE is low. Otherwise ``sym_tready`` is low only while the frame
-buffer (8,192 symbols) is full, and ``desc_ready`` only while the descriptor
-queue (48 entries) is full. Each frame starts on a new 16-symbol line
-of the buffer, so a frame takes ceil(P / 16) lines of the 512.
+while CTRL.ENABLE is low. Otherwise ``desc_ready`` is low only while the
+descriptor queue (48 entries) is full, and ``sym_tready`` is low while the
+frame buffer (8,192 symbols) is full or while the frame at the port has no
+descriptor in the queue yet. A mapper must therefore send each descriptor no
+later than the first beat of its frame. Each frame starts on a new 16-symbol
+line of the buffer, so a frame takes ceil(P / 16) lines of the 512, and a
+frame with an invalid MODCOD takes none.
 
 A frame whose input ends before P symbols is zero-filled to P (section 5.4).
 Input beyond P symbols, up to ``sym_tlast``, is accepted and discarded.
@@ -262,7 +265,10 @@ The head frame is eligible when all of the following hold.
 * Its 1 + S CUs fit before both the end of the current dwell and the end of
   the current superframe.
 * It is wholly buffered (its ``sym_tlast`` has been accepted), or, if P is over
-  8,192, every line of the buffer holds data.
+  8,192, the buffer is full, that is at most 2 of its 512 lines are free.
+
+A frame whose first beat has not arrived is not the head frame yet. It is
+neither sent nor dropped, and dummy frames fill the grid meanwhile.
 
 5.2 Drops
 ---------
@@ -347,10 +353,12 @@ the usual two cycles. The hclk-side registers answer with no wait state. A
 core-side access crosses into clk_core by a request and acknowledge handshake,
 and takes several wait states.
 
-Errors are given for an unmapped address, for a register access that is not a
-word, for a write to a read-only register or to the active page, for a write to
-the shadow page while a swap is pending, and for any core-side access while
-the core is in reset.
+Errors are given for an unmapped address, for a register access that is not
+an aligned word, for a plan-page access that is misaligned for its size or
+wider than a word, for a write to a read-only register or to the active page,
+for a write to the shadow page while a swap is pending, and for any core-side
+access while the core is in reset. A core-side access takes about seven wait
+states, and a write takes effect before its OKAY response.
 
 7.2 Address map
 ---------------
