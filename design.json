@@ -85,6 +85,7 @@
       "+test=swap +seed=4",
       "+test=oddlen +seed=5",
       "+test=pause +seed=6",
+      "+test=buffer +seed=12",
       "+test=queue +seed=10",
       "+test=wrap +seed=11",
       "+test=events +seed=7",

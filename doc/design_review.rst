@@ -43,7 +43,7 @@ then shows its last result. A failing run stays in the table as failing.
      - serious
      - The decision is taken again in each cycle and frozen 2L symbols before
        the field boundary (Specification, section 5.1).
-     - ``+test=long_frames``, which requires zero dummy frames between them
+     - ``+test=longframes``, which requires zero dummy frames between them
      - planned
    * - R2
      - A frame that missed its dwell by one CU, a frame longer than all dwells
@@ -58,7 +58,8 @@ then shows its last result. A failing run stays in the table as failing.
        input and is counted in DROP_COUNT and IRQ_STATUS.DROP (Specification,
        section 5.2).
      - ``+test=drops``, one case for each cause, checking DROP_COUNT, the
-       interrupt and that the next beam's frames go out
+       interrupt and that the next beam's frames go out, and ``+test=queue``,
+       with a dropped frame in every queue entry
      - planned
    * - R3
      - A dwell of 45 CUs (4,050 symbols) ends in lane 1 of a beat. The next
@@ -69,7 +70,7 @@ then shows its last result. A failing run stays in the table as failing.
        in the new ``tx_keep`` output and travel in spare bits of the output
        FIFO entry. The next dwell starts in lane 0. A padded beat is no
        shortfall, because the throughput figure counts beats.
-     - ``+test=odd_dwells``, checking ``tx_keep``, ``tx_dwell`` and the symbol
+     - ``+test=oddlen``, checking ``tx_keep``, ``tx_dwell`` and the symbol
        order against the model
      - planned
    * - R4
@@ -80,7 +81,7 @@ then shows its last result. A failing run stays in the table as failing.
      - Pilot blocks sit on the superframe grid after every 16th CU, since
        612,540 = 415 x 1,476. Frames, dummy frames and dwells are whole CUs
        (Specification, section 3.1).
-     - ``+test=superframe``, checking pilot positions and the length of one
+     - ``+test=longframes``, checking pilot positions and the length of one
        whole superframe
      - planned
    * - R5
@@ -92,7 +93,7 @@ then shows its last result. A failing run stays in the table as failing.
        dwell follows the old page's last. A shadow write while the swap is
        pending gets ERROR (C1).
      - ``+test=swap``, with a new first dwell that differs in beam, code and
-       length
+       length, and ``+test=drops``, with a swap while frames wait
      - planned
    * - R6
      - The 256x64 macro has no write mask, and the second 32-bit store to a
@@ -100,8 +101,8 @@ then shows its last result. A failing run stays in the table as failing.
      - moderate
      - The core does a read-modify-write of the 64-bit entry for each AHB
        write size.
-     - ``+test=plan_access``, writing entries by bytes, halfwords and words
-       and reading them back
+     - ``+test=swap``, writing entries by bytes, halfwords and words and
+       reading them back, and checking ERROR for wider transfers
      - planned
    * - R7
      - At power-up, or on leaving test mode with scan_clk stopped, a
@@ -126,8 +127,9 @@ then shows its last result. A failing run stays in the table as failing.
        entry 0 with dwell sequence 0, empties the output FIFO and sets
        IRQ_STATUS.RESTART. Strobes are ignored until ENABLE arms the output
        again (C4).
-     - ``+test=resets``, holding each reset alone across a strobe, in
-       mid-traffic and at its minimum length
+     - ``+test=resets``, holding each reset alone across a strobe in
+       mid-traffic, and ``+test=minresets``, with each reset at its minimum
+       length
      - planned
    * - R9
      - A normal QPSK frame started with one line buffered, and a 200 ns pause
@@ -139,7 +141,8 @@ then shows its last result. A failing run stays in the table as failing.
        stated (Specification, section 5.4). A frame that still runs dry is
        completed with zero symbols on the grid, its late input is discarded,
        and FILL_COUNT and IRQ_STATUS.FILL record it.
-     - ``+test=pause``, with pauses of 3,000 ns and 4,000 ns
+     - ``+test=pause``, with pauses of 3,000 ns and 4,000 ns, and
+       ``+test=queue``, with two frames longer than the buffer run dry
      - planned
    * - R10
      - A NONSEQ write in the first hclk cycle after reset reached a slave
@@ -150,8 +153,9 @@ then shows its last result. A failing run stays in the table as failing.
      - ``ahb_hresetn`` is timed as an hclk input, and the slave leaves reset on
        the same edge as the manager. The core reset is synchronized into hclk,
        and core-side accesses get ERROR while the core is in reset.
-     - ``+test=resets``, with accesses in the first cycle after each reset and
-       during a core reset
+     - ``+test=resets`` and ``+test=minresets``, with accesses in the first
+       cycle after each reset, and ``+test=resets`` with register and plan
+       accesses during a core reset
      - planned
    * - R11
      - The power grid had straps on M5, M6, M8 and M9 and none on M7. M6 and
@@ -161,8 +165,8 @@ then shows its last result. A failing run stays in the table as failing.
      - Vertical M5 straps cross the rails and the macro stripes, and M6, M7,
        M8 and M9 then alternate in direction. The M9 straps are the supply
        pins.
-     - sign-off grid and IR checks, and the CI check for an unconnected
-       supply at placement
+     - sign-off grid and ir checks, and the supply checks of
+       ``make check-floorplan`` at placement
      - planned
    * - R12
      - The insertion budget summed to 350 ps, assumed SLVT controller cells
@@ -174,8 +178,8 @@ then shows its last result. A failing run stays in the table as failing.
        so that their clock pins face the middle band, which shortens the
        longest path by about 25 um. The budget keeps 25 ps of margin
        (Implementation Plan, section 3.2).
-     - insertion and skew script in all three modes, at placement with an
-       estimated tree and on the routed layout
+     - ``make clock-estimate`` in func, shift and capture at placement with
+       a trial tree, and the sign-off clocks check on the routed layout
      - planned
    * - R13
      - The core was sized from the netlist before scan replacement. The swap
@@ -183,7 +187,7 @@ then shows its last result. A failing run stays in the table as failing.
        placed utilization to 54 or 55%.
      - moderate
      - The 53% applies to the scan-replaced netlist with the macros.
-     - CI floorplan check of utilization
+     - utilization check of ``make check-floorplan``
      - planned
    * - R14
      - Five hold buffers on each of the 1,616 macro inputs come to about
@@ -192,7 +196,7 @@ then shows its last result. A failing run stays in the table as failing.
      - Macro hold, scan hold, tree and repair are budgeted separately, and the
        lane count follows from their sum. It stands at 4.
      - cell counts recorded in the run table at the first placement and the
-       first tree
+       first tree, with no automatic check
      - planned
    * - R15
      - The east half of the north edge, where the AHB pins lie, is covered by
@@ -200,7 +204,8 @@ then shows its last result. A failing run stays in the table as failing.
      - moderate
      - The AHB slave sits in the north-east part of the middle band, and its
        pins are reached over the macros on M5 and M7.
-     - CI floorplan check of pin sides, and the first placement picture
+     - pin side check of ``make check-floorplan``, and the placement picture
+       of ``make image``
      - planned
    * - C1
      - A shadow write while a swap was pending waited for the swap. With the
@@ -209,8 +214,8 @@ then shows its last result. A failing run stays in the table as failing.
      - serious
      - A shadow write while a swap is pending gets ERROR. A swap requested
        while the packer is not running takes effect at once.
-     - ``+test=swap``, checking ERROR without a stall and an immediate swap
-       while stopped
+     - ``+test=swap``, checking ERROR within 16 wait states and an immediate
+       swap while stopped
      - planned
    * - C2
      - After a beam's frame went out, a second late frame for that beam waited
@@ -219,7 +224,9 @@ then shows its last result. A failing run stays in the table as failing.
      - serious
      - Each descriptor carries the DWELL_SEQ of the dwell it is meant for. A
        frame for an earlier dwell is dropped, and one for a later dwell waits.
-     - ``+test=drops``, checking that the other beams' frames go out
+     - ``+test=buffer``, with a late frame longer than the buffer dropped as
+       its dwell ends and a frame for the beam's next dwell, and
+       ``+test=drops``, checking that the other beams' frames go out
      - planned
    * - C3
      - After a core reset alone, the tail of the mapper's frame in flight was
@@ -229,7 +236,8 @@ then shows its last result. A failing run stays in the table as failing.
      - After a core reset the west port stays closed until the host sets
        ENABLE, and the mapper is flushed and restarted with a new frame and
        its descriptor.
-     - ``+test=resets``, a core reset alone followed by a flushed mapper
+     - ``+test=resets``, a core reset alone with the west port checked
+       closed until ENABLE, followed by a flushed mapper
      - planned
    * - C4
      - A strobe that arrived after a reset, before the host had reacted,
@@ -238,7 +246,8 @@ then shows its last result. A failing run stays in the table as failing.
      - Strobes are ignored until ENABLE arms the output. The host sets ENABLE
        with the strobes stopped, and the first strobe after it releases
        dwell 0.
-     - ``+test=resets``, with a strobe before ENABLE and a check of dwell 0
+     - ``+test=resets`` and ``+test=minresets``, with a strobe before ENABLE
+       and a check that the first dwell is entry 0
      - planned
    * - C5
      - A swap to a page without the old plan's last beam dropped the valid
@@ -247,5 +256,5 @@ then shows its last result. A failing run stays in the table as failing.
      - moderate
      - Drops do not consult the page contents, only the frame's DWELL_SEQ and
        the beam of that dwell.
-     - ``+test=swap``, with a new page that lacks the last beam
+     - ``+test=drops``, with a new page that lacks the last beam
      - planned

@@ -68,6 +68,7 @@ Condition                                   ``sym_tready``  ``desc_ready``
 core in reset                               0               0
 CTRL.ENABLE low                             0               0
 no free buffer line for the beat            0               not affected
+frame at the port has no queued descriptor  0               not affected
 descriptor queue holds 48 entries           not affected    0
 ==========================================  ==============  ==============
 
@@ -80,9 +81,10 @@ on a new line.
 --------------------------
 
 Descriptor k belongs to the k-th frame, which is ended by the k-th
-``sym_tlast`` since the west port was opened after a core reset. The two ports
-are independent, and a descriptor may arrive before, during or after its
-frame's symbols. The frame's payload is P = 90 S symbols, with S from the
+``sym_tlast`` since the west port was opened after a core reset. A frame's
+first beat is accepted only once its descriptor is in the queue, so the mapper
+must send each descriptor no later than the first beat of its frame. Later
+descriptors may run ahead of the symbols by up to the queue's 48 entries. The frame's payload is P = 90 S symbols, with S from the
 descriptor (Specification, section 4.1).
 
 Input beyond the first P symbols of a frame, up to ``sym_tlast``, is accepted

@@ -268,6 +268,7 @@ package sfrm_model_pkg;
     bit          described;
     realtime     described_at;
     symbol_t     symbols [$];
+    realtime     beat_at [$];
     bit          complete;
     realtime     completed_at;
 
@@ -370,9 +371,11 @@ package sfrm_model_pkg;
     bit         swap_waiting;
     longint     swap_from_dwell;
 
-    // Superframe header of the epoch
+    // Superframe header of the epoch, and a new SF_CONFIG for the next one
     logic [SF_HEADER_BITS-1:0] sf_bits;
     logic [PL_HEADER_BITS-1:0] dummy_bits;
+    logic [15:0]               sf_config_next;
+    bit                        sf_config_waiting;
 
     // Epoch and dwell
     bit         running;
@@ -492,6 +495,8 @@ package sfrm_model_pkg;
       end
       sf_bits    = sf_header_bits(8'h00, 4'h0);
       dummy_bits = pl_header_bits(7'h00);
+      sf_config_next    = '0;
+      sf_config_waiting = 1'b0;
       gold       = new();
     endfunction
 
@@ -548,6 +553,7 @@ package sfrm_model_pkg;
       for (int lane = 0; lane < LANES; lane++) begin
         frame.symbols.push_back(data[24 * lane +: 24]);
       end
+      frame.beat_at.push_back(at);
       if (last) begin
         frame.complete     = 1'b1;
         frame.completed_at = at;
@@ -606,7 +612,14 @@ package sfrm_model_pkg;
     endfunction
 
     function void set_sf_config(logic [15:0] config_value);
-      sf_bits = sf_header_bits(config_value[7:0], config_value[11:8]);
+      sf_bits           = sf_header_bits(config_value[7:0], config_value[11:8]);
+      sf_config_waiting = 1'b0;
+    endfunction
+
+    // A write while the block runs is taken at the start of the next header.
+    function void schedule_sf_config(logic [15:0] config_value);
+      sf_config_next    = config_value;
+      sf_config_waiting = 1'b1;
     endfunction
 
     // ------------------------------------------------------------------------
@@ -783,6 +796,10 @@ package sfrm_model_pkg;
       if (offset == 0) begin
         if (sf_unit == 0) begin
           superframes_started++;
+          if (sf_config_waiting) begin
+            set_sf_config(sf_config_next);
+            note($sformatf("SF_CONFIG 0x%03h from superframe %0d", sf_config_next, unit / SF_UNITS));
+          end
         end
         if (sf_unit < SF_HEADER_UNITS) begin
           role = ROLE_SF_HEADER;
@@ -912,6 +929,18 @@ package sfrm_model_pkg;
       ready_at = (frame.described_at > frame.completed_at) ? frame.described_at : frame.completed_at;
       bound    = beat_times[(beats - 1 - ready_margin_beats) % 1024];
       return ready_at + ready_margin_ns < bound;
+    endfunction
+
+    // The packer is never more than ready_margin_beats beats ahead of the
+    // port, so a symbol that arrived well before that beat left was in the
+    // buffer when the packer needed it.
+    function bit received_early(sfrm_frame frame, int index);
+      realtime bound;
+      if (index / LANES >= frame.beat_at.size() || beats <= ready_margin_beats + 1 || ready_margin_beats >= 1000) begin
+        return 1'b0;
+      end
+      bound = beat_times[(beats - 1 - ready_margin_beats) % 1024];
+      return frame.beat_at[index / LANES] + ready_margin_ns < bound;
     endfunction
 
     function bit header_is(logic [6:0] code_value);
@@ -1054,6 +1083,10 @@ package sfrm_model_pkg;
       end else if (known && value == wanted) begin
         // match
       end else if (value == '0) begin
+        if (received_early(sending, payload_index)) begin
+          error($sformatf("%s zero-filled from symbol %0d, which reached the west port at %0.1f ns", sending.text(),
+                          payload_index, sending.beat_at[payload_index / LANES]));
+        end
         filling    = 1'b1;
         fill_start = payload_index;
         note($sformatf("%s zero-filled from symbol %0d", sending.text(), payload_index));

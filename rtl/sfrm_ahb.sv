@@ -60,11 +60,22 @@ module sfrm_ahb (
     .q   (acknowledge_synced)
   );
 
+  logic irq_synced;
+
   sfrm_sync #(.WIDTH(1)) u_irq_sync (
     .clk (hclk),
     .d   (irq_pending),
-    .q   (irq)
+    .q   (irq_synced)
   );
+
+  // Interrupt output, low through an AHB reset
+  always_ff @(posedge hclk) begin
+    if (hrst) begin
+      irq <= 1'b0;
+    end else begin
+      irq <= irq_synced;
+    end
+  end
 
   // --------------------------------------------------------------------------
   // Address decode

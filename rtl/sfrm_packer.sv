@@ -217,6 +217,11 @@ module sfrm_packer
   logic                         placed_sf_q;
   logic                         placed_finish_q;
 
+  logic                         sf_starts;
+
+  assign sf_starts = (current_sf_start_q & (position_q == '0))
+                   | (~current_dwell_end_q & (remaining_q < 7'(LANES)) & next_sf_start);
+
   always_ff @(posedge clk) begin
     if (rst || restart) begin
       placed_valid_q <= 1'b0;
@@ -234,9 +239,23 @@ module sfrm_packer
       placed_pops_q       <= lane_pops;
       placed_first_q      <= current_dwell_start_q & (position_q == '0);
       placed_last_q       <= ends & current_dwell_end_q;
-      placed_sf_q         <= (current_sf_start_q & (position_q == '0))
-                           | (~current_dwell_end_q & (remaining_q < 7'(LANES)) & next_sf_start);
+      placed_sf_q         <= sf_starts;
       placed_finish_q     <= ends & current_frame_end_q & (current_kind_q == KIND_PAY);
+    end
+  end
+
+  // SF_CONFIG is taken with a header's first symbol and held to its last, so
+  // a register write never changes a header partway through.
+  logic [7:0] sf_row_q;
+  logic [3:0] sf_format_q;
+
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      sf_row_q    <= '0;
+      sf_format_q <= '0;
+    end else if (advance && beat && sf_starts) begin
+      sf_row_q    <= sf_row;
+      sf_format_q <= sf_format;
     end
   end
 
@@ -257,8 +276,8 @@ module sfrm_packer
     sfrm_sfhdr u_sfhdr (
       .unit       (placed_info_q[i][2:0]),
       .index      (placed_index_q[i]),
-      .row        (sf_row),
-      .format     (sf_format),
+      .row        (sf_row_q),
+      .format     (sf_format_q),
       .header_bit (sf_bit[i])
     );
 

@@ -10,6 +10,9 @@ module sfrm_tb;
   localparam realtime SKEW           = 0.1;
   localparam int      AHB_WAIT_LIMIT = 40;
   localparam int      HOP_LIMIT      = 8;
+  localparam int      BUFFER_LINES   = 512;
+  localparam int      LINE_SYMBOLS   = 16;
+  localparam int      WAIT_STATES    = 16;
 
   // Address map
   localparam logic [15:0] ADDR_ID          = 16'h0000;
@@ -436,6 +439,12 @@ module sfrm_tb;
   endtask
 
   task automatic expect_error(bit write, logic [15:0] address, logic [2:0] size, string what);
+    expect_error_within(write, address, size, AHB_WAIT_LIMIT, what);
+  endtask
+
+  // The first cycle of an ERROR response has hreadyout low, so an answer
+  // without wait states counts one here.
+  task automatic expect_error_within(bit write, logic [15:0] address, logic [2:0] size, int wait_states, string what);
     logic [31:0] value;
     bit          error_seen;
     int          waits;
@@ -443,6 +452,8 @@ module sfrm_tb;
     if (!error_seen) begin
       fail($sformatf("%s: %s of 0x%04h (size %0d) got OKAY, expected ERROR", what, write ? "write" : "read",
                      address, size));
+    end else if (waits > wait_states + 1) begin
+      fail($sformatf("%s: ERROR after %0d wait states, at most %0d expected", what, waits - 1, wait_states));
     end
   endtask
 
@@ -707,7 +718,12 @@ module sfrm_tb;
   end
 
   // Transfers at the west port
+  longint beats_accepted = 0;
+
   always @(posedge clk_core) begin
+    if (sym_tvalid && sym_tready) begin
+      beats_accepted++;
+    end
     if (west_monitor_on) begin
       if (sym_tvalid && sym_tready) begin
         chk.input_beat(sym_tdata, sym_tlast, $realtime);
@@ -1278,7 +1294,9 @@ module sfrm_tb;
   // ==========================================================================
 
   task automatic run_longframes();
-    plan_page_t page;
+    plan_page_t  page;
+    logic [15:0] new_config;
+    longint      headers_before;
     page    = empty_page();
     page[0] = make_entry(8'd7, 18'd4242, 16'd6640, 1'b0);
     page[1] = make_entry(8'd8, 18'd99, 16'd100, 1'b1);
@@ -1299,10 +1317,26 @@ module sfrm_tb;
     end
     #100.0;
     strobe_auto = 1'b1;
+
+    // A new SF_CONFIG written in the middle of the first superframe is used
+    // from the second header on.
+    while (chk.frames_sent < 6) begin
+      #100.0;
+    end
+    new_config = {4'h0, ~sf_config[11:8], ~sf_config[7:0]};
+    reg_write(ADDR_SF_CONFIG, {16'h0, new_config});
+    reg_expect(ADDR_SF_CONFIG, 32'hFFFF_FFFF, {16'h0, new_config}, "SF_CONFIG written while running");
+    chk.schedule_sf_config(new_config);
+    headers_before = chk.sf_headers_done;
+
     wait_dwells(2, 300000.0, "long frames");
     strobe_auto = 1'b0;
     #200.0;
 
+    if (headers_before != 1 || chk.sf_config_waiting) begin
+      fail($sformatf("the new SF_CONFIG was not checked on the second header (%0d headers before the write)",
+                     headers_before));
+    end
     if (chk.frames_sent != 20) begin
       fail($sformatf("%0d frames sent, 20 expected", chk.frames_sent));
     end
@@ -1470,6 +1504,20 @@ module sfrm_tb;
     end
   endtask
 
+  // Transfers wider than a word get ERROR from the hclk side in both windows
+  // and leave the entry as it was.
+  task automatic check_plan_size_errors();
+    int entry;
+    entry = 200;
+    expect_error_within(1'b1, ADDR_SHADOW + 16'(8 * entry), 3'b011, 0, "doubleword write to the shadow page");
+    expect_error_within(1'b0, ADDR_SHADOW + 16'(8 * entry), 3'b011, 0, "doubleword read of the shadow page");
+    expect_error_within(1'b1, ADDR_ACTIVE + 16'(8 * entry), 3'b011, 0, "doubleword write to the active page");
+    expect_error_within(1'b0, ADDR_ACTIVE + 16'(8 * entry), 3'b011, 0, "doubleword read of the active page");
+    expect_error_within(1'b1, ADDR_SHADOW + 16'(8 * entry + 4), 3'b100, 0, "128-bit write to the shadow page");
+    expect_error_within(1'b0, ADDR_ACTIVE + 16'(8 * entry + 4), 3'b111, 0, "1024-bit read of the active page");
+    plan_check(1'b1, entry, 1, "entry after wide transfers");
+  endtask
+
   task automatic ahb_read_sized(logic [15:0] address, logic [2:0] size, output logic [31:0] value);
     bit error_seen;
     int waits;
@@ -1490,7 +1538,7 @@ module sfrm_tb;
       fail($sformatf("ID read: 0x%08h, error %b, %0d wait states", value, error_seen, waits));
     end
     ahb_transfer(1'b0, ADDR_HSTATUS, 3'b010, 32'h0, value, error_seen, waits);
-    if (error_seen || value[0] || waits != 0) begin
+    if (error_seen || value != 32'h0 || waits != 0) begin
       fail($sformatf("HSTATUS read: 0x%08h, error %b, %0d wait states", value, error_seen, waits));
     end
 
@@ -1546,8 +1594,8 @@ module sfrm_tb;
 
     // Reset values
     reg_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after reset");
-    reg_expect(ADDR_STATUS, 32'hF, 32'h0, "STATUS after reset");
-    reg_expect(ADDR_IRQ_STATUS, 32'h1F, 32'h04, "IRQ_STATUS after reset");
+    reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after reset");
+    reg_expect(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 32'h04, "IRQ_STATUS after reset");
     reg_expect(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h04, "IRQ_ENABLE after reset");
     reg_expect(ADDR_DROP_COUNT, 32'hFFFF_FFFF, 32'h0, "DROP_COUNT after reset");
     reg_expect(ADDR_FILL_COUNT, 32'hFFFF_FFFF, 32'h0, "FILL_COUNT after reset");
@@ -1585,6 +1633,7 @@ module sfrm_tb;
 
     check_register_errors();
     check_byte_access();
+    check_plan_size_errors();
 
     // First page
     first_page    = empty_page();
@@ -1621,8 +1670,10 @@ module sfrm_tb;
     reg_write(ADDR_CTRL, 32'h3);
     chk.schedule_swap(plan_mem[1 - active_page], chk.packer_dwell(seq_value) + 2);
     reg_expect(ADDR_STATUS, 32'h2, 32'h2, "STATUS.SWAP_PENDING");
-    expect_error(1'b1, ADDR_SHADOW + 16'h0008, 3'b010, "shadow word write while a swap is pending");
-    expect_error(1'b1, ADDR_SHADOW + 16'h0011, 3'b000, "shadow byte write while a swap is pending");
+    expect_error_within(1'b1, ADDR_SHADOW + 16'h0008, 3'b010, WAIT_STATES,
+                        "shadow word write while a swap is pending");
+    expect_error_within(1'b1, ADDR_SHADOW + 16'h0011, 3'b000, WAIT_STATES,
+                        "shadow byte write while a swap is pending");
     plan_check(1'b1, 0, 3, "shadow read while a swap is pending");
     expect_error(1'b1, ADDR_ACTIVE + 16'h0008, 3'b010, "active page write while a swap is pending");
     strobe_auto = 1'b1;
@@ -1703,22 +1754,30 @@ module sfrm_tb;
     logic [31:0] value;
     logic [4:0]  invalid [4] = '{5'd0, 5'd29, 5'd30, 5'd31};
     page    = empty_page();
-    page[0] = make_entry(8'd90, 18'd9000, 16'd3300, 1'b1);
-    deadline = 250000.0;
+    page[0] = make_entry(8'd90, 18'd9000, 16'd5200, 1'b1);
+    deadline = 400000.0;
     power_on_reset(100.0, 100.0, 4);
     bring_up(page, 1, 32'h1F);
 
-    // A hundred frames pass through the 48 entries, so that each entry is
-    // used more than once with a frame that is sent. One in five has an
-    // invalid MODCOD and very little input.
+    // 192 frames pass four times through the 48 entries. Frames with an
+    // invalid MODCOD and very little input take the even entries in the
+    // first and third passes and the odd entries in the second, and the
+    // other 120 frames are sent. So every entry goes from a sent frame to a
+    // dropped one and back, and holds a dropped frame while later frames are
+    // written. Frames 68 and 129 are normal frames longer than the buffer,
+    // each in an entry whose last frame was dropped. Each starts from a full
+    // buffer, and a pause of 5,000 ns at input symbol 10,400 then runs it
+    // dry.
     west_data_hold = 1'b1;
-    for (int frame = 0; frame < 100; frame++) begin
-      if (frame % 5 != 0) begin
+    for (int frame = 0; frame < 192; frame++) begin
+      if ((frame % 2 == 0 && frame / 48 != 1 && frame / 48 != 3) || (frame % 2 == 1 && frame / 48 == 1)) begin
+        queue_frame(make_descriptor(invalid[frame % 4], 1'b1, 1'b0, 8'd90, 8'd0), 4 * $urandom_range(1, 3), -1, 0.0);
+      end else if (frame == 68 || frame == 129) begin
+        queue_frame(make_descriptor(5'($urandom_range(24, 28)), 1'b0, 1'($urandom_range(0, 1)), 8'd90, 8'd0), 12960,
+                    2600, 5000.0);
+      end else begin
         queue_frame(make_descriptor(5'($urandom_range(24, 28)), 1'b1, 1'($urandom_range(0, 1)), 8'd90, 8'd0), 3240,
                     -1, 0.0);
-      end else begin
-        queue_frame(make_descriptor(invalid[(frame / 5) % 4], 1'b1, 1'b0, 8'd90, 8'd0), 4 * $urandom_range(1, 3), -1,
-                    0.0);
       end
     end
 
@@ -1739,17 +1798,20 @@ module sfrm_tb;
                      chk.frames_sent));
     end
     west_data_hold = 1'b0;
-    wait_dwells(1, 200000.0, "descriptor queue");
+    wait_dwells(1, 350000.0, "descriptor queue");
     strobe_auto = 1'b0;
     #300.0;
-    if (chk.frames_sent != 80 || chk.frames_dropped != 20 || chk.pending_frames() != 0) begin
-      fail($sformatf("%0d frames sent, %0d dropped, %0d queued; 80, 20 and 0 expected", chk.frames_sent,
+    if (chk.frames_filled != 2) begin
+      fail($sformatf("%0d frames ran dry in the descriptor queue run, 2 expected", chk.frames_filled));
+    end
+    if (chk.frames_sent != 120 || chk.frames_dropped != 72 || chk.pending_frames() != 0) begin
+      fail($sformatf("%0d frames sent, %0d dropped, %0d queued; 120, 72 and 0 expected", chk.frames_sent,
                      chk.frames_dropped, chk.pending_frames()));
     end
-    check_counters(20, 0, 1'b0, "descriptor queue");
+    check_counters(72, 2, 1'b0, "descriptor queue");
     reg_read(ADDR_IRQ_STATUS, value);
-    if (value[4:0] != 5'b00001) begin
-      fail($sformatf("IRQ_STATUS 0x%02h after the drops, DROP alone expected", value));
+    if (value[4:0] != 5'b00011) begin
+      fail($sformatf("IRQ_STATUS 0x%02h after the drops and fills, DROP and FILL alone expected", value));
     end
   endtask
 
@@ -1856,6 +1918,166 @@ module sfrm_tb;
     if (value[4:0] != 5'b00010) begin
       fail($sformatf("IRQ_STATUS 0x%02h after the zero fill, FILL alone expected", value));
     end
+  endtask
+
+  // ==========================================================================
+  // Run: a full frame buffer, a late long frame and every interrupt bit
+  // ==========================================================================
+
+  function automatic int frame_lines(logic [31:0] descriptor);
+    return (frame_symbols(descriptor) + LINE_SYMBOLS - 1) / LINE_SYMBOLS;
+  endfunction
+
+  // Each bit alone: its enable passes it, W1C clears it and no other, and
+  // the enable of a cleared bit passes none of the bits still set.
+  task automatic check_irq_bits(string what);
+    logic [31:0] value;
+    logic [4:0]  left;
+    left = 5'h1F;
+    for (int index = 0; index < 5; index++) begin
+      reg_write(ADDR_IRQ_ENABLE, 32'(1) << index);
+      repeat (4) @(posedge hclk);
+      if (!ahb_irq) begin
+        fail($sformatf("%s: ahb_irq low with IRQ_STATUS 0x%02h and IRQ_ENABLE 0x%02h", what, left, 5'(1) << index));
+      end
+      reg_write(ADDR_IRQ_ENABLE, 32'h1F & ~(32'(1) << index));
+      repeat (4) @(posedge hclk);
+      if (ahb_irq != |(left & ~(5'(1) << index))) begin
+        fail($sformatf("%s: ahb_irq %b with IRQ_STATUS 0x%02h and IRQ_ENABLE 0x%02h", what, ahb_irq, left,
+                       5'h1F & ~(5'(1) << index)));
+      end
+      reg_write(ADDR_IRQ_STATUS, 32'(1) << index);
+      left = left & ~(5'(1) << index);
+      reg_expect(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 32'(left), $sformatf("%s: IRQ_STATUS after W1C of bit %0d", what,
+                                                                     index));
+      reg_write(ADDR_IRQ_ENABLE, 32'(1) << index);
+      repeat (4) @(posedge hclk);
+      if (ahb_irq) begin
+        fail($sformatf("%s: ahb_irq high with IRQ_STATUS 0x%02h and IRQ_ENABLE 0x%02h", what, left, 5'(1) << index));
+      end
+    end
+    reg_read(ADDR_IRQ_ENABLE, value);
+    if (value != 32'h10) begin
+      fail($sformatf("%s: IRQ_ENABLE reads 0x%08h, 0x10 written", what, value));
+    end
+  endtask
+
+  task automatic run_buffer();
+    plan_page_t  page;
+    logic [31:0] under_count;
+    logic [31:0] holding [3];
+    longint      wanted_beats;
+    longint      taken;
+    longint      started_count;
+    int          free_lines;
+    int          sent_wanted [$];
+    int          dropped_wanted [$];
+    page    = empty_page();
+    page[0] = make_entry(8'd1, 18'd111, 16'd100, 1'b0);
+    page[1] = make_entry(8'd2, 18'd2222, 16'd500, 1'b0);
+    page[2] = make_entry(8'd3, 18'd33333, 16'd100, 1'b1);
+    deadline = 200000.0;
+    power_on_reset(100.0, 100.0, 4);
+    bring_up(page, 3, 32'h00);
+
+    // Frames 0 and 2 wait for dwell 1 and hold 254 lines each. Frame 1 has
+    // an invalid MODCOD, so it has no payload and its input takes no line.
+    // Frame 3 then finds the last 4 lines and stalls after 16 beats.
+    holding[0] = make_descriptor(5'd18, 1'b1, 1'b0, 8'd2, 8'd1);
+    holding[1] = make_descriptor(5'd0, 1'b1, 1'b0, 8'd2, 8'd1);
+    holding[2] = make_descriptor(5'd20, 1'b1, 1'b1, 8'd2, 8'd1);
+    queue_frame(holding[0], frame_symbols(holding[0]), -1, 0.0);
+    queue_frame(holding[1], 8100, -1, 0.0);
+    queue_frame(holding[2], frame_symbols(holding[2]), -1, 0.0);
+    queue_frame(make_descriptor(5'd25, 1'b1, 1'b0, 8'd2, 8'd1), 3240, -1, 0.0);
+
+    // Dwell 3 (beam 1) sends frame 4, and frame 5 does not fit in the rest
+    // of it. Frame 5 waits with its first 8,192 symbols in the buffer and is
+    // dropped at once after the dwell. Frame 6, also longer than the buffer,
+    // needs its own input in the buffer and goes in dwell 4. Frame 7 ends
+    // its input early and is zero-filled in dwell 5, and frame 8 waits for
+    // beam 1's next dwell.
+    queue_frame(make_descriptor(5'd24, 1'b1, 1'b0, 8'd1, 8'd3), 3240, -1, 0.0);
+    queue_frame(make_descriptor(5'd2, 1'b0, 1'b0, 8'd1, 8'd3), 32400, -1, 0.0);
+    queue_frame(make_descriptor(5'd26, 1'b0, 1'b1, 8'd2, 8'd4), 12960, -1, 0.0);
+    queue_frame(make_descriptor(5'd27, 1'b1, 1'b0, 8'd3, 8'd5), 3240 - 902, -1, 0.0);
+    queue_frame(make_descriptor(5'd12, 1'b1, 1'b1, 8'd1, 8'd6), 5400, -1, 0.0);
+    sent_wanted    = '{0, 2, 3, 4, 6, 7, 8};
+    dropped_wanted = '{1, 5};
+
+    // The strobes stay stopped, so the packer fills the output FIFO in
+    // dwell 0 and reads nothing from the buffer.
+    enable_output(0);
+    repeat (10000) @(posedge clk_core);
+    free_lines   = BUFFER_LINES - frame_lines(holding[0]) - frame_lines(holding[2]);
+    wanted_beats = (frame_symbols(holding[0]) + L - 1) / L + 8100 / L + (frame_symbols(holding[2]) + L - 1) / L
+                 + free_lines * LINE_SYMBOLS / L;
+    if (beats_accepted != wanted_beats || sym_tready || !sym_tvalid) begin
+      fail($sformatf("%0d beats taken into a full buffer (sym_tready %b), %0d expected with %0d lines left for frame 3",
+                     beats_accepted, sym_tready, wanted_beats, free_lines));
+    end
+    taken = beats_accepted;
+    repeat (1000) @(posedge clk_core);
+    if (beats_accepted != taken) begin
+      fail($sformatf("%0d beats taken with the buffer full and nothing sent", beats_accepted - taken));
+    end
+    reg_expect(ADDR_DROP_COUNT, 32'hFFFF_FFFF, 32'h0, "DROP_COUNT with the head frame waiting");
+
+    // Dwell 4 is under way at the port, so the packer has taken the drop.
+    strobe_auto = 1'b1;
+    wait_dwell_started(5, 60000.0, "buffer, dwell 4");
+    reg_expect(ADDR_DROP_COUNT, 32'hFFFF, 32'h2, "DROP_COUNT once dwell 3 has ended");
+
+    // A strobe inside dwell 4
+    strobe_auto = 1'b0;
+    #1000.0;
+    @(posedge clk_tx);
+    send_strobe(STROBE_IGNORE, 1);
+    started_count = chk.dwells_started;
+    #500.0;
+    if (chk.dwells_started != started_count) begin
+      fail("a strobe inside dwell 4 started a dwell");
+    end
+    strobe_auto = 1'b1;
+    wait_dwells(7, 60000.0, "buffer, dwell 6");
+
+    // A core at a twentieth of its rate for 1 us leaves the output FIFO
+    // empty inside dwell 7.
+    wait_dwell_started(8, 20000.0, "buffer, dwell 7");
+    #2000.0;
+    core_period = 20.0 * core_nominal;
+    #1000.0;
+    core_period = core_nominal;
+    wait_dwells(8, 40000.0, "buffer, dwell 7");
+    strobe_auto = 1'b0;
+    #500.0;
+
+    if (!same_numbers(chk.sent_numbers, sent_wanted) || !same_numbers(chk.dropped_numbers, dropped_wanted)) begin
+      fail($sformatf("frames sent %p and dropped %p; %p and %p expected", chk.sent_numbers, chk.dropped_numbers,
+                     sent_wanted, dropped_wanted));
+    end
+    if (chk.frames_filled != 0 || chk.frames_short_input != 1 || chk.underrun_cycles == 0) begin
+      fail($sformatf("%0d frames ran dry, %0d ended early and %0d underrun cycles; 0, 1 and some expected",
+                     chk.frames_filled, chk.frames_short_input, chk.underrun_cycles));
+    end
+    check_counters(2, 1, 1'b1, "buffer");
+    reg_read(ADDR_UNDER_COUNT, under_count);
+    if (under_count[15:0] == 0) begin
+      fail("UNDER_COUNT is 0 after the slow core");
+    end
+
+    // An output reset between dwells adds RESTART to the four event bits.
+    chk.begin_restart();
+    rst_tx_n = 1'b0;
+    #40.0;
+    rst_tx_n = 1'b1;
+    #300.0;
+    reg_expect(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 32'h1F, "IRQ_STATUS with every event seen");
+    reg_expect(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE before the interrupt checks");
+    if (ahb_irq) begin
+      fail("ahb_irq high with IRQ_ENABLE 0");
+    end
+    check_irq_bits("buffer");
   endtask
 
   // ==========================================================================
@@ -1976,6 +2198,8 @@ module sfrm_tb;
   // Host restart after a restart or a core reset; the strobes are stopped.
   task automatic restart_host(int resync, logic [31:0] irq_enable);
     logic [31:0] value;
+    int          errors_before;
+    longint      dwells_before;
     reg_read(ADDR_STATUS, value);
     if (value[STATUS_RUNNING] || value[STATUS_ARMED] || value[STATUS_PENDING]) begin
       fail($sformatf("STATUS 0x%02h after the restart", value));
@@ -1996,7 +2220,18 @@ module sfrm_tb;
     reg_write(ADDR_IRQ_ENABLE, irq_enable);
     clear_irq(32'h1F);
     enable_output(resync);
+    errors_before = chk.errors;
+    dwells_before = chk.dwells_done;
     start_strobes();
+
+    // The checker expects entry 0 of the active page, and the length,
+    // code and beam of that dwell show at the port.
+    wait_dwells(dwells_before + 1, 20000.0, "first dwell after re-arming");
+    if (chk.errors != errors_before || chk.dwells_done != dwells_before + 1) begin
+      fail($sformatf("the first dwell after re-arming is not entry 0 (beam %0d, code %0d, %0d units)",
+                     plan_mem[active_page][0][7:0], plan_mem[active_page][0][25:8],
+                     entry_units(plan_mem[active_page][0])));
+    end
   endtask
 
   task automatic run_resets();
@@ -2086,23 +2321,32 @@ module sfrm_tb;
     repeat (12) @(posedge clk_tx);
     send_strobe(STROBE_IGNORE, 2);
     reg_expect(ADDR_HSTATUS, 32'h1, 32'h1, "HSTATUS during the core reset");
-    expect_error(1'b0, ADDR_CTRL, 3'b010, "core register read during the core reset");
-    expect_error(1'b1, ADDR_SHADOW, 3'b010, "plan write during the core reset");
+    expect_error_within(1'b0, ADDR_CTRL, 3'b010, 0, "core register read during the core reset");
+    expect_error_within(1'b1, ADDR_SHADOW, 3'b010, 0, "plan write during the core reset");
+    expect_error_within(1'b0, ADDR_SHADOW + 16'h0004, 3'b010, 0, "shadow page read during the core reset");
+    expect_error_within(1'b1, ADDR_SHADOW + 16'h000B, 3'b000, 0, "shadow byte write during the core reset");
+    expect_error_within(1'b0, ADDR_ACTIVE + 16'h0010, 3'b010, 0, "active page read during the core reset");
+    expect_error_within(1'b0, ADDR_ACTIVE + 16'h0016, 3'b001, 0, "active halfword read during the core reset");
     #40.0;
     @(posedge hclk);
     #SKEW;
     rst_core_n = 1'b1;
+    west_closed_expected = 1'b1;
     ahb_request(1'b1, ADDR_IRQ_ENABLE, 3'b010, 32'h11, 1'b1, value, error_seen, waits, aborted);
     accepted = !error_seen && !aborted;
     wait_core_out_of_reset("core reset");
     reg_expect(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, accepted ? 32'h11 : 32'h04,
                "IRQ_ENABLE after a write in the first cycle after the core reset");
     reg_expect(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 32'h04, "IRQ_STATUS after the core reset");
+    reg_expect(ADDR_CTRL, 32'hFFFF_FFFF, 32'h0, "CTRL after the core reset");
     reg_expect(ADDR_SF_CONFIG, 32'hFFFF_FFFF, 32'h0, "SF_CONFIG after the core reset");
     reg_expect(ADDR_DROP_COUNT, 32'hFFFF_FFFF, 32'h0, "DROP_COUNT after the core reset");
+    reg_expect(ADDR_FILL_COUNT, 32'hFFFF_FFFF, 32'h0, "FILL_COUNT after the core reset");
+    reg_expect(ADDR_UNDER_COUNT, 32'hFFFF_FFFF, 32'h0, "UNDER_COUNT after the core reset");
     reg_expect(ADDR_SF_COUNT, 32'hFFFF_FFFF, 32'h0, "SF_COUNT after the core reset");
     reg_expect(ADDR_DWELL_SEQ, 32'hFFFF_FFFF, 32'h0, "DWELL_SEQ after the core reset");
-    reg_expect(ADDR_STATUS, 32'hF, 32'h0, "STATUS after the core reset");
+    reg_expect(ADDR_STATUS, 32'hFFFF_FFFF, 32'h0, "STATUS after the core reset");
+    reg_expect(ADDR_HSTATUS, 32'hFFFF_FFFF, 32'h0, "HSTATUS after the core reset");
     check_irq_pin("core reset");
 
     // Page 0 is active again and both pages are kept.
@@ -2429,6 +2673,7 @@ module sfrm_tb;
       "swap":       run_swap();
       "oddlen":     run_oddlen();
       "pause":      run_pause();
+      "buffer":     run_buffer();
       "queue":      run_queue();
       "wrap":       run_wrap();
       "events":     run_events();
