@@ -124,14 +124,17 @@ section 9. The block supports those three modes only. At-speed capture
 follows the sequence below in each copy. The functional clocks clk_core and
 clk_tx must run throughout it.
 
-1. Shift with ``test_mode`` and ``scan_en`` high and scan_clk running, at up
-   to 100 MHz.
+1. Raise ``test_mode`` and ``scan_en`` with scan_clk low and the functional
+   clocks running for at least 6 of their cycles, so that each controller
+   closes its gate and hands over to scan_clk. Stop hclk while ``test_mode``
+   changes. Then shift with scan_clk running, at up to 100 MHz.
 2. Stop scan_clk low and set ``test_at_speed`` high.
 3. Lower ``scan_en``. Its falling edge triggers both controllers, and each
    passes two full-period pulses of its functional clock.
-4. Hold scan_clk low until the capture has ended in both controllers. The
-   capture takes about ten cycles of clk_tx (some 17 ns) from the trigger,
-   and the controller simulation gives the measured figure.
+4. Hold scan_clk low until the capture has ended in both controllers, at
+   least 11 cycles of clk_tx (18.4 ns) from the trigger. The controller
+   simulation passes with 17 ns or more and fails at 16 ns, and three
+   scan_clk periods are recommended.
 5. Give one scan_clk pulse if the hclk domain is to capture. It reaches the
    hclk domain only, since both controllers keep their gates closed until
    ``scan_en`` rises.

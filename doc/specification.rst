@@ -502,8 +502,12 @@ trigger: the controller closes its gate, moves the multiplexer to the
 functional clock under the closed gate, synchronizes the trigger into the
 functional clock, passes exactly two full-period pulses and closes the gate
 again. It returns to scan_clk under the closed gate when ``scan_en`` rises.
-scan_clk must be held low from the trigger until the capture ends. The hclk
-multiplexer selects scan_clk whenever ``test_mode`` is high.
+scan_clk must be held low from the trigger until the capture ends, at least 11
+cycles of the slower functional clock. Each controller hands over to scan_clk
+only after it has closed its gate in its own functional clock, so the
+functional clocks must run for at least 6 cycles after ``test_mode`` rises,
+with scan_clk low. The hclk multiplexer selects scan_clk whenever
+``test_mode`` is high, and hclk must be stopped while ``test_mode`` changes.
 
 There are eight scan chains, each in one clock domain: six on clk_core, one on
 clk_tx and one on hclk. Controller state and the first stage of every
