@@ -48,7 +48,7 @@ export FLOW_SDC   := $(SDC_FILES)
 
 # Each stage names its script, its inputs and the sections of config.tcl it
 # reads. A stage runs again only when the hash of these changes.
-STAGES := synth floorplan pdn place
+STAGES := synth floorplan pdn place cts route finish
 
 LIBRARY := flow/lib/common.tcl flow/lib/report.tcl
 
@@ -71,6 +71,23 @@ place_output       := $(BUILD)/place.odb
 place_command      := $(OPENROAD) flow/place.tcl
 place_inputs       := flow/place.tcl flow/scan.tcl $(LIBRARY) $(SDC_INPUTS) $(BUILD)/pdn.odb
 place_sections     := Design Platform Scan Floorplan Placement
+
+cts_output         := $(BUILD)/cts.odb
+cts_command        := $(OPENROAD) flow/cts.tcl
+cts_inputs         := flow/cts.tcl flow/scan.tcl flow/lib/timing.tcl $(LIBRARY) $(SDC_INPUTS) $(BUILD)/place.odb
+cts_sections       := Design Platform Scan Placement Clock Repair
+
+route_output       := $(BUILD)/route.odb
+route_command      := $(OPENROAD) flow/route.tcl
+route_inputs       := flow/route.tcl flow/lib/timing.tcl $(LIBRARY) $(SDC_INPUTS) $(BUILD)/cts.odb
+route_sections     := Design Platform Placement Repair Routing
+
+# The GDS stands for the final database, DEF, netlist and SPEF written
+# beside it.
+finish_output      := $(BUILD)/final.gds
+finish_command     := QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl
+finish_inputs      := flow/finish.tcl flow/lib/timing.tcl $(LIBRARY) $(SDC_INPUTS) $(BUILD)/route.odb
+finish_sections    := Design Platform Placement Finishing
 
 # Sections of config.tcl by their ruled titles
 config_sections = awk -v wanted=" $(1) " \
@@ -154,6 +171,38 @@ clean-flow:
 	rm -rf $(BUILD)
 
 # ----------------------------------------------------------------------------
+# Checks on the built tree and the final layout
+# ----------------------------------------------------------------------------
+FINAL := $(BUILD)/final.odb
+SPEF  := $(BUILD)/final.spef
+
+.PHONY: clock-tree final-checks signoff
+
+# Insertion and skew of the real tree on the extracted layout, held to
+# their limits in every mode
+clock-tree: $(BUILD)/final.gds
+	@rm -f $(REPORTS)/clock_tree.txt; status=0; \
+	for mode in $(CLOCK_MODES); do \
+	  CHECK_ODB=$(FINAL) CHECK_SPEF=$(SPEF) CHECK_MODE=$$mode CHECK_GATE=1 \
+	    $(OPENROAD) scripts/clock_estimate.tcl > $(LOGS)/clock_tree_$$mode.log 2>&1 || status=1; \
+	  sed -n '/^mode /,$$p' $(LOGS)/clock_tree_$$mode.log >> $(REPORTS)/clock_tree.txt; \
+	done; \
+	cat $(REPORTS)/clock_tree.txt; exit $$status
+
+final-checks: $(BUILD)/final.gds
+	$(MAKE) --no-print-directory -k PLACED=$(FINAL) check-constraints slvt-share clock-tree scan-sim reset-sim
+
+# The whole sign-off on the final layout, then the project's own checks.
+# Both run to the end, and the target fails if either failed.
+SIGNOFF_FULL_JOBS ?= 8
+
+signoff: $(BUILD)/final.gds
+	@status=0; \
+	$(SIGNOFF) -j $(SIGNOFF_FULL_JOBS) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	$(MAKE) --no-print-directory final-checks || status=1; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
 # Function: testbench, coverage, mutants, model and controller simulations
 # ----------------------------------------------------------------------------
 SIGNOFF      := signoff run signoff/sfrm.toml
@@ -175,7 +224,22 @@ early: $(PLACED)
 	$(SIGNOFF) --early $(PLACED) -j $(SIGNOFF_JOBS)
 
 # ----------------------------------------------------------------------------
+# Own checks: scan shift and four-state reset simulations
+# ----------------------------------------------------------------------------
+.PHONY: scan-sim reset-sim
+
+# Shift through every chain of the netlist written from PLACED
+# (make scan-sim PLACED=build/sfrm/final.odb on the final layout)
+scan-sim: $(PLACED)
+	SCAN_ODB=$(PLACED) SCAN_CHAINS=$(BUILD)/scan_chains.txt \
+	  SCAN_ORDER=$(BUILD)/scan_chains_order.txt bash tests/scan/run.sh
+
+# No control output unknown after the resets, from an all-X start
+reset-sim:
+	bash tests/reset/run.sh
+
+# ----------------------------------------------------------------------------
 # Continuous integration
 # ----------------------------------------------------------------------------
 ci:
-	$(MAKE) --no-print-directory -k bench model-test occ-sim ci-flow early
+	$(MAKE) --no-print-directory -k bench model-test occ-sim reset-sim ci-flow scan-sim early

@@ -301,13 +301,13 @@ run that gives it is recorded.
 =============================  ============================================  ================  ========
 Figure                         Formula or source                             Estimate          Measured
 =============================  ============================================  ================  ========
-A_cells                        synthesis area + 0.0729 um2 per register      5,500 um2         pending
-W x H                          section 2.1                                   229.50 x 153.09   pending
-cells placed                   synthesis + macro hold + scan hold + tree     43,000 to 48,000  pending
+A_cells                        synthesis area + 0.0729 um2 per register      5,500 um2         4,184 um2, r02
+W x H                          section 2.1                                   229.50 x 153.09   221.24 x 146.88, r02
+cells placed                   synthesis + macro hold + scan hold + tree     43,000 to 48,000  33,364, r03
                                + repair
-SLVT share of cells            placement report, limit 28%                   below 28%         pending
-N_core, N_tx, N_hclk           synthesis, registers by domain                3,456, 250, 150   pending
-longest chain                  ceil(N_core / 6)                              576               pending
+SLVT share of cells            placement report, limit 28%                   below 28%         4.5%, r02
+N_core, N_tx, N_hclk           synthesis, registers by domain                3,456, 250, 150   6,432, 466, 94, r02
+longest chain                  ceil(N_core / 6)                              576               1,072, r02
 P_logic                        sustained workload on the final netlist       none              pending
 R_max per rail                 section 4.2                                   0.31 ohm          pending
 static IR drop                 sign-off IR check, limit 3%                   below 3%          pending

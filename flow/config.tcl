@@ -192,6 +192,79 @@ set route_clock_max   M7
 set cts_buffers       {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
 set cts_root_buffer   BUFx12_ASAP7_75t_SL
 set cts_modes         {func constraints/func.sdc shift constraints/shift.sdc capture constraints/capture.sdc}
+set cts_arguments     {-sink_clustering_enable -no_insertion_delay}
+
+# Trunks from each clock port to its controller, a buffer every 65 um
+set cts_trunks        {clk_core u_occ_core}
+set cts_trunk_buffer  BUFx12_ASAP7_75t_SL
+set cts_trunk_spacing 65.0
+set scan_clock_port   scan_clk
+set cts_scan_inset    2.0
+set cts_hclk_cell     u_hclk_mux.u_cell
+
+# Macro clock pins, and the buffer that each gets on the register tree
+set cts_macro_pins    {clk wclk rclk}
+set cts_macro_buffer  BUFx12_ASAP7_75t_SL
+set cts_macro_buffer_gap 3.0
+set cts_macro_buffer_delay 50.0
+
+# Every gate drives its registers directly, sized by their number, and is
+# cloned above 24.
+set cts_gate_sizes    {12 ICGx2_ASAP7_75t_SL 18 ICGx3_ASAP7_75t_SL 24 ICGx4_ASAP7_75t_SL}
+set cts_gate_group    24
+
+# Gated branches within 10 ps of the registers' median stay where the
+# builder put them. A gate or macro buffer moves to no net in the top two
+# levels, and to none that already took 12 extra sinks. Each um of distance
+# counts as half a ps.
+set cts_balance_tolerance 10.0
+set cts_balance_passes 2
+set cts_top_levels    2
+set cts_added_sinks   12
+set cts_distance_weight 0.5
+
+# ----------------------------------------------------------------------------
+# Repair
+# ----------------------------------------------------------------------------
+
+# Setup at the slow corner and hold at both, margins in ps
+set fast_corner       FF
+set repair_setup_margin 0
+set repair_hold_margin 10
+set repair_buffer_percent 60
+set repair_max_utilization 75
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+
+# Pinned, so that detailed routing repeats exactly from run to run
+set route_threads     8
+
+# Share of each layer's tracks that global routing holds back
+set route_adjustments {M2 0.25 M3 0.25 M4 0.25 M5 0.25 M6 0.25 M7 0.25}
+
+# Detailed routing starts only from a global route within these slacks
+# (ps), reached in at most three rounds of repair, and stops after 30
+# iterations.
+set route_setup_limit -20
+set route_hold_limit  0
+set route_repair_rounds 3
+set route_end_iteration 30
+set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
+                       FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ----------------------------------------------------------------------------
+# Finishing
+# ----------------------------------------------------------------------------
+set rcx_rules         $platform_dir/rcx_patterns.rules
+
+# Neither macro has a layout in the platform.
+set gds_empty_cells   {fake.*}
+
+# Unit resistance of M8 and M9 from the extraction rules, which the
+# platform's RC script leaves out
+set final_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 
 # ----------------------------------------------------------------------------
 # Estimate limits

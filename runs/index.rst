@@ -17,7 +17,11 @@ Run    Stage        clk_core WNS  clk_core TNS   Worst hold  GR overflow   DRC c
 =====  ===========  ============  =============  ==========  ============  ==========  =====  ===========  ==============================
 r01    placement    +38.5 ps      0              -9.6 ps     not routed    not routed  53.6%  24,447       r01_first_placement.rst
 r02    placement    +37.7 ps      0              -7.7 ps     not routed    not routed  53.7%  23,652       r02_prefetch_registers.rst
+r03    clock tree   +7.0 ps       0              +8.1 ps     not routed    not routed  56.3%  32,962       r03_clock_tree.rst
+r04    final        +30.8 ps      0              -11.7 ps    0             0           56.6%  34,101       r04_first_layout.rst
 =====  ===========  ============  =============  ==========  ============  ==========  =====  ===========  ==============================
 
-Hold is the worst over all clocks before any hold repair. Cells are placed
-standard cells without taps, with the 20 macros counted apart.
+Hold is the worst over all clocks, before any hold repair at placement and
+after repair from the clock tree on, where the fast corner is timed too.
+The final row is timed on extracted parasitics. Cells are placed standard
+cells without taps and filler, with the 20 macros counted apart.

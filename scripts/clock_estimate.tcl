@@ -21,7 +21,13 @@ load_timing
 # held at 1, so scan_en, which carries no clock itself, is left free here.
 unset_case_analysis [get_ports $scan_enable_port]
 set_propagated_clock [all_clocks]
-estimate_parasitics -placement
+
+# A routed layout is read with its extracted wires, a placed one estimated.
+if {[info exists ::env(CHECK_SPEF)]} {
+  read_spef $::env(CHECK_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 
 # Latest arrival of a rising clock edge at a pin, per clock, in ps after the
 # clock's edge at its source
