@@ -203,6 +203,22 @@ signoff: $(BUILD)/final.gds
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Hand-off views: timing models at each corner, abstract, netlist, SPEF, SDC
+# ----------------------------------------------------------------------------
+VIEW_CORNERS ?= SS TT FF
+
+.PHONY: views
+
+views: $(BUILD)/final.gds
+	@mkdir -p $(BUILD)/views
+	@for view in $(VIEW_CORNERS); do \
+	  VIEW_CORNER=$$view $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$view.log 2>&1 || \
+	    { tail -n 20 $(LOGS)/views_$$view.log; echo "views: $$view FAILED"; exit 1; }; \
+	done
+	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef constraints/*.sdc $(BUILD)/views/
+	@ls $(BUILD)/views
+
+# ----------------------------------------------------------------------------
 # Function: testbench, coverage, mutants, model and controller simulations
 # ----------------------------------------------------------------------------
 SIGNOFF      := signoff run signoff/sfrm.toml
