@@ -10,45 +10,50 @@ hopping plan with its beam's Gold code, and hands four symbols per cycle to a
 three functional clocks plus scan_clk, full scan, and two on-chip clock
 controllers, and is placed eight times on the chip.
 
-The design is not signed off. The flow ends at detailed placement; clock tree
-synthesis, routing, GDS and the whole sign-off run are the next work, and
-every check that waits on them is listed in `signoff/pending`.
+The design is not signed off. The whole flow runs from RTL to GDS, and the
+first routed layout (run r04) is clean in routing, but clk_core still misses
+the insertion, skew and hold targets, and every open check is listed in
+`signoff/pending` with its figure.
 
-![Placed sfrm, run r02](doc/images/sfrm_place.png)
+![Routed sfrm, run r04](doc/images/sfrm_final.png)
 
-The placed block of run r02 is shown above. Frame buffer macros fill the north
-and south rows with their pins in the channels, the output FIFO's two register
-files stand at the east edge, and the logic sits in the middle band.
+The routed block of run r04 is shown above. Frame buffer macros fill the
+north and south rows with their pins in the channels, the output FIFO's two
+register files stand at the east edge, and the logic sits in the middle band.
 
 ## Targets and results
 
 The table gives each target against the figure measured so far and the run
-that measured it.
+that measured it. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
+OCV, hold also at the fast corner, on parasitics extracted from the layout.
+Figures that rest on the SRAM macros' typical-only view are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core setup at SS, placement | WNS at least -50 ps | +37.7 ps | r02 |
-| clk_tx setup at SS, placement | WNS at least -83 ps | +647.3 ps | r02 |
-| hclk setup at SS, placement | WNS at least -200 ps | +992.2 ps | r02 |
-| Hold at SS and FF | 0 ps | -7.7 ps before repair, SS only | r02 |
-| Insertion delay, each clock and mode | at most 350 ps | 493 ps clk_core, 525 ps shift (trial tree) | r02 |
-| Skew within a domain | at most 80 ps | 117 ps clk_core (trial tree) | r02 |
-| SLVT share of cells | at most 28% | 4.5% | r02 |
-| Utilization at the floorplan | 53% | 53.21% | r02 |
-| Outline | 1.5:1, long side west-east | 221.24 x 146.88 um, 1.506 | r02 |
-| Placed cells | about 48,000 | 23,652 before tree and hold repair | r02 |
-| Signal layers | M1 to M7, M8 and M9 power | not routed | |
-| Static IR drop | at most 3% per rail | not run | |
+| clk_core setup | WNS at least 0 | +30.8 ps | r04 |
+| clk_tx setup | WNS at least 0 | +606.7 ps | r04 |
+| hclk setup | WNS at least 0 | +1,086.5 ps | r04 |
+| Hold, SS and FF | at least 0 | -11.7 ps clk_core (SS), -7.0 ps scan_clk (FF) | r04 |
+| Insertion delay, each clock and mode | at most 350 ps | clk_core 373 ps, shift 382 ps; clk_tx 205 ps; hclk 115 ps | r04 |
+| Skew within a domain | at most 80 ps | clk_core 127 ps; clk_tx 52 ps; hclk 4 ps | r04 |
+| SLVT share of cells | at most 28% | 4.5% at placement | r02 |
+| Utilization at the floorplan | 53% | 53.21%, 56.6% after routing | r02, r04 |
+| Outline | 1.5:1, long side west-east | 221.24 x 146.88 um core, 1.506 | r02 |
+| Placed cells | about 48,000 | 34,101 | r04 |
+| Routing | signals on M1 to M7 | M2 to M7, 0 overflow, 0 router violations | r04 |
+| Static IR drop | at most 3% per rail | 2.17% VDD, 1.53% VSS (flow's own analysis, estimate) | r04 |
 | Input throughput | 1.0 beat per clk_core cycle | 1.0 | testbench, workload |
 | Output throughput | 1.0 beat per clk_tx cycle | 1.0 | testbench, workload |
 | Hop latency | at most 8 clk_tx cycles | 3 | testbench, every run |
-| Line and branch coverage | at least 90% | 97.6% and 96.3% | `make bench` |
-| Mutants caught | 26 of 30, 14 of 20 control | 26 of 30, 15 of 20 | `make bench` |
+| Line and branch coverage | at least 90% | 97.6% and 96.4% | `make bench` |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 17 of 20 | `make bench` |
 | Capture pulses per trigger | exactly 2 full periods | 2, at 1.000 and 1.667 ns | `make occ-sim` |
+| Scan shift through every chain | no wrong bit | 8 chains, 0 wrong bits | `make scan-sim`, r02 placement |
+| Control outputs after reset | never unknown | none unknown, 4 release orders | `make reset-sim` |
 
 Run records are in `runs/`, and the documents in `doc/`: the specification,
-the interface, the implementation plan, the design review and the integration
-notes.
+the interface, the implementation plan, the design review, the verification
+summary and the integration notes.
 
 ## Tools
 
@@ -65,9 +70,10 @@ The test command, which CI runs, is:
     make ci
 
 It runs the testbench, coverage and mutants through `signoff`, the reference
-model's self-test, the clock controller simulation, the flow through
-placement with its constraint, floorplan, SLVT and clock tree checks, and the
-early sign-off of the placed database. Other targets:
+model's self-test, the clock controller simulation, the four-state reset
+simulation, the flow through placement with its constraint, floorplan, SLVT
+and clock tree checks, the scan shift simulation on the placed netlist, and
+the early sign-off of the placed database. Other targets:
 
 | Target | Does |
 |---|---|
@@ -77,6 +83,11 @@ early sign-off of the placed database. Other targets:
 | `make model-test` | reference model self-test |
 | `make early` | sign-off constraint and tap checks on the placed database |
 | `make image` | picture of the placed layout |
+| `make finish` | clock tree, routing and the final database, netlist, SPEF and GDS |
+| `make signoff` | the whole sign-off on the final layout, then the project's own final checks |
+| `make views` | timing models at SS, TT and FF, abstract LEF, netlist, SPEF and SDC for hand-off |
+| `make scan-sim` | shift through every chain of the placed netlist |
+| `make reset-sim` | four-state reset simulation of the RTL |
 
 `build/` holds every result and is not kept in the repository. Each stage
 runs again only when the content of its inputs changes.
