@@ -121,3 +121,16 @@ hold   = { scan_en = 0, test_mode = 0, test_at_speed = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "the chains are stitched after placement, which rewires scan_in and scan_out and takes scan_en to every scan flop and clock gate"
+
+# ------------------------------------------------------------------------------
+#  Inputs that the function leaves unread
+# ------------------------------------------------------------------------------
+[[allow]]
+what   = "unread_input"
+names  = ["ahb_hburst", "ahb_hprot", "ahb_htrans[0]"]
+reason = "the slave answers every burst beat and protection type alike, and htrans[1] alone tells an active transfer from IDLE or BUSY"
+
+[[allow]]
+what   = "unread_input"
+names  = ["desc_data[15]", "desc_data[24]", "desc_data[25]", "desc_data[26]", "desc_data[27]", "desc_data[28]", "desc_data[29]", "desc_data[30]", "desc_data[31]"]
+reason = "reserved descriptor bits, ignored as the specification's descriptor table states"
