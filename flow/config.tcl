@@ -195,14 +195,15 @@ set cts_modes         {func constraints/func.sdc shift constraints/shift.sdc cap
 set cts_arguments     {-sink_clustering_enable -no_insertion_delay}
 
 # Trunks from each clock port to its controller, a buffer every 65 um
-set cts_trunks        {clk_core u_occ_core}
+set cts_trunks        {clk_core u_occ_core clk_tx u_occ_tx}
 set cts_trunk_buffer  BUFx12_ASAP7_75t_SL
 set cts_trunk_spacing 65.0
 set scan_clock_port   scan_clk
 set cts_scan_inset    2.0
 set cts_hclk_cell     u_hclk_mux.u_cell
 
-# Macro clock pins, and the buffer that each gets on the register tree
+# Macro clock pins, and the buffer that each gets on the register tree,
+# 3 um from the pin, with its delay into the pin's 25 fF
 set cts_macro_pins    {clk wclk rclk}
 set cts_macro_buffer  BUFx12_ASAP7_75t_SL
 set cts_macro_buffer_gap 3.0

@@ -81,8 +81,9 @@ puts "cts: [expr {[llength $macro_clocks] / 2}] macro clock pins taken off"
 # ----------------------------------------------------------------------------
 
 # clk_core runs from the middle of the west edge to controller A at the
-# centre. The controller's own registers take a branch of their own, so that
-# the multiplexer input sees one short wire.
+# centre, and clk_tx the few um to controller B. Each controller's own
+# registers take a branch of their own, so that the multiplexer input sees
+# one short wire and no register hangs on the port.
 proc build_trunk {port target_pins side_pins spacing prefix} {
   global block dbu cts_trunk_buffer
   set port_net [[$block findBTerm $port] getNet]

@@ -80,7 +80,7 @@ foreach {layer resistance} $final_layer_resistance {
 report_power -corner slow > $report_dir/final_power.rpt
 foreach net {VDD VSS} {
   analyze_power_grid -net $net -corner slow -error_file $report_dir/final_ir_$net.rpt \
-    > $report_dir/final_ir_$net.txt
+    -voltage_file $report_dir/final_ir_$net.csv
 }
 
 # ----------------------------------------------------------------------------

@@ -90,12 +90,12 @@ check_placement -verbose -report_file_name $report_dir/route_check_placement.rpt
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-set violations 0
-if {[file exists $report_dir/route_drc.rpt]} {
-  set handle [open $report_dir/route_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
+if {![file exists $report_dir/route_drc.rpt]} {
+  error "detailed routing wrote no violation report"
 }
+set handle [open $report_dir/route_drc.rpt]
+set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+close $handle
 
 estimate_parasitics -global_routing
 set figures [dict merge [cell_figures] $figures]

@@ -2,9 +2,9 @@
 .. r01_first_placement.rst    first full-size synthesis and placement
 .. ============================================================================
 
-=====================================
+======================================
 Run r01: First Synthesis and Placement
-=====================================
+======================================
 
 1 What was run
 ==============

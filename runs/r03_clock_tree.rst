@@ -23,19 +23,19 @@ The figures below are clk_core insertion from the port to every flop and
 macro clock pin in the func mode, and clk_tx beside it, on the r02
 placement. Each row adds one change to the row above it.
 
-====  ===========================================  ================  ========  =========  ========
-Step  Tree                                          clk_core          Skew      clk_tx     Skew
-====  ===========================================  ================  ========  =========  ========
-0     stock builder, macros on the tree (r02)       376-493 ps        117 ps    248-265    17 ps
-1     stock, macros off, then on the nearest leaf   411-591 ps        180 ps    225-249    24 ps
-2     stock without latency padding                 334-510 ps        175 ps    181-265    84 ps
-3     own trunks, gates moved anywhere up the tree  311-664 ps        353 ps    182-247    65 ps
-4     small gates drive their flops directly        271-484 ps        213 ps    157-242    85 ps
-5     every gate direct, cloned above 48 flops      268-423 ps        155 ps    160-215    55 ps
-6     clones above 24, trunk in two stages          258-390 ps        132 ps    162-207    45 ps
-7     gates moved to any nearby net                 234-380 ps        146 ps    160-215    56 ps
-8     size steps on gates and leaf buffers          248-375 ps        128 ps    159-230    71 ps
-====  ===========================================  ================  ========  =========  ========
+====  ============================================  ==========  ======  =======  =====
+Step  Tree                                          clk_core    Skew    clk_tx   Skew
+====  ============================================  ==========  ======  =======  =====
+0     stock builder, macros on the tree (r02)       376-493 ps  117 ps  248-265  17 ps
+1     stock, macros off, then on the nearest leaf   411-591 ps  180 ps  225-249  24 ps
+2     stock without latency padding                 334-510 ps  175 ps  181-265  84 ps
+3     own trunks, gates moved anywhere up the tree  311-664 ps  353 ps  182-247  65 ps
+4     small gates drive their flops directly        271-484 ps  213 ps  157-242  85 ps
+5     every gate direct, cloned above 48 flops      268-423 ps  155 ps  160-215  55 ps
+6     clones above 24, trunk in two stages          258-390 ps  132 ps  162-207  45 ps
+7     gates moved to any nearby net                 234-380 ps  146 ps  160-215  56 ps
+8     size steps on gates and leaf buffers          248-375 ps  128 ps  159-230  71 ps
+====  ============================================  ==========  ======  =======  =====
 
 Step 8 was dropped. On the next placement it gave 274-484 ps, because it
 shrank a leaf buffer onto which gates had been moved, and one gate then

@@ -27,7 +27,7 @@ floorplan  12 s      four
 pdn        41 s      four
 place      128 s     four
 cts        235 s     four
-route      1,675 s   four for repair, eight for routing
+route      1,675 s   eight
 finish     191 s     four
 =========  ========  =========================================
 
@@ -37,20 +37,20 @@ finish     191 s     four
 The cell counts and the routing figures are below. Cells are placed
 standard cells without taps and filler.
 
-==============================  ==========================  ===================
-Figure                          Value                       Target
-==============================  ==========================  ===================
+==============================  ============================  ===================
+Figure                          Value                         Target
+==============================  ============================  ===================
 cells after placement           23,877
 cells after the clock tree      32,962 (8,221 hold buffers)
-cells after routing             34,101 (1,139 hold buffers)  about 48,000
+cells after routing             34,101 (1,139 hold buffers)   about 48,000
 utilization after routing       56.6%
-global route overflow           0 (14.3% of the tracks)     0
+global route overflow           0 (14.3% of the tracks)       0
 wire length, global route       359,710 um
-router violations               11,990, 1,518, ... 0        0
-antenna violations              0                           0
+router violations               11,990, 1,518, ... 0          0
+antenna violations              0                             0
 filler cells                    402,793
 GDS                             written (73.5 MB)
-==============================  ==========================  ===================
+==============================  ============================  ===================
 
 Slack per clock and corner is below, at global route after two rounds of
 repair and then on the extracted final layout. Setup is at the slow corner
@@ -125,14 +125,81 @@ extracted again, since the corrected stage had not yet been run through.
 4 Sign-off
 ==========
 
-See section 5, which gives the state of the run when this record was
-written.
+The whole sign-off ran in 20 minutes and did not sign off::
+
+    SIGNOFF FAIL sfrm (not signed off): 7 passed; failed: gatesim, equiv,
+    crossings, placement, macros, grid, routing, antenna, power, drc, lvs,
+    corners, parasitics, sdc, constrained, exceptions; open: rtl, structure,
+    ir, slack, clocks, electrical, record
+
+Each of the sixteen failed checks passed all of its own items and failed
+only on its pending row, which must now be removed (for example
+``fail pending/*: nothing fails under the pending row sfrm:drc: remove the
+row``). DRC and LVS are clean in that sense. The open checks are below.
+
+===========  =====================================================================
+Check        Finding
+===========  =====================================================================
+slack        hold -7.0 ps in func and capture at FF (landing register to
+             prefetch FIFO), -5.0 ps in shift at SS (desc_data[9]), output
+             hold -11.0 ps on 110 of 147 tx_data outputs in shift at FF
+clocks       22 controller B flops on the clk_tx port net with no tree, and
+             clock-pin slew up to 97.9 ps at TT on 350 of 7,077 pins (limit 60)
+electrical   slew up to 875 ps at SS on the enables of cloned gates (limit 320),
+             and one output at 57.6 fF (limit 46.1), in every mode and corner
+ir           drop 7.49% on VDD and 5.49% on VSS at the output FIFO macro, against
+             3%, from the five and six M9 pin shapes
+rtl          929 registers and 192 macro inputs differ from the RTL, while the
+             final netlist equals the synthesized one (equiv)
+structure    17 unread inputs (ahb_hburst, ahb_hprot and others)
+record       no row in runs/signoff.csv yet
+===========  =====================================================================
+
+The figures of the run were setup slack +30.8 ps, hold slack -11.0 ps,
+power 107.7 mW under the testbench's workload, and 307,980 um of signal
+wire.
 
 5 What failed or went unchecked
 ===============================
 
 clk_core misses the insertion and skew limits, and hold misses by up to
-11.7 ps on clk_core and scan_clk. The route stage's own figures after
-detailed routing are those of global routing, since they are taken before
-extraction. The finish stage's drop reports went to the log, not to their
-report files.
+11.7 ps on clk_core and scan_clk. The enables of the cloned gates were never
+repaired, since the clock stage ran no electrical repair after the cloning.
+The stage now runs it ahead of timing repair. The route stage's own
+figures after detailed routing are those of global routing, since they are
+taken before extraction. The finish stage's drop reports went to the log
+only, and the stage now writes each rail's node voltages to a file. Its
+drop of 2.17% is far below sign-off's, which feeds the grid from its pin
+shapes alone.
+
+A second build from synthesis, in a scratch folder, then ran the stage
+with that repair (32,966 cells, 2 enable nets repaired with 4 buffers) and
+routed to 0 violations (11,789, 1,478, ... 0). It stopped in the route
+stage's reports, because ``flow/route.tcl`` was changed while that run was
+reading it, and was not repeated. Its figures after routing are therefore
+missing, and the finish stage as changed (node voltages written to files)
+has not run.
+
+Controller B's registers now hang on a buffer of their own from the
+clk_tx port, as controller A's do. That change was checked on a placed tree
+only (clk_tx 150-196 ps, controller B 55 ps), not on a routed layout.
+
+The project's own checks passed on the final database: constraints (8 of
+8), SLVT share (5.1% against 28%), the scan shift of all eight chains and
+the reset simulation. The clock tree check failed on clk_core as above.
+
+6 Second whole run, recorded
+============================
+
+The same layout was signed off again with ``signoff run signoff/sfrm.toml
+-j 8 --record``, after the pending list had been cut to the checks that
+failed and the unread AHB and reserved descriptor inputs had been listed
+with their reasons. It wrote runs/signoff.csv and ended::
+
+    SIGNOFF FAIL sfrm (not signed off): 23 passed; failed: record; open: rtl,
+    ir, slack, clocks, electrical
+
+The record check failed only on its own pending row, which has since been
+removed, so the next whole run on this layout gives SIGNOFF OPEN. Its
+figures are those of section 4: setup slack +30.8 ps, hold slack -11.0 ps,
+IR drop 7.49% on VDD and 5.49% on VSS.

@@ -10,10 +10,13 @@ hopping plan with its beam's Gold code, and hands four symbols per cycle to a
 three functional clocks plus scan_clk, full scan, and two on-chip clock
 controllers, and is placed eight times on the chip.
 
-The design is not signed off. The whole flow runs from RTL to GDS, and the
-first routed layout (run r04) is clean in routing, but clk_core still misses
-the insertion, skew and hold targets, and every open check is listed in
-`signoff/pending` with its figure.
+The design is not signed off. The whole flow runs from RTL to GDS, and a
+whole sign-off run on the first routed layout (run r04) passed 23 checks,
+DRC, LVS, routing, equivalence and gate-level simulation among them. It left
+open setup-clean but hold-short slack (-11 ps), clock-pin and enable slew,
+controller B's registers without a tree, IR drop (7.5% against 3%) and the
+RTL-to-netlist register match, and clk_core misses the insertion and skew
+targets. Every open item is listed in `signoff/pending` with its figure.
 
 ![Routed sfrm, run r04](doc/images/sfrm_final.png)
 
@@ -41,7 +44,7 @@ Figures that rest on the SRAM macros' typical-only view are estimates.
 | Outline | 1.5:1, long side west-east | 221.24 x 146.88 um core, 1.506 | r02 |
 | Placed cells | about 48,000 | 34,101 | r04 |
 | Routing | signals on M1 to M7 | M2 to M7, 0 overflow, 0 router violations | r04 |
-| Static IR drop | at most 3% per rail | 2.17% VDD, 1.53% VSS (flow's own analysis, estimate) | r04 |
+| Static IR drop | at most 3% per rail | 7.49% VDD, 5.49% VSS (sign-off, estimate: typical-only macro power) | r04 |
 | Input throughput | 1.0 beat per clk_core cycle | 1.0 | testbench, workload |
 | Output throughput | 1.0 beat per clk_tx cycle | 1.0 | testbench, workload |
 | Hop latency | at most 8 clk_tx cycles | 3 | testbench, every run |
