@@ -13,7 +13,7 @@ controllers, and is placed eight times on the chip.
 The design is not signed off. The whole flow runs from RTL to GDS, and a
 whole sign-off run on the first routed layout (run r04) passed 23 checks,
 DRC, LVS, routing, equivalence and gate-level simulation among them. It left
-open setup-clean but hold-short slack (-11 ps), clock-pin and enable slew,
+open a hold slack of -11 ps, clock-pin and clock-enable slew,
 controller B's registers without a tree, IR drop (7.5% against 3%) and the
 RTL-to-netlist register match, and clk_core misses the insertion and skew
 targets. Every open item is listed in `signoff/pending` with its figure.
