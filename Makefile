@@ -48,7 +48,7 @@ export FLOW_SDC   := $(SDC_FILES)
 
 # Each stage names its script, its inputs and the sections of config.tcl it
 # reads. A stage runs again only when the hash of these changes.
-STAGES := synth floorplan pdn place cts route finish
+STAGES := synth floorplan pdn place cts route eco finish
 
 LIBRARY := flow/lib/common.tcl flow/lib/report.tcl
 
@@ -82,11 +82,16 @@ route_command      := $(OPENROAD) flow/route.tcl
 route_inputs       := flow/route.tcl flow/lib/timing.tcl $(LIBRARY) $(SDC_INPUTS) $(BUILD)/cts.odb
 route_sections     := Design Platform Placement Repair Routing
 
+eco_output         := $(BUILD)/eco.odb
+eco_command        := $(OPENROAD) flow/eco.tcl
+eco_inputs         := flow/eco.tcl flow/extract.tcl flow/lib/timing.tcl $(LIBRARY) $(SDC_INPUTS) $(BUILD)/route.odb
+eco_sections       := Design Platform Placement Repair Routing ECO Finishing
+
 # The GDS stands for the final database, DEF, netlist and SPEF written
 # beside it.
 finish_output      := $(BUILD)/final.gds
 finish_command     := QT_QPA_PLATFORM=offscreen $(OPENROAD) flow/finish.tcl
-finish_inputs      := flow/finish.tcl flow/lib/timing.tcl $(LIBRARY) $(SDC_INPUTS) $(BUILD)/route.odb
+finish_inputs      := flow/finish.tcl flow/lib/timing.tcl $(LIBRARY) $(SDC_INPUTS) $(BUILD)/eco.odb
 finish_sections    := Design Platform Placement Finishing
 
 # Sections of config.tcl by their ruled titles

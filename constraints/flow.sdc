@@ -68,6 +68,16 @@ set_input_delay  {*}$scan_arrival -min    0 $test_inputs
 set_output_delay {*}$scan_arrival -max 5000 [get_ports scan_out*]
 set_output_delay {*}$scan_arrival -min    0 [get_ports scan_out*]
 
+# Shift mode: the tester drives and strobes the functional ports against
+# scan_clk with the 5 ns budget of the test pins. These are timed here too,
+# so that hold repair sees the paths that no functional clock covers.
+set shift_inputs  [concat $west_inputs [get_ports hop_strobe] $ahb_inputs]
+set shift_outputs [concat $west_outputs $east_outputs $ahb_outputs]
+set_input_delay  {*}$scan_arrival -max 5000 -add_delay $shift_inputs
+set_input_delay  {*}$scan_arrival -min    0 -add_delay $shift_inputs
+set_output_delay {*}$scan_arrival -max 5000 -add_delay $shift_outputs
+set_output_delay {*}$scan_arrival -min    0 -add_delay $shift_outputs
+
 # ----------------------------------------------------------------------------
 # Asynchronous reset inputs
 # ----------------------------------------------------------------------------

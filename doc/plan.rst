@@ -234,19 +234,21 @@ macro clock pins are balanced with the registers that read and write them.
 
 The grid has the layers below. Each pair of adjacent strap layers crosses and
 can be joined by vias, and the via arrays between M6 and the layers
-above use a cut pitch that the DRC deck accepts.
+above use a cut pitch that the DRC deck accepts. Every strap layer carries
+one VDD and one VSS strap side by side at each pitch.
 
-=======  ==========  ==========================================================
-Layer    Direction   Use
-=======  ==========  ==========================================================
-M1, M2   horizontal  rails along the cell rows
-M4       horizontal  supply stripes inside the macros, 0.768 um apart
-M5       vertical    straps across the rails and the macro stripes
-M6       horizontal  straps
-M7       vertical    straps, which also leave tracks for signals
-M8       horizontal  straps
-M9       vertical    straps, the block's supply pins
-=======  ==========  ==========================================================
+=======  ==========  ========  ========  ======================================
+Layer    Direction   Width     Pitch     Use
+=======  ==========  ========  ========  ======================================
+M1, M2   horizontal  0.018 um  0.27 um   rails along the cell rows
+M4       horizontal  0.096 um  1.536 um  supply stripes inside the macros
+M5       vertical    0.120 um  5.40 um   straps across the rails and stripes
+M5       vertical    0.120 um  1.35 um   straps over each register file
+M6       horizontal  0.288 um  5.40 um   straps
+M7       vertical    0.544 um  21.6 um   straps, which leave tracks for signals
+M8       horizontal  1.600 um  10.8 um   straps
+M9       vertical    1.600 um  10.8 um   straps, the block's supply pins
+=======  ==========  ========  ========  ======================================
 
 4.2 IR budget
 -------------
@@ -254,16 +256,28 @@ M9       vertical    straps, the block's supply pins
 Static IR drop is limited to 3% per rail at the slow corner (0.63 V), which
 is 18.9 mV on VDD and 18.9 mV on VSS, measured from the M9 pins. The macro
 power is 2.0 mW for each ``fakeram_256x64`` and 1.0 mW for each
-``fakeregfile_64x64``, 38 mW in all, which draws 60 mA. The logic power
-P_logic comes from the sustained workload on the final netlist and waits on
-it. The effective grid resistance of each rail must stay below
+``fakeregfile_64x64``, 38 mW in all, and the workload adds about 70 mW of
+logic, so each rail carries about 170 mA.
 
-   R_max = 18.9 mV x 0.63 V / (38 mW + P_logic)
+Current enters at the M9 straps and runs along each lower strap to the
+nearest crossing strap above it. A strap of unit resistance r that collects a
+current density j per um over a half-span L drops j r L^2 / 2. The logic
+draws about 5.5 uA/um2 at the slow corner, and the spans are chosen from that
+figure as follows.
 
-which is 0.31 ohm for the macros alone. The two macro rows draw 36 mW of the
-38 mW at the north and south edges, and the M5 straps over the macros and the
-M9 straps above them carry most of the current. Each ``fakeram_256x64`` draws
-3.2 mA through its M4 stripes.
+=======  ============  ===========  =========  =========
+Layer    r (ohm/um)    j (uA/um)    L (um)     Drop
+=======  ============  ===========  =========  =========
+M6       1.32          30           10.8       2.3 mV
+M7       0.74          119          5.4        1.3 mV
+M8       0.25          60           5.4        0.2 mV
+=======  ============  ===========  =========  =========
+
+With M8 and M9 at a 43.2 um pitch the same sum reached 34 mV, and the east
+strip, beyond the last M9 strap, reached 47 mV (run r04). The register files
+are only 8.4 um wide, so the core's M5 straps cross them once or twice and
+their current would run along the 0.096 um M4 stripes. Their own M5 straps
+at 1.35 um bring a via to every stripe within 0.7 um.
 
 5 Scan
 ======

@@ -152,19 +152,21 @@ set pdn_straps {
   M5 0.120 0.072  5.40  0.300
   M6 0.288 0.096  5.40  0.513
   M7 0.544 0.096 21.60  2.000
-  M8 1.600 0.400 43.20  4.000
-  M9 1.600 0.400 43.20  4.000
+  M8 1.600 0.400 10.80  4.000
+  M9 1.600 0.400 10.80  4.000
 }
 
 # Via pitches that the kit's spacing rules need above M6
 set pdn_cut_pitch     {M6 0.078 M8 0.114}
 set pdn_pin_layer     M9
 set pdn_macro_halo    2.0
+set pdn_regfile_straps {-width 0.120 -spacing 0.072 -pitch 1.35 -offset 0.3}
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
 set place_density     0.62
+set port_buffer       BUFx2_ASAP7_75t_L
 set clock_wire_layer  M5
 
 # Clock multiplexers, gates and inverters keep their instances and sizes.
@@ -254,6 +256,16 @@ set route_repair_rounds 3
 set route_end_iteration 30
 set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
                        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
+
+# ----------------------------------------------------------------------------
+# ECO
+# ----------------------------------------------------------------------------
+
+# Repair on the extracted routes, margins in ps. The hold margin covers the
+# few ps by which sign-off's extraction and derates differ from the flow's.
+set eco_setup_margin  0
+set eco_hold_margin   5
+set eco_buffer_percent 5
 
 # ----------------------------------------------------------------------------
 # Finishing

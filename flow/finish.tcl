@@ -8,7 +8,7 @@ source flow/lib/common.tcl
 source flow/lib/timing.tcl
 
 load_corners
-read_db $build_dir/route.odb
+read_db $build_dir/eco.odb
 set ::clock_tree_built 1
 load_timing
 set_propagated_clock [all_clocks]

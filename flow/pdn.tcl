@@ -39,9 +39,16 @@ foreach {layer width spacing pitch offset} $pdn_straps {
 # Macro grid
 # ----------------------------------------------------------------------------
 set halo [lrepeat 4 $pdn_macro_halo]
-define_pdn_grid -name macros -macro -cells [list $ram_master $regfile_master] -halo $halo \
-  -voltage_domains CORE
+define_pdn_grid -name macros -macro -cells $ram_master -halo $halo -voltage_domains CORE
 add_pdn_connect -grid macros -layers {M4 M5}
+
+# A register file is only 8.4 um wide, so the core's M5 straps cross it once
+# or twice, and its current would run along thin M4 stripes to them. It gets
+# M5 straps of its own at a quarter of the core's pitch.
+define_pdn_grid -name regfiles -macro -cells $regfile_master -halo $halo -voltage_domains CORE
+add_pdn_stripe -grid regfiles -layer M5 {*}$pdn_regfile_straps
+add_pdn_connect -grid regfiles -layers {M4 M5}
+add_pdn_connect -grid regfiles -layers {M5 M6}
 
 pdngen
 

@@ -80,6 +80,11 @@ foreach inst $anchored {
 # are protected only from here on.
 protect_clock_cells
 
+# Every input and output gets a buffer beside its pin, so that the
+# integrator's wire sees one small cell and never the logic behind it.
+# buffer_ports leaves the clock inputs to the tree.
+buffer_ports -inputs -outputs -buffer_cell $port_buffer
+
 # Synthesis leaves one tie cell of each kind for the whole block, and every
 # load gets its own before the repair.
 foreach tie [list $tie_low_cell $tie_high_cell] {

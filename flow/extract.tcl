@@ -1,0 +1,11 @@
+# ============================================================================
+# extract.tcl    parasitics of the routed database for the ECO
+# ============================================================================
+
+source flow/config.tcl
+source flow/lib/common.tcl
+
+load_stage route
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $rcx_rules
+write_spef $build_dir/route.spef
