@@ -25,11 +25,22 @@ setattr -set keep 1 t:*_ASAP7_75t_*
 # Generic synthesis
 # ----------------------------------------------------------------------------
 
+# Register arrays become flops word by word before the generic passes. As
+# memories they would be widened and have their output registers folded in,
+# and the flops would no longer carry the names of the RTL.
+yosys proc
+memory_collect
+memory_map
+
+# The RTL copies some registers on purpose to split their fanout, so flops
+# are kept from merging until they are mapped.
+setattr -set keep 1 t:\$*dff* t:\$*dlatch*
+
 # The kit's adder cells are left out, and carries use a Kogge-Stone prefix
-# network instead.
+# network instead. State machines keep the coding of the RTL.
 set prefix_map $::env(FLOW_HOME)/platforms/common/lcu_kogge_stone.v
-synth -flatten -top $design_top -run :fine
-synth -top $design_top -run fine: -noabc -extra-map $prefix_map
+synth -flatten -top $design_top -nofsm -run :fine
+synth -top $design_top -nofsm -run fine: -noabc -extra-map $prefix_map
 delete t:\$print
 
 # Flops take the name of the register they hold, so that scan exclusions,

@@ -265,13 +265,11 @@ module sfrm_packer
 
   logic [LANES-1:0]            sf_bit;
   logic [LANES-1:0]            pl_bit;
-  logic [LANES-1:0][SYM_W-1:0] lane_symbol;
+  logic [LANES-1:0][1:0]       lane_negative;
 
   for (genvar i = 0; i < LANES; i++) begin : g_header
     logic        bit_value;
     logic        odd;
-    logic [11:0] in_phase;
-    logic [11:0] quadrature;
 
     sfrm_sfhdr u_sfhdr (
       .unit       (placed_info_q[i][2:0]),
@@ -290,16 +288,14 @@ module sfrm_packer
     // pi/2-BPSK, odd symbols turned by a quarter
     assign bit_value  = (placed_source_q[i] == LANE_SFH) ? sf_bit[i] : pl_bit[i];
     assign odd        = placed_index_q[i][0];
-    assign in_phase   = (placed_source_q[i] == LANE_PILOT) ? PLUS_A : ((bit_value ^ odd) ? MINUS_A : PLUS_A);
-    assign quadrature = (placed_source_q[i] == LANE_PILOT) ? PLUS_A : (bit_value ? MINUS_A : PLUS_A);
-
-    assign lane_symbol[i] = {quadrature, in_phase};
+    assign lane_negative[i][0] = (placed_source_q[i] != LANE_PILOT) & (bit_value ^ odd);
+    assign lane_negative[i][1] = (placed_source_q[i] != LANE_PILOT) & bit_value;
   end
 
   // Mapped beat
   logic                         mapped_valid_q;
   logic [LANES-1:0][2:0]        mapped_source_q;
-  logic [LANES-1:0][SYM_W-1:0]  mapped_symbol_q;
+  logic [LANES-1:0][1:0]        mapped_negative_q;
   logic [LANES-1:0][LANE_W-1:0] mapped_fifo_index_q;
   logic [2:0]                   mapped_pops_q;
   logic                         mapped_first_q;
@@ -318,7 +314,7 @@ module sfrm_packer
   always_ff @(posedge clk) begin
     if (advance && placed_valid_q) begin
       mapped_source_q     <= placed_source_q;
-      mapped_symbol_q     <= lane_symbol;
+      mapped_negative_q   <= lane_negative;
       mapped_fifo_index_q <= placed_fifo_index_q;
       mapped_pops_q       <= placed_pops_q;
       mapped_first_q      <= placed_first_q;
@@ -356,7 +352,7 @@ module sfrm_packer
       case (mapped_source_q[i])
         LANE_EMPTY: lane_data[i] = '0;
         LANE_PAY:   lane_data[i] = lane_present[i] ? window[mapped_fifo_index_q[i] * SYM_W +: SYM_W] : '0;
-        default:    lane_data[i] = mapped_symbol_q[i];
+        default:    lane_data[i] = {mapped_negative_q[i][1] ? MINUS_A : PLUS_A, mapped_negative_q[i][0] ? MINUS_A : PLUS_A};
       endcase
     end
   end
