@@ -19,6 +19,7 @@ r01    placement    +38.5 ps      0              -9.6 ps     not routed    not r
 r02    placement    +37.7 ps      0              -7.7 ps     not routed    not routed  53.7%  23,652       r02_prefetch_registers.rst
 r03    clock tree   +7.0 ps       0              +8.1 ps     not routed    not routed  56.3%  32,962       r03_clock_tree.rst
 r04    final        +30.8 ps      0              -11.7 ps    0             0           56.6%  34,101       r04_first_layout.rst
+r05    final        +16.7 ps      0              +4.9 ps     0             0           56.2%  32,119       r05_grid_ports_eco.rst
 =====  ===========  ============  =============  ==========  ============  ==========  =====  ===========  ==============================
 
 Hold is the worst over all clocks, before any hold repair at placement and
