@@ -198,12 +198,13 @@ final-checks: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory -k PLACED=$(FINAL) check-constraints slvt-share clock-tree scan-sim reset-sim
 
 # The whole sign-off on the final layout, then the project's own checks.
-# Both run to the end, and the target fails if either failed.
+# Both run to the end, and the target fails if either failed. The run's
+# figures are written to runs/signoff.csv.
 SIGNOFF_FULL_JOBS ?= 8
 
 signoff: $(BUILD)/final.gds
 	@status=0; \
-	$(SIGNOFF) -j $(SIGNOFF_FULL_JOBS) 2>&1 | tee $(LOGS)/signoff.log || status=1; \
+	$(SIGNOFF) -j $(SIGNOFF_FULL_JOBS) --record 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
 	exit $$status
 

@@ -93,8 +93,9 @@ Mutant  Change                                        Why no port changes
 
 Counter saturation and the SF_COUNT wrap need 65,535 events and are not
 simulated. Scan modes are covered by the controller simulation
-(``tests/occ/``) and the scan shift simulation, not by this testbench. No
-gate-level simulation has run yet. The check for a dummy frame sent while the
+(``tests/occ/``) and the scan shift simulation, not by this testbench. The
+sign-off gatesim check runs every testbench run on the synthesized and the
+final netlists, from random and all-ones start states. The check for a dummy frame sent while the
 head frame was eligible uses wide margins for frames over 8,192 symbols, which
 are held instead to exact dummy and frame counts in the longframes and workload
 runs.

@@ -190,41 +190,56 @@ set route_clock_max   M7
 # ----------------------------------------------------------------------------
 
 # SLVT buffers, with clock wires estimated on M5. The placement estimate
-# builds a trial tree with the same settings.
-set cts_buffers       {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL}
-set cts_root_buffer   BUFx12_ASAP7_75t_SL
+# builds a trial tree with the same buffers. The builder puts a buffer
+# every 80 um and adds no dummy loads, since the leaf balance below evens
+# out the leaves. Without -no_insertion_delay it would build the leaf
+# buffers a tree of their own, apart from the gates.
+set cts_buffers       {BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set cts_root_buffer   BUFx24_ASAP7_75t_SL
 set cts_modes         {func constraints/func.sdc shift constraints/shift.sdc capture constraints/capture.sdc}
-set cts_arguments     {-sink_clustering_enable -no_insertion_delay}
+set cts_arguments     {-no_insertion_delay -dont_use_dummy_load -distance_between_buffers 80}
 
-# Trunks from each clock port to its controller, a buffer every 65 um
+# A root with branches more than 40 um away on both sides is split in two.
+set cts_root_reach    40.0
+
+# Trunks from each clock port to its controller, a buffer every 70 um. The
+# scan_clk trunks use a smaller buffer, since all three start on the one
+# pin.
 set cts_trunks        {clk_core u_occ_core clk_tx u_occ_tx}
-set cts_trunk_buffer  BUFx12_ASAP7_75t_SL
-set cts_trunk_spacing 65.0
+set cts_trunk_buffer  BUFx16f_ASAP7_75t_SL
+set cts_scan_buffer   BUFx10_ASAP7_75t_SL
+set cts_trunk_spacing 70.0
 set scan_clock_port   scan_clk
 set cts_scan_inset    2.0
 set cts_hclk_cell     u_hclk_mux.u_cell
 
-# Macro clock pins, and the buffer that each gets on the register tree,
-# 3 um from the pin, with its delay into the pin's 25 fF
+# Macro clock pins, and the buffer that each gets 3 um from its pin
 set cts_macro_pins    {clk wclk rclk}
-set cts_macro_buffer  BUFx12_ASAP7_75t_SL
+set cts_macro_buffer  BUFx16f_ASAP7_75t_SL
 set cts_macro_buffer_gap 3.0
-set cts_macro_buffer_delay 50.0
 
-# Every gate drives its registers directly, sized by their number, and is
-# cloned above 24.
-set cts_gate_sizes    {12 ICGx2_ASAP7_75t_SL 18 ICGx3_ASAP7_75t_SL 24 ICGx4_ASAP7_75t_SL}
-set cts_gate_group    24
+# Leaf drivers: every group of at most 20 registers within 25 um gets its
+# own gate or buffer, sized by the group's count.
+set cts_leaf_group    20
+set cts_leaf_diameter 25.0
+set cts_gate_sizes    {10 ICGx3_ASAP7_75t_SL 20 ICGx5_ASAP7_75t_SL}
+set cts_leaf_buffers  {10 BUFx3_ASAP7_75t_SL 20 BUFx5_ASAP7_75t_SL}
 
-# Gated branches within 10 ps of the registers' median stay where the
-# builder put them. A gate or macro buffer moves to no net in the top two
-# levels, and to none that already took 12 extra sinks. Each um of distance
-# counts as half a ps.
-set cts_balance_tolerance 10.0
-set cts_balance_passes 2
-set cts_top_levels    2
-set cts_added_sinks   12
-set cts_distance_weight 0.5
+# Sizes that the leaf balance steps through, slowest first. All gates of a
+# family load the tree alike (2.2 fF), and the buffers stay within 0.5 to
+# 2.3 fF. Each driver steps towards the median arrival of its clock, by at
+# most one size a pass, and never below the size that keeps its loads'
+# slew under 55 ps.
+set cts_gate_family   {ICGx2_ASAP7_75t_SL ICGx3_ASAP7_75t_SL ICGx4_ASAP7_75t_SL ICGx5_ASAP7_75t_SL}
+set cts_buffer_family {BUFx2_ASAP7_75t_SL BUFx3_ASAP7_75t_SL BUFx5_ASAP7_75t_SL BUFx8_ASAP7_75t_SL
+                       BUFx12_ASAP7_75t_SL BUFx16f_ASAP7_75t_SL}
+set cts_leaf_passes   6
+set cts_leaf_tolerance 5.0
+set cts_leaf_slew     55.0
+
+# The copies of a gate share its enable, which repair must then buffer to
+# 250 ps at the slow corner, 22% under the Liberty limit of 320 ps.
+set cts_slew_margin   22
 
 # ----------------------------------------------------------------------------
 # Repair

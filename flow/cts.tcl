@@ -1,5 +1,5 @@
 # ============================================================================
-# cts.tcl    clock trunks, tree, macro clocks and timing repair
+# cts.tcl    clock trunks, leaf drivers, tree and timing repair
 # ============================================================================
 
 source flow/config.tcl
@@ -53,32 +53,11 @@ proc find_iterm {inst_name pin} {
 }
 
 # ----------------------------------------------------------------------------
-# Macro clock pins off the tree
+# Trunks
 # ----------------------------------------------------------------------------
 
 # The controllers' cells are free while their clock pins are rewired.
 protect_clock_cells 0
-
-# The builder would give the macros a tree of their own, clocked well apart
-# from the registers beside them. They are hung on the register tree after
-# it is built.
-set macro_clocks {}
-foreach inst [$block getInsts] {
-  if {![is_macro $inst]} {
-    continue
-  }
-  foreach iterm [$inst getITerms] {
-    if {[[$iterm getMTerm] getName] in $cts_macro_pins} {
-      lappend macro_clocks $iterm [$iterm getNet]
-      $iterm disconnect
-    }
-  }
-}
-puts "cts: [expr {[llength $macro_clocks] / 2}] macro clock pins taken off"
-
-# ----------------------------------------------------------------------------
-# Trunks
-# ----------------------------------------------------------------------------
 
 # clk_core runs from the middle of the west edge to controller A at the
 # centre, and clk_tx the few um to controller B. Each controller's own
@@ -152,20 +131,17 @@ foreach iterm [$scan_net getITerms] {
 set box [[$block findBTerm $scan_clock_port] getBBox]
 set scan_x [expr {([$box xMin] + [$box xMax]) / (2.0 * $dbu)}]
 set scan_y [expr {[$core yMin] / double($dbu) + $cts_scan_inset}]
-set scan_root [add_clock_buffer $cts_trunk_buffer trunk_scan_root $scan_x $scan_y $scan_net \
-                 [concat $scan_targets $scan_sides]]
-set scan_root_net [[$scan_root findITerm Y] getNet]
 set index 0
 foreach target $scan_targets {
   lassign [iterm_xy $target] x1 y1
   set length [expr {abs($x1 - $scan_x) + abs($y1 - $scan_y)}]
-  set stages [expr {max(1, int(ceil($length / $cts_trunk_spacing)) - 1)}]
+  set stages [expr {max(0, int(ceil($length / $cts_trunk_spacing)) - 1)}]
   set loads [list $target]
-  for {set stage $stages} {$stage >= 1} {incr stage -1} {
+  for {set stage $stages} {$stage >= 0} {incr stage -1} {
     set fraction [expr {$stage / double($stages + 1)}]
     set x [expr {$scan_x + ($x1 - $scan_x) * $fraction}]
     set y [expr {$scan_y + ($y1 - $scan_y) * $fraction}]
-    set buffer [add_clock_buffer $cts_trunk_buffer trunk_scan_${index}_$stage $x $y $scan_root_net $loads]
+    set buffer [add_clock_buffer $cts_scan_buffer trunk_scan_${index}_$stage $x $y $scan_net $loads]
     set loads [list [$buffer findITerm A]]
   }
   set prefix [lindex [split [plain_name [$target getInst]] .] 0].
@@ -175,20 +151,22 @@ foreach target $scan_targets {
       $side connect [$target getNet]
     }
   }
-  puts [format "cts: scan trunk to %s, %.0f um in %d stages" [plain_name [$target getInst]] $length $stages]
+  puts [format "cts: scan trunk to %s, %.0f um in %d stages" [plain_name [$target getInst]] $length [expr {$stages + 1}]]
   incr index
 }
 
 # ----------------------------------------------------------------------------
-# Tree synthesis
+# Leaf drivers
 # ----------------------------------------------------------------------------
 
-# Sinks split into groups of at most the given size, by halving the
-# longer side of their box each time
-proc split_sinks {sinks size} {
-  if {[llength $sinks] <= $size} {
-    return [list $sinks]
-  }
+# Each register, gated or not, hangs on a leaf driver next to it: its own
+# clock gate, a copy of that gate, or a buffer. Every path from a controller
+# then crosses the same number of stages, and the builder only has to
+# balance the leaf drivers' inputs.
+
+# Sinks split into groups of at most the given count and width, by halving
+# the longer side of their box each time
+proc split_sinks {sinks size diameter} {
   set xs {}
   set ys {}
   set placed {}
@@ -200,11 +178,14 @@ proc split_sinks {sinks size} {
   }
   set width [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs]}]
   set height [expr {[tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys]}]
+  if {[llength $sinks] <= $size && max($width, $height) <= $diameter} {
+    return [list $sinks]
+  }
   set axis [expr {$width >= $height ? 1 : 2}]
   set sorted [lmap item [lsort -real -index $axis $placed] {lindex $item 0}]
   set half [expr {[llength $sorted] / 2}]
-  set low [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size]
-  set high [split_sinks [lrange $sorted $half end] $size]
+  set low [split_sinks [lrange $sorted 0 [expr {$half - 1}]] $size $diameter]
+  set high [split_sinks [lrange $sorted $half end] $size $diameter]
   return [concat $low $high]
 }
 
@@ -219,45 +200,103 @@ proc group_centre {sinks} {
   return [list [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
 }
 
-proc gate_master {count} {
-  global cts_gate_sizes
-  foreach {limit size} $cts_gate_sizes {
-    if {$count <= $limit} {
-      return [[ord::get_db] findMaster $size]
+# Loads of a net, apart from the given cells, each of which must be a
+# register's clock pin
+proc register_pins {net {skip {}}} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getInst] in $skip} {
+      continue
     }
+    if {![regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]] || [[$iterm getMTerm] getName] ne "CLK"} {
+      error "[$net getName] drives [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName], not a clock pin"
+    }
+    lappend pins $iterm
   }
-  return [[ord::get_db] findMaster [lindex $cts_gate_sizes end]]
+  return $pins
 }
 
-# Every gated net is driven by its own gate, which then takes the place of
-# a leaf buffer. A gate with more registers than one gate can drive is
-# cloned, one copy at the centre of each group of its registers, all on the
-# same enables. The builder gets only the controllers' outputs, and leaves
-# the trunks as they are.
+# Cell for a group of the given count from a table of limits and masters
+proc sized_master {table count} {
+  foreach {limit master} $table {
+    if {$count <= $limit} {
+      return $master
+    }
+  }
+  return [lindex $table end]
+}
+
+# Nets that the builder gets: the controllers' outputs and the hclk
+# multiplexer's
 set builder_nets {}
+foreach inst [$block getInsts] {
+  if {[regexp {^ICG} [[$inst getMaster] getName]] && [regexp {^u_occ_} [plain_name $inst]]} {
+    lappend builder_nets [[$inst findITerm GCLK] getNet]
+  }
+}
+lappend builder_nets [[find_iterm $cts_hclk_cell Y] getNet]
+
+set leaf_drivers {}
+
+# Macro clock pins
+# A macro's 25 fF pin gets a buffer of its own beside it, on the side that
+# faces the core's middle band.
+set index 0
+foreach inst [$block getInsts] {
+  if {![is_macro $inst]} {
+    continue
+  }
+  foreach iterm [$inst getITerms] {
+    if {[[$iterm getMTerm] getName] ni $cts_macro_pins} {
+      continue
+    }
+    set net [$iterm getNet]
+    if {$net ni $builder_nets} {
+      error "[plain_name $inst]/[[$iterm getMTerm] getName] is not on a controller's output"
+    }
+    lassign [iterm_xy $iterm] x y
+    if {$y < ([$core yMin] + [$core yMax]) / 2.0 / $dbu} {
+      set y [expr {$y + $cts_macro_buffer_gap}]
+    } else {
+      set y [expr {$y - $cts_macro_buffer_gap}]
+    }
+    lappend leaf_drivers [add_clock_buffer $cts_macro_buffer macro_clock_$index $x $y $net [list $iterm]]
+    incr index
+  }
+}
+puts "cts: $index macro clock pins behind a buffer each"
+
+# Gated registers
+# A gate with more registers than one group is cloned, one copy at the
+# centre of each group, all on the same enables.
 set gates 0
 set clones 0
 foreach inst [$block getInsts] {
-  if {![regexp {^ICG} [[$inst getMaster] getName]]} {
+  if {![regexp {^ICG} [[$inst getMaster] getName]] || [regexp {^u_occ_} [plain_name $inst]]} {
     continue
   }
   set net [[$inst findITerm GCLK] getNet]
   if {$net eq "NULL"} {
     continue
   }
-  if {[regexp {^u_occ_} [plain_name $inst]]} {
-    lappend builder_nets [$net getName]
+  if {[[$inst findITerm CLK] getNet] ni $builder_nets} {
+    error "gate [plain_name $inst] is not driven by a controller"
+  }
+  set sinks [register_pins $net]
+  if {[llength $sinks] == 0} {
     continue
   }
-  set sinks [lsearch -all -inline -not -exact [$net getITerms] [$inst findITerm GCLK]]
-  set groups [split_sinks $sinks $cts_gate_group]
+  set groups [split_sinks $sinks $cts_leaf_group $cts_leaf_diameter]
   set first [lindex $groups 0]
-  $inst swapMaster [gate_master [llength $first]]
+  $inst swapMaster [[ord::get_db] findMaster [sized_master $cts_gate_sizes [llength $first]]]
+  lappend leaf_drivers $inst
   lassign [group_centre $first] x y
   $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
   set part 1
   foreach group [lrange $groups 1 end] {
-    set clone [odb::dbInst_create $block [gate_master [llength $group]] "[$inst getName]_part$part"]
+    set master [[ord::get_db] findMaster [sized_master $cts_gate_sizes [llength $group]]]
+    set clone [odb::dbInst_create $block $master "[$inst getName]_part$part"]
+    lappend leaf_drivers $clone
     lassign [group_centre $group] x y
     $clone setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
     $clone setPlacementStatus PLACED
@@ -276,216 +315,171 @@ foreach inst [$block getInsts] {
   }
   incr gates
 }
-puts "cts: $gates gates drive their registers directly, with $clones clones"
-set hclk_net [[find_iterm $cts_hclk_cell Y] getNet]
-lappend builder_nets [$hclk_net getName]
-puts "cts: [llength $builder_nets] nets for the tree builder"
+puts "cts: $gates gates with $clones copies"
 
-clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -clk_nets $builder_nets {*}$cts_arguments
+# Ungated registers
+set buffers 0
+foreach net $builder_nets {
+  set registers [register_pins $net $leaf_drivers]
+  if {[llength $registers] == 0} {
+    continue
+  }
+  foreach group [split_sinks $registers $cts_leaf_group $cts_leaf_diameter] {
+    lassign [group_centre $group] x y
+    lappend leaf_drivers [add_clock_buffer [sized_master $cts_leaf_buffers [llength $group]] clkleaf_$buffers $x $y $net $group]
+    incr buffers
+  }
+}
+puts "cts: $buffers leaf buffers for the ungated registers"
+
+# ----------------------------------------------------------------------------
+# Tree synthesis
+# ----------------------------------------------------------------------------
+
+# The builder gets only the controllers' outputs, whose loads are now all
+# leaf drivers, and leaves the trunks as they are. It moves the cell that
+# drives each of its nets to the centre of that net's loads, so the
+# controllers' last cells are held in place while it runs. Otherwise the
+# hclk multiplexer would leave its pin and controller A the core's centre.
+set builder_names {}
+set drivers {}
+foreach net $builder_nets {
+  lappend builder_names [$net getName]
+  set driver [[net_driver $net] getInst]
+  $driver setPlacementStatus FIRM
+  lappend drivers $driver
+}
+puts "cts: [llength $builder_names] nets for the tree builder"
+clock_tree_synthesis -buf_list $cts_buffers -root_buf $cts_root_buffer -clk_nets $builder_names {*}$cts_arguments
+foreach driver $drivers {
+  $driver setPlacementStatus PLACED
+}
+
+# A root whose branches reach far to both sides is split in two, one copy
+# for each side, since the far branches would otherwise see a slow edge.
+foreach net $builder_nets {
+  foreach iterm [$net getITerms] {
+    set root [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^BUF} [[$root getMaster] getName]]} {
+      continue
+    }
+    lassign [iterm_xy [$root findITerm Y]] x y
+    set east {}
+    set reach_east 0.0
+    set reach_west 0.0
+    foreach load [[[$root findITerm Y] getNet] getITerms] {
+      if {![$load isInputSignal]} {
+        continue
+      }
+      lassign [iterm_xy $load] load_x load_y
+      set distance [expr {abs($load_x - $x) + abs($load_y - $y)}]
+      if {$load_x > $x} {
+        lappend east $load
+        set reach_east [expr {max($reach_east, $distance)}]
+      } else {
+        set reach_west [expr {max($reach_west, $distance)}]
+      }
+    }
+    if {min($reach_east, $reach_west) > $cts_root_reach} {
+      add_clock_buffer [[$root getMaster] getName] [$root getName]_east [expr {$x + 1.0}] $y $net $east
+      puts [format "cts: root %s split, %.0f um west and %.0f um east" [$root getName] $reach_west $reach_east]
+    }
+  }
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
-sta::worst_slack_cmd max
 
 # ----------------------------------------------------------------------------
-# Macro clocks and gated branches
+# Leaf balance
 # ----------------------------------------------------------------------------
 
-# First non-buffer cell that drives a net, through the tree's buffers
-proc tree_source {net} {
-  for {set depth 0} {$depth < 64} {incr depth} {
-    set driver [net_driver $net]
-    if {$driver eq ""} {
-      return ""
-    }
-    set inst [$driver getInst]
-    if {![regexp {^(BUF|INV|HB)} [[$inst getMaster] getName]]} {
-      return $inst
-    }
-    set net [[$inst findITerm A] getNet]
-  }
-  return ""
+# The builder balances the leaf drivers' inputs, but not the drivers
+# themselves, whose loads run from one register to a macro pin. Each driver
+# therefore steps one size per pass towards the median arrival at the
+# registers of its clock. A driver whose loads see more than the slew limit
+# steps up instead, and never comes back below that size.
+
+proc output_pin {inst} {
+  return [$inst findITerm [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
 }
 
-# Functional clock of a tree, by the controller that drives it
-proc tree_clock {source} {
-  global scan_domains
-  set name [plain_name $source]
-  foreach {controller clock} $scan_domains {
-    if {[string first "$controller." $name] == 0} {
-      return $clock
-    }
-  }
-  error "$name drives no tree of a controller"
+proc input_pin {inst} {
+  return [$inst findITerm [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? "CLK" : "A"}]]
 }
 
-# Nets of a tree, from its source cell down, with the arrival of the given
-# clock at each buffer output
-proc tree_nets {source clock} {
-  global net_depth net_parent
-  set found {}
-  set output [expr {[regexp {^ICG} [[$source getMaster] getName]] ? "GCLK" : "Y"}]
-  set root [[$source findITerm $output] getNet]
-  set net_depth($root) 0
-  set net_parent($root) ""
-  set queue [list $root]
-  while {[llength $queue] > 0} {
-    set net [lindex $queue 0]
-    set queue [lrange $queue 1 end]
-    set driver [net_driver $net]
-    dict set found $net [clock_arrival [iterm_pin $driver] $clock]
-    foreach iterm [$net getITerms] {
-      set inst [$iterm getInst]
-      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
-        set output [[$inst findITerm Y] getNet]
-        if {$output ne "NULL"} {
-          set net_depth($output) [expr {$net_depth($net) + 1}]
-          set net_parent($output) $net
-          lappend queue $output
-        }
-      }
-    }
-  }
-  return $found
-}
-
-# Whether a net lies in the branch that a cell drives, where moving the
-# cell onto it would close a loop
-proc is_below {net inst} {
-  global net_parent
-  set output [[$inst findITerm [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? "GCLK" : "Y"}]] getNet]
-  while {$net ne ""} {
-    if {$net eq $output} {
-      return 1
-    }
-    set net $net_parent($net)
-  }
-  return 0
-}
-
-# Median arrival at the ungated registers of a tree
-proc register_median {nets clock} {
-  set times {}
-  dict for {net arrival} $nets {
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal] && [regexp {^(DFF|SDF)} [[[$iterm getInst] getMaster] getName]]} {
-        set time [clock_arrival [iterm_pin $iterm] $clock]
-        if {$time ne ""} {
-          lappend times $time
-        }
-      }
-    }
-  }
-  set times [lsort -real $times]
-  return [lindex $times [expr {[llength $times] / 2}]]
-}
-
-# The net of the tree that best serves a sink at (x, y) wanting the given
-# arrival at its driver's output, counting each um of distance as a ps
-proc best_net {nets x y wanted} {
-  global dbu cts_distance_weight cts_top_levels cts_added_sinks net_depth added
-  set best ""
-  set best_cost 1e9
-  dict for {net arrival} $nets {
-    if {$arrival eq "" || [string match clknet_macro_clock_* [$net getName]]
-        || $net_depth($net) < $cts_top_levels} {
+# Latest arrival and worst slew at the loads of a driver
+proc leaf_timing {inst clock} {
+  set latest ""
+  set slew 0.0
+  foreach iterm [[[output_pin $inst] getNet] getITerms] {
+    if {![$iterm isInputSignal]} {
       continue
     }
-    if {[info exists added($net)] && $added($net) >= $cts_added_sinks} {
-      continue
+    set pin [iterm_pin $iterm]
+    set time [clock_arrival $pin $clock]
+    if {$time ne "" && ($latest eq "" || $time > $latest)} {
+      set latest $time
     }
-    lassign [iterm_xy [net_driver $net]] driver_x driver_y
-    set distance [expr {abs($driver_x - $x) + abs($driver_y - $y)}]
-    set cost [expr {abs($arrival - $wanted) + $cts_distance_weight * $distance}]
-    if {$cost < $best_cost} {
-      set best_cost $cost
-      set best $net
-    }
+    set slew [expr {max($slew, [get_property $pin slew_max])}]
   }
-  return $best
+  return [list $latest $slew]
 }
 
-# Each macro clock pin gets a buffer of its own beside it, driven from the
-# register tree at the level that brings its edge to the registers' median.
-array set added {}
-set roots [dict create]
-set index 0
-foreach {iterm old_net} $macro_clocks {
-  set source [tree_source $old_net]
-  if {$source eq ""} {
-    error "no clock source found for [plain_name [$iterm getInst]]"
+set leaves {}
+foreach inst $leaf_drivers {
+  set family [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? $cts_gate_family : $cts_buffer_family}]
+  set size [lsearch -exact $family [[$inst getMaster] getName]]
+  if {$size < 0} {
+    error "[plain_name $inst] is a [[$inst getMaster] getName], which its family lacks"
   }
-  if {![dict exists $roots $source]} {
-    set clock [tree_clock $source]
-    set nets [tree_nets $source $clock]
-    dict set roots $source [list $clock $nets [register_median $nets $clock]]
+  set clock [scan_domain [input_pin $inst]]
+  if {$clock eq ""} {
+    error "no controller drives [plain_name $inst]"
   }
-  lassign [dict get $roots $source] clock nets median
-  lassign [iterm_xy $iterm] x y
-  set y [expr {$y < ([$core yMin] + [$core yMax]) / 2.0 / $dbu ? $y + $cts_macro_buffer_gap : $y - $cts_macro_buffer_gap}]
-  set net [best_net $nets $x $y [expr {$median - $cts_macro_buffer_delay}]]
-  incr added($net)
-  set buffer [add_clock_buffer $cts_macro_buffer macro_clock_$index $x $y $net {}]
-  $iterm connect [[$buffer findITerm Y] getNet]
-  puts [format "cts: %s/%s on %s (median %.1f ps)" [plain_name [$iterm getInst]] [[$iterm getMTerm] getName] \
-    [$net getName] $median]
-  incr index
+  lappend leaves [list $inst $family $clock]
+  set smallest($inst) 0
+  set current($inst) $size
 }
 
-# A gated branch starts one gate later than the registers beside it. Its
-# gate moves to the net nearby whose arrival makes up the difference, and so
-# does a leaf buffer whose registers are early or late. The top levels and
-# any net that already took a few extra sinks are left alone, since each
-# added load slows every register below.
-for {set pass 1} {$pass <= $cts_balance_passes} {incr pass} {
-  estimate_parasitics -placement
+for {set pass 1} {$pass <= $cts_leaf_passes} {incr pass} {
   sta::worst_slack_cmd max
-  set moved 0
-  foreach source [dict keys $roots] {
-    set clock [tree_clock $source]
-    set nets [tree_nets $source $clock]
-    set median [register_median $nets $clock]
-    dict for {net arrival} $nets {
-      foreach iterm [$net getITerms] {
-        set inst [$iterm getInst]
-        if {![$iterm isInputSignal]} {
-          continue
-        }
-        set master [[$inst getMaster] getName]
-        if {[regexp {^ICG} $master]} {
-          set branch [register_median [tree_nets $inst $clock] $clock]
-        } elseif {[regexp {^BUF} $master] && ![string match macro_clock_* [$inst getName]]
-                  && [[$inst findITerm Y] getNet] ne "NULL"} {
-          set branch [register_median [dict create [[$inst findITerm Y] getNet] 0] $clock]
-        } else {
-          continue
-        }
-        if {$branch eq ""} {
-          continue
-        }
-        set late [expr {$branch - $median}]
-        if {abs($late) < $cts_balance_tolerance} {
-          continue
-        }
-        set wanted [expr {$arrival - $late}]
-        lassign [iterm_xy $iterm] x y
-        set target [best_net $nets $x $y $wanted]
-        if {$target eq "" || [is_below $target $inst]} {
-          continue
-        }
-        if {abs([dict get $nets $target] - $wanted) > abs($late) - $cts_balance_tolerance / 2} {
-          continue
-        }
-        if {$target ne $net} {
-          $iterm disconnect
-          $iterm connect $target
-          incr added($target)
-          incr moved
-        }
-      }
+  set arrivals [dict create]
+  foreach leaf $leaves {
+    lassign $leaf inst family clock
+    set measured($inst) [leaf_timing $inst $clock]
+    if {[lindex $measured($inst) 0] eq ""} {
+      error "$clock does not reach the loads of [plain_name $inst]"
+    }
+    dict lappend arrivals $clock [lindex $measured($inst) 0]
+  }
+  set medians [dict map {clock times} $arrivals {
+    lindex [lsort -real $times] [expr {[llength $times] / 2}]
+  }]
+  set resized 0
+  foreach leaf $leaves {
+    lassign $leaf inst family clock
+    set median [dict get $medians $clock]
+    lassign $measured($inst) latest slew
+    set size $current($inst)
+    if {$slew > $cts_leaf_slew} {
+      set smallest($inst) [expr {min($size + 1, [llength $family] - 1)}]
+      set size $smallest($inst)
+    } elseif {$latest > $median + $cts_leaf_tolerance} {
+      set size [expr {min($size + 1, [llength $family] - 1)}]
+    } elseif {$latest < $median - $cts_leaf_tolerance} {
+      set size [expr {max($size - 1, $smallest($inst))}]
+    }
+    if {$size != $current($inst)} {
+      $inst swapMaster [[ord::get_db] findMaster [lindex $family $size]]
+      set current($inst) $size
+      incr resized
     }
   }
-  puts "cts: balance pass $pass moved $moved gates and leaf buffers"
-  if {$moved == 0} {
+  set spread [lmap {clock times} $arrivals {
+    format "%s %.0f-%.0f" $clock [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+  }]
+  puts "cts: leaf pass $pass resized $resized of [llength $leaves], arrivals [join $spread {, }]"
+  if {$resized == 0} {
     break
   }
 }
@@ -520,8 +514,9 @@ foreach sdc $sdc_files {
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
-# The clones of a gate share its enable net, which now reaches all of them.
-repair_design
+# The copies of a gate share its enable net, which now reaches all of them.
+# Every net is held below the Liberty slew limit by the given margin.
+repair_design -slew_margin $cts_slew_margin
 repair_timing -setup -setup_margin $repair_setup_margin -max_buffer_percent $repair_buffer_percent
 repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_buffer_percent \
   -max_utilization $repair_max_utilization
