@@ -171,8 +171,17 @@ centre of the south edge, 77 um below A. Controller B sits beside the
 ``clk_tx`` port at mid-height of the east edge, and the hclk test multiplexer
 sits in the middle band under the ``hclk`` pin. Clock wires use M5 to M7 with
 a non-default rule, the tree uses SLVT buffers, and both controllers are SLVT
-cells. Macro clock pins hang on the register tree, after tree synthesis, not
-on a tree of their own.
+cells.
+
+Below each controller every register hangs on a leaf driver placed at the
+centre of a group of at most 20 registers within 25 um. The leaf driver is
+the register's own clock gate, a copy of that gate for a larger group, or a
+leaf buffer for ungated registers. Each macro clock pin gets a buffer 3 um
+from the pin, and that buffer is a leaf of the same register tree, so the
+macros are balanced with the registers and never get a tree of their own.
+The tree builder then joins the leaf drivers to the controller's output,
+so that every path crosses the same number of stages, and each leaf driver
+is resized in steps towards the median arrival of its clock.
 
 3.2 clk_core insertion budget
 -----------------------------
@@ -221,7 +230,8 @@ in func, and scan_clk reaches the hclk domain as in shift.
 3.4 Skew
 --------
 
-Each domain's tree is balanced from its controller to 80 ps or less. Skew
+Each domain's tree is balanced from its controller to 80 ps or less by
+the equal stage count and the resizing of the leaf drivers. Skew
 between domains is not constrained, because each crossing has a bounded
 delay that ignores clock latency and no shift path crosses a domain. The
 macro clock pins are balanced with the registers that read and write them.

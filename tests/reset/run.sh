@@ -94,27 +94,8 @@ fi
 # Cell models from the kit
 # ============================================================================
 
-# Same conversion as the scan simulation: RVT renamed to each flavour, edge
-# paths with ifnone and timing-check gates dropped, 10 ps on gates and
-# 300 ps on flop and latch outputs.
-models=()
-mkdir -p "$build/models"
-for name in AO_RVT_TT_201020 INVBUF_RVT_TT_201020 OA_RVT_TT_201020 SEQ_RVT_TT_220101 SIMPLE_RVT_TT_201020; do
-  source_file=$stdcell/asap7sc7p5t_$name.v
-  [ -f "$source_file" ] || fail "$source_file not found"
-  for flavour in L R SL; do
-    model=$build/models/asap7sc7p5t_${name/RVT/$flavour}.v
-    sed -e "s/_ASAP7_75t_R\\b/_ASAP7_75t_$flavour/g" \
-        -e '/ifnone *(\(neg\|pos\)edge/d' \
-        -e '/\/\/ Additional timing gates/,/^[[:space:]]*specify/{/^[[:space:]]*specify/!d}' \
-        -e 's/^\([[:space:]]*\)buf (\(Q\|QN\),/\1buf #0.300 (\2,/' \
-        -e 's/^\([[:space:]]*\)\(and\|or\|not\|buf\) (\(Y\|GCLK\|CON\|SN\|H\|L\),/\1\2 #0.010 (\3,/' \
-        "$source_file" > "$model"
-    [ "$(grep -c '^module ' "$model")" -eq "$(grep -c '^module ' "$source_file")" ] \
-      || fail "$model lost modules in the conversion"
-    models+=("$model")
-  done
-done
+# Kit cell models, converted for Icarus
+source "$root/tests/lib/cell_models.sh"
 
 cells=$(grep -oE '^ +[A-Za-z][A-Za-z0-9_]*_ASAP7_75t_[A-Z]+ ' "$verilog" | sort -u || true)
 [ -n "$cells" ] || fail "no kit cells found in $verilog"
