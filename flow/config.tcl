@@ -281,6 +281,7 @@ set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t
 set eco_setup_margin  0
 set eco_hold_margin   5
 set eco_buffer_percent 5
+set eco_padding       1
 
 # ----------------------------------------------------------------------------
 # Finishing

@@ -55,7 +55,18 @@ repair_timing -setup -setup_margin $eco_setup_margin -max_buffer_percent $eco_bu
 repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent \
   -max_utilization $repair_max_utilization
 
-# Only new and resized cells may move while they are legalized.
+# New cells keep a site clear on each side, so that they leave their
+# neighbours' pins reachable. Only new and resized cells may move while
+# they are legalized.
+set added {}
+foreach inst [$block getInsts] {
+  if {![dict exists $before [$inst getName]]} {
+    lappend added [$inst getName]
+  }
+}
+if {[llength $added] > 0} {
+  set_placement_padding -instances [get_cells $added] -left $eco_padding -right $eco_padding
+}
 set locked {}
 foreach inst [$block getInsts] {
   set name [$inst getName]
@@ -102,8 +113,22 @@ dict set figures eco_nets_rerouted [dict size $touched]
 # ----------------------------------------------------------------------------
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
 if {$changed > 0} {
-  detailed_route -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_end_iteration \
-    -drc_report_iter_step 10 -verbose 1
+  set route_arguments [list -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_end_iteration \
+                         -drc_report_iter_step 10 -verbose 1]
+
+  # A new cell can still leave an untouched neighbour's pin without an
+  # access point (DRT-1231). Every signal net is then routed again from its
+  # guides, which takes about as long as the route stage.
+  if {[catch {detailed_route {*}$route_arguments} message]} {
+    puts "eco: detailed routing stopped ($message), so every signal net is routed again"
+    foreach net [$block getNets] {
+      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    detailed_route {*}$route_arguments
+    dict set figures eco_nets_rerouted all
+  }
   set handle [open $report_dir/eco_drc.rpt]
   set violations [regexp -all -line {^\s*violation type:} [read $handle]]
   close $handle

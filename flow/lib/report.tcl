@@ -2,7 +2,7 @@
 # report.tcl    per-stage figures and the cell count report
 # ============================================================================
 
-set flow_stages {synth floorplan pdn place cts route final}
+set flow_stages {synth floorplan pdn place cts route eco final}
 
 # Each stage keeps its figures as key=value pairs in its own file, and
 # cells.txt is rebuilt from all of them. The summary line takes the cell
