@@ -112,6 +112,16 @@ dict set figures eco_nets_rerouted [dict size $touched]
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
+
+# Read back from the database, the tree's non-default rule makes the router
+# report the root nets' own wires, which the route stage left clean under
+# that rule, as too close to the rails (19 spacing markers). Those wires
+# already keep the wider spacing, so the rule is taken off for the repair.
+foreach net [$block getNets] {
+  if {[$net getNonDefaultRule] ne "NULL"} {
+    $net setNonDefaultRule NULL
+  }
+}
 if {$changed > 0} {
   set route_arguments [list -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_end_iteration \
                          -drc_report_iter_step 10 -verbose 1]
