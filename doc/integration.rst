@@ -103,8 +103,9 @@ registers is part of the block's sign-off.
 5 Power
 =======
 
-The supply pins are the block's vertical M9 straps for VDD and VSS, which the
-chip feeds from its bumps or its top grid. Static IR drop adds across the
+The supply pins are the block's vertical M9 straps for VDD and VSS, 1.6 um
+wide, one pair every 10.8 um across the whole core, which the chip feeds
+from its bumps or its top grid. Static IR drop adds across the
 levels of the hierarchy, and the limit is divided between them. The block's
 own drop, from its M9 pins to all cell and macro pins, is held to 3% per rail
 at the slow corner, which is 18.9 mV at 0.63 V. It is computed with 2.0 mW

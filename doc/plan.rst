@@ -319,22 +319,22 @@ slave. One load of the longest chain then takes 576 shift cycles, 5.8 us at
 6 Figures from runs
 ===================
 
-The figures below wait on runs. Each is filled in from the run table when the
-run that gives it is recorded.
+The figures below are estimates and the measured values of the run that
+gave them, from the run table.
 
 =============================  ============================================  ================  ========
 Figure                         Formula or source                             Estimate          Measured
 =============================  ============================================  ================  ========
 A_cells                        synthesis area + 0.0729 um2 per register      5,500 um2         4,184 um2, r02
-W x H                          section 2.1                                   229.50 x 153.09   221.24 x 146.88, r02
-cells placed                   synthesis + macro hold + scan hold + tree     43,000 to 48,000  33,364, r03
+W x H                          section 2.1                                   229.50 x 153.09   221.62 x 146.88, r06
+cells placed                   synthesis + macro hold + scan hold + tree     43,000 to 48,000  30,944, r06
                                + repair
-SLVT share of cells            placement report, limit 28%                   below 28%         4.5%, r02
+SLVT share of cells            final layout, limit 28%                       below 28%         5.3%, r06
 N_core, N_tx, N_hclk           synthesis, registers by domain                3,456, 250, 150   6,432, 466, 94, r02
 longest chain                  ceil(N_core / 6)                              576               1,072, r02
-P_logic                        sustained workload on the final netlist       none              pending
-R_max per rail                 section 4.2                                   0.31 ohm          pending
-static IR drop                 sign-off IR check, limit 3%                   below 3%          pending
-clk_core insertion             insertion script, limit 350 ps                325 ps            pending
-skew per domain                insertion script, limit 80 ps                 below 80 ps       pending
+power, workload                sustained workload on the final netlist       about 108 mW      106.9 mW, r06
+strap drop, M6 to M8           section 4.2                                   3.8 mV            not measured
+static IR drop                 sign-off IR check, limit 3%                   below 3%          1.68%, r06
+clk_core insertion             insertion script, limit 350 ps                325 ps            301 ps, r06
+skew per domain                insertion script, limit 80 ps                 below 80 ps       53.6 ps, r06
 =============================  ============================================  ================  ========

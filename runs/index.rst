@@ -20,6 +20,7 @@ r02    placement    +37.7 ps      0              -7.7 ps     not routed    not r
 r03    clock tree   +7.0 ps       0              +8.1 ps     not routed    not routed  56.3%  32,962       r03_clock_tree.rst
 r04    final        +30.8 ps      0              -11.7 ps    0             0           56.6%  34,101       r04_first_layout.rst
 r05    final        +16.7 ps      0              +4.9 ps     0             0           56.2%  32,119       r05_grid_ports_eco.rst
+r06    final        +23.0 ps      0              +5.3 ps     0             0           56.0%  30,944       r06_signoff.rst
 =====  ===========  ============  =============  ==========  ============  ==========  =====  ===========  ==============================
 
 Hold is the worst over all clocks, before any hold repair at placement and

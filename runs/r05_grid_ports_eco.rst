@@ -2,9 +2,9 @@
 .. r05_grid_ports_eco.rst    upper grid, port buffers and the ECO stage
 .. ============================================================================
 
-==================================================
+===================================================
 Run r05: Upper Grid, Port Buffers and the ECO Stage
-==================================================
+===================================================
 
 1 What was run
 ==============

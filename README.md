@@ -10,49 +10,65 @@ hopping plan with its beam's Gold code, and hands four symbols per cycle to a
 three functional clocks plus scan_clk, full scan, and two on-chip clock
 controllers, and is placed eight times on the chip.
 
-The design is not signed off. The whole flow runs from RTL to GDS, and a
-whole sign-off run on the first routed layout (run r04) passed 23 checks,
-DRC, LVS, routing, equivalence and gate-level simulation among them. It left
-open a hold slack of -11 ps, clock-pin and clock-enable slew,
-controller B's registers without a tree, IR drop (7.5% against 3%) and the
-RTL-to-netlist register match, and clk_core misses the insertion and skew
-targets. Every open item is listed in `signoff/pending` with its figure.
+The block is signed off. `make signoff` in a fresh clone with an empty
+build folder (run r06) rebuilt it from RTL to GDS, ECO stage included, and
+the sign-off command ended with `SIGNOFF PASS sfrm: 28 passed` in every
+mode (func, shift, capture) at SS, TT and FF. The ECO stage stopped in the
+first two attempts, and the finished run reused that clone's stages up to
+routing, whose inputs had not changed (run r06, section 1). The project's own checks on the final layout
+passed too: insertion and skew of every clock in every mode, the SLVT
+share, the scan shift through all eight chains and the four-state reset
+simulation. `signoff/pending` is empty.
 
-![Routed sfrm, run r04](doc/images/sfrm_final.png)
+The RTL is frozen at the commit "Synthesis keeps register names; packer
+registers symbol signs only". A later RTL change needs a reason from a
+report, a review or a failing test, given in its commit message.
 
-The routed block of run r04 is shown above. Frame buffer macros fill the
+![Routed sfrm, run r06](doc/images/sfrm_final.png)
+
+The routed block of run r06 is shown above. Frame buffer macros fill the
 north and south rows with their pins in the channels, the output FIFO's two
 register files stand at the east edge, and the logic sits in the middle band.
 
 ## Targets and results
 
-The table gives each target against the figure measured so far and the run
-that measured it. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5%
-OCV, hold also at the fast corner, on parasitics extracted from the layout.
-Figures that rest on the SRAM macros' typical-only view are estimates.
+The table gives each target against the figure measured and the run that
+measured it. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV,
+hold also at the typical and fast corners, on parasitics extracted from the
+layout. Figures that rest on the SRAM macros' typical-only view (paths
+through the macros, IR drop and power) are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core setup | WNS at least 0 | +30.8 ps | r04 |
-| clk_tx setup | WNS at least 0 | +606.7 ps | r04 |
-| hclk setup | WNS at least 0 | +1,086.5 ps | r04 |
-| Hold, SS and FF | at least 0 | -11.7 ps clk_core (SS), -7.0 ps scan_clk (FF) | r04 |
-| Insertion delay, each clock and mode | at most 350 ps | clk_core 373 ps, shift 382 ps; clk_tx 205 ps; hclk 115 ps | r04 |
-| Skew within a domain | at most 80 ps | clk_core 127 ps; clk_tx 52 ps; hclk 4 ps | r04 |
-| SLVT share of cells | at most 28% | 4.5% at placement | r02 |
-| Utilization at the floorplan | 53% | 53.21%, 56.6% after routing | r02, r04 |
-| Outline | 1.5:1, long side west-east | 221.24 x 146.88 um core, 1.506 | r02 |
-| Placed cells | about 48,000 | 34,101 | r04 |
-| Routing | signals on M1 to M7 | M2 to M7, 0 overflow, 0 router violations | r04 |
-| Static IR drop | at most 3% per rail | 7.49% VDD, 5.49% VSS (sign-off, estimate: typical-only macro power) | r04 |
+| clk_core setup | WNS at least 0 | +23.0 ps | r06 |
+| clk_tx setup | WNS at least 0 | +582.0 ps | r06 |
+| hclk setup | WNS at least 0 | +1,077.1 ps | r06 |
+| Hold, every mode, SS, TT and FF | at least 0 | +5.3 ps (shift, FF) | r06 |
+| Insertion delay, each clock and mode | at most 350 ps | clk_core 296 ps, shift 301 ps; clk_tx 183 ps, shift 259 ps; hclk 139 ps, shift 219 ps | r06 |
+| Skew within a domain | at most 80 ps | clk_core 53.6 ps; clk_tx 13.2 ps; hclk 3.0 ps | r06 |
+| Clock-pin slew, TT | at most 60 ps | 42.8 ps | r06 |
+| SLVT share of cells | at most 28% | 5.3% | r06 |
+| Utilization at the floorplan | 53% | 53.3% of cells and macros, 53.8% with taps, 56.0% after routing | r06 |
+| Outline | 1.5:1, long side west-east | 221.62 x 146.88 um core, 1.509 | r06 |
+| Placed cells | about 48,000 | 30,944 | r06 |
+| Routing | signals on M1 to M7 | M2 to M7, 0 overflow, 0 router violations | r06 |
+| DRC and LVS | clean | clean | r06 |
+| Static IR drop | at most 3% per rail | 1.55% VDD, 1.68% VSS (estimate) | r06 |
 | Input throughput | 1.0 beat per clk_core cycle | 1.0 | testbench, workload |
 | Output throughput | 1.0 beat per clk_tx cycle | 1.0 | testbench, workload |
 | Hop latency | at most 8 clk_tx cycles | 3 | testbench, every run |
-| Line and branch coverage | at least 90% | 97.6% and 96.4% | `make bench` |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 17 of 20 | `make bench` |
+| Line and branch coverage | at least 90% | 97.6% and 96.3% | r06 |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 17 of 20 | r06 |
 | Capture pulses per trigger | exactly 2 full periods | 2, at 1.000 and 1.667 ns | `make occ-sim` |
-| Scan shift through every chain | no wrong bit | 8 chains, 0 wrong bits | `make scan-sim`, r02 placement |
-| Control outputs after reset | never unknown | none unknown, 4 release orders | `make reset-sim` |
+| Scan shift through every chain | no wrong bit | 8 chains, 0 wrong bits | r06 |
+| Control outputs after reset | never unknown | none unknown, 4 release orders | r06 |
+
+The placed cell count is below the planned 48,000 because the units
+synthesize to about 24,000 cells rather than the plan's 31,000, and the
+balanced clock tree needs 5,768 hold buffers rather than the planned 9,600 (run r02,
+section 5, and run r06). Three control mutants survive. Each is traced to
+its effect in the verification summary, section 4, and none changes a port
+under inputs that the specification allows.
 
 Run records are in `runs/`, and the documents in `doc/`: the specification,
 the interface, the implementation plan, the design review, the verification
@@ -86,8 +102,8 @@ the early sign-off of the placed database. Other targets:
 | `make model-test` | reference model self-test |
 | `make early` | sign-off constraint and tap checks on the placed database |
 | `make image` | picture of the placed layout |
-| `make finish` | clock tree, routing and the final database, netlist, SPEF and GDS |
-| `make signoff` | the whole sign-off on the final layout, then the project's own final checks |
+| `make finish` | clock tree, routing, the ECO repair on the routed database, and the final database, netlist, SPEF and GDS |
+| `make signoff` | the whole flow if needed, the whole sign-off on the final layout with its figures recorded in `runs/signoff.csv`, then the project's own final checks |
 | `make views` | timing models at SS, TT and FF, abstract LEF, netlist, SPEF and SDC for hand-off |
 | `make scan-sim` | shift through every chain of the placed netlist |
 | `make reset-sim` | four-state reset simulation of the RTL |
