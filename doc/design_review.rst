@@ -23,8 +23,10 @@ or hangs a port, and moderate when it costs margin or data in a bounded way.
 
 The findings are listed below with the run or check that covers each. Testbench
 runs are those of the top-level testbench ``tb/sfrm_tb.sv``, selected by
-``+test=NAME``. The status is planned until the run or check is in place, and
-then shows its last result. A failing run stays in the table as failing.
+``+test=NAME``. The status gives the last result of the run or check and
+where it ran: r06 is the whole sign-off run (its bench check runs every
+testbench run), and CI runs the controller simulation and the floorplan
+check. A failing run stays in the table as failing.
 
 .. list-table::
    :header-rows: 1
@@ -44,7 +46,7 @@ then shows its last result. A failing run stays in the table as failing.
      - The decision is taken again in each cycle and frozen 2L symbols before
        the field boundary (Specification, section 5.1).
      - ``+test=longframes``, which requires zero dummy frames between them
-     - planned
+     - passes, r06
    * - R2
      - A frame that missed its dwell by one CU, a frame longer than all dwells
        of its beam, or a frame whose beam had no dwell stayed at the head of
@@ -60,7 +62,7 @@ then shows its last result. A failing run stays in the table as failing.
      - ``+test=drops``, one case for each cause, checking DROP_COUNT, the
        interrupt and that the next beam's frames go out, and ``+test=queue``,
        with a dropped frame in every queue entry
-     - planned
+     - passes, r06
    * - R3
      - A dwell of 45 CUs (4,050 symbols) ends in lane 1 of a beat. The next
        dwell's first two symbols would have left before its hop, on the old
@@ -72,7 +74,7 @@ then shows its last result. A failing run stays in the table as failing.
        shortfall, because the throughput figure counts beats.
      - ``+test=oddlen``, checking ``tx_keep``, ``tx_dwell`` and the symbol
        order against the model
-     - planned
+     - passes, r06
    * - R4
      - A short 16APSK frame with pilots inside the frame occupies 4,212
        symbols (46.8 CUs). Superframes and dwells could not close on the grid,
@@ -83,7 +85,7 @@ then shows its last result. A failing run stays in the table as failing.
        (Specification, section 3.1).
      - ``+test=longframes``, checking pilot positions and the length of one
        whole superframe
-     - planned
+     - passes, r06
    * - R5
      - A swap taken at the superframe start found the first dwell already
        fetched from the old page. The first dwell after the swap had the
@@ -94,7 +96,7 @@ then shows its last result. A failing run stays in the table as failing.
        pending gets ERROR (C1).
      - ``+test=swap``, with a new first dwell that differs in beam, code and
        length, and ``+test=drops``, with a swap while frames wait
-     - planned
+     - passes, r06
    * - R6
      - The 256x64 macro has no write mask, and the second 32-bit store to a
        plan entry overwrote the first half. Byte stores failed the same way.
@@ -103,7 +105,7 @@ then shows its last result. A failing run stays in the table as failing.
        write size.
      - ``+test=swap``, writing entries by bytes, halfwords and words and
        reading them back, and checking ERROR for wider transfers
-     - planned
+     - passes, r06
    * - R7
      - At power-up, or on leaving test mode with scan_clk stopped, a
        glitch-free multiplexer left on scan_clk never released. No functional
@@ -117,7 +119,7 @@ then shows its last result. A failing run stays in the table as failing.
      - controller simulation (``tests/occ/run.sh``), from all ones and random
        states with scan_clk idle, leaving test mode with scan_clk stopped,
        counting and measuring the two pulses of each trigger
-     - planned
+     - passes, CI
    * - R8
      - ``rst_tx_n`` held across a hop strobe while the core carried on inside
        a dwell. All later dwells went out one strobe late with the wrong beam
@@ -130,7 +132,7 @@ then shows its last result. A failing run stays in the table as failing.
      - ``+test=resets``, holding each reset alone across a strobe in
        mid-traffic, and ``+test=minresets``, with each reset at its minimum
        length
-     - planned
+     - passes, r06
    * - R9
      - A normal QPSK frame started with one line buffered, and a 200 ns pause
        of ``sym_tvalid`` drained the 300 symbols downstream, and ``tx_valid``
@@ -143,7 +145,7 @@ then shows its last result. A failing run stays in the table as failing.
        and FILL_COUNT and IRQ_STATUS.FILL record it.
      - ``+test=pause``, with pauses of 3,000 ns and 4,000 ns, and
        ``+test=queue``, with two frames longer than the buffer run dry
-     - planned
+     - passes, r06
    * - R10
      - A NONSEQ write in the first hclk cycle after reset reached a slave
        still held by its reset synchronizer and was lost with an OKAY
@@ -156,7 +158,7 @@ then shows its last result. A failing run stays in the table as failing.
      - ``+test=resets`` and ``+test=minresets``, with accesses in the first
        cycle after each reset, and ``+test=resets`` with register and plan
        accesses during a core reset
-     - planned
+     - passes, r06
    * - R11
      - The power grid had straps on M5, M6, M8 and M9 and none on M7. M6 and
        M8 are both horizontal and no via joined them, and M6 ran parallel to
@@ -167,7 +169,7 @@ then shows its last result. A failing run stays in the table as failing.
        pins.
      - sign-off grid and ir checks, and the supply checks of
        ``make check-floorplan`` at placement
-     - planned
+     - passes, r06
    * - R12
      - The insertion budget summed to 350 ps, assumed SLVT controller cells
        without saying so, and came to 355 ps once the external port driver
@@ -180,7 +182,7 @@ then shows its last result. A failing run stays in the table as failing.
        (Implementation Plan, section 3.2).
      - ``make clock-estimate`` in func, shift and capture at placement with
        a trial tree, and the sign-off clocks check on the routed layout
-     - planned
+     - passes, r06
    * - R13
      - The core was sized from the netlist before scan replacement. The swap
        to scan registers (0.0729 um2 more on each of at least 3,856) lifted
@@ -188,7 +190,7 @@ then shows its last result. A failing run stays in the table as failing.
      - moderate
      - The 53% applies to the scan-replaced netlist with the macros.
      - utilization check of ``make check-floorplan``
-     - planned
+     - passes, CI
    * - R14
      - Five hold buffers on each of the 1,616 macro inputs come to about
        8,000 cells, more than the third allowed for all growth in placement.
@@ -197,7 +199,7 @@ then shows its last result. A failing run stays in the table as failing.
        lane count follows from their sum. It stands at 4.
      - cell counts recorded in the run table at the first placement and the
        first tree, with no automatic check
-     - planned
+     - recorded, r06
    * - R15
      - The east half of the north edge, where the AHB pins lie, is covered by
        FB5 to FB7 and HP0. The AHB logic could not sit under its pins.
@@ -206,7 +208,7 @@ then shows its last result. A failing run stays in the table as failing.
        pins are reached over the macros on M5 and M7.
      - pin side check of ``make check-floorplan``, and the placement picture
        of ``make image``
-     - planned
+     - passes, CI
    * - C1
      - A shadow write while a swap was pending waited for the swap. With the
        packer stopped the swap did not come, the transfer did not complete
@@ -216,7 +218,7 @@ then shows its last result. A failing run stays in the table as failing.
        while the packer is not running takes effect at once.
      - ``+test=swap``, checking ERROR within 16 wait states and an immediate
        swap while stopped
-     - planned
+     - passes, r06
    * - C2
      - After a beam's frame went out, a second late frame for that beam waited
        at the head of the queue for the beam's next dwell and blocked all
@@ -227,7 +229,7 @@ then shows its last result. A failing run stays in the table as failing.
      - ``+test=buffer``, with a late frame longer than the buffer dropped as
        its dwell ends and a frame for the beam's next dwell, and
        ``+test=drops``, checking that the other beams' frames go out
-     - planned
+     - passes, r06
    * - C3
      - After a core reset alone, the tail of the mapper's frame in flight was
        taken as a frame of its own, and each later frame was paired with the
@@ -238,7 +240,7 @@ then shows its last result. A failing run stays in the table as failing.
        its descriptor.
      - ``+test=resets``, a core reset alone with the west port checked
        closed until ENABLE, followed by a flushed mapper
-     - planned
+     - passes, r06
    * - C4
      - A strobe that arrived after a reset, before the host had reacted,
        released a dwell and shifted all later dwells against the plan.
@@ -248,7 +250,7 @@ then shows its last result. A failing run stays in the table as failing.
        dwell 0.
      - ``+test=resets`` and ``+test=minresets``, with a strobe before ENABLE
        and a check that the first dwell is entry 0
-     - planned
+     - passes, r06
    * - C5
      - A swap to a page without the old plan's last beam dropped the valid
        frames of that last dwell, because drops looked for the beam in the
@@ -257,4 +259,4 @@ then shows its last result. A failing run stays in the table as failing.
      - Drops do not consult the page contents, only the frame's DWELL_SEQ and
        the beam of that dwell.
      - ``+test=drops``, with a new page that lacks the last beam
-     - planned
+     - passes, r06
