@@ -56,7 +56,7 @@ A beat is transferred on a rising clk_core edge at which ``sym_tvalid`` and
 ``desc_valid`` and ``desc_ready``. The source follows the AXI4-Stream rules.
 Once valid is high it stays high, with data and ``sym_tlast`` unchanged, until
 the transfer, and valid does not wait for ready. The block's ready outputs do
-not wait for valid either. A beat holds four symbols in the format of the
+not wait for valid either. A beat holds five symbols in the format of the
 Specification, section 1.
 
 The ready outputs are low under the conditions below. Each store closes only
@@ -88,7 +88,7 @@ descriptors may run ahead of the symbols by up to the queue's 48 entries. The fr
 descriptor (Specification, section 4.1).
 
 Input beyond the first P symbols of a frame, up to ``sym_tlast``, is accepted
-and discarded, and so are the padding lanes of its last beat. A frame whose
+and discarded. A frame whose
 ``sym_tlast`` comes before P symbols is zero-filled to P when it is packed,
 and is counted once in FILL_COUNT with IRQ_STATUS.FILL.
 
@@ -116,7 +116,7 @@ sequence numbers counted from 0 again.
 
 ``tx_valid`` is high for each beat of a dwell. The first beat of a dwell has
 ``tx_dwell`` high. ``tx_keep`` is all ones except in the last beat of a dwell
-whose symbol count is not a multiple of 4, where the empty lanes have
+whose symbol count is not a multiple of 5, where the empty lanes have
 ``tx_keep`` low and zero data. When ``tx_valid`` is low, ``tx_data``,
 ``tx_keep`` and ``tx_dwell`` are zero. The pulse shaper gives no backpressure.
 

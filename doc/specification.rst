@@ -17,9 +17,9 @@ dwell of the hopping plan is scrambled with its beam's Gold code and passed to
 the output clock domain, which starts the dwell on a hop strobe. The chip
 places the block eight times, once for each carrier chain.
 
-The lane count ``LANES`` (L) sets the width of the data path. It is 4 in this
-implementation. The core moves L symbols per clk_core cycle (4.0 Gsym/s at
-1.0 GHz) and the output emits L symbols per clk_tx cycle (2.4 Gbaud at
+The lane count ``LANES`` (L) sets the width of the data path. It is 5 in this
+implementation. The core moves L symbols per clk_core cycle (5.0 Gsym/s at
+1.0 GHz) and the output emits L symbols per clk_tx cycle (3.0 Gbaud at
 600 MHz), so the core can fill the output 1.67 times faster than it drains.
 
 A symbol is 24 bits, with I in bits 11:0 and Q in bits 23:12, both two's
@@ -229,8 +229,9 @@ The frame's payload is P = 90 S symbols.
 
 Frames arrive on the AXI4-Stream port in the order of their descriptors, one
 frame per ``sym_tlast``. Descriptor k belongs to the k-th frame of the stream.
-Every beat carries L symbols. The symbols of a frame's last beat beyond its
-payload are padding and are ignored.
+Every beat carries L symbols. A payload of P = 90 S symbols fills exactly
+P / 5 beats, so a frame needs no padding. A source that sends more beats
+before ``sym_tlast`` sends input beyond P, which is discarded.
 
 A transfer takes place on a rising clk_core edge with valid and ready both
 high. ``sym_tready`` and ``desc_ready`` are low while the core is in reset and
@@ -299,9 +300,9 @@ begins or continues a PL frame or a dummy frame.
 A started frame whose next payload symbols are not in the buffer when the
 packer needs them is completed with zero symbols, so the grid is kept. The rest
 of that frame's input, up to ``sym_tlast``, is discarded on arrival, and
-FILL_COUNT and IRQ_STATUS.FILL record the event. With the output at 2.4 Gbaud
+FILL_COUNT and IRQ_STATUS.FILL record the event. With the output at 3.0 Gbaud
 and the input otherwise at full rate, a frame that started from a full buffer
-tolerates one input pause of up to 3,000 ns. A pause of 4,000 ns or more that
+tolerates one input pause of up to 2,700 ns. A pause of 4,000 ns or more that
 begins within the first 8,192 payload symbols of such a frame causes zero fill.
 
 6 Output
