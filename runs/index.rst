@@ -6,24 +6,27 @@
 sfrm Run Table
 ==================
 
-Each row is one run of the flow on the full design at four lanes. Slack is at
-the slow corner (SS, 0.63 V, 100 C) with 5% OCV derates and the specified
-uncertainty, on estimated parasitics and ideal clocks until a tree is built.
+Each row is one run of the flow on the full design, at four lanes up to r06
+and at five lanes from r07. Slack is at the slow corner (SS, 0.63 V, 100 C)
+with 5% OCV derates and the specified uncertainty, on estimated parasitics
+and ideal clocks until a tree is built.
 Overflow and DRC count stay empty until the design is routed. The record of
 each run that decided something is linked in the last column.
 
-=====  ===========  ============  =============  ==========  ============  ==========  =====  ===========  ==============================
-Run    Stage        clk_core WNS  clk_core TNS   Worst hold  GR overflow   DRC count   Util   Cells        Record
-=====  ===========  ============  =============  ==========  ============  ==========  =====  ===========  ==============================
-r01    placement    +38.5 ps      0              -9.6 ps     not routed    not routed  53.6%  24,447       r01_first_placement.rst
-r02    placement    +37.7 ps      0              -7.7 ps     not routed    not routed  53.7%  23,652       r02_prefetch_registers.rst
-r03    clock tree   +7.0 ps       0              +8.1 ps     not routed    not routed  56.3%  32,962       r03_clock_tree.rst
-r04    final        +30.8 ps      0              -11.7 ps    0             0           56.6%  34,101       r04_first_layout.rst
-r05    final        +16.7 ps      0              +4.9 ps     0             0           56.2%  32,119       r05_grid_ports_eco.rst
-r06    final        +23.0 ps      0              +5.3 ps     0             0           56.0%  30,944       r06_signoff.rst
-=====  ===========  ============  =============  ==========  ============  ==========  =====  ===========  ==============================
+=====  ===========  ============  =============  ==========  ============  ==========  =====  ===========  ============  ==============================
+Run    Stage        clk_core WNS  clk_core TNS   Worst hold  GR overflow   DRC count   Util   Cells        Cell area     Record
+=====  ===========  ============  =============  ==========  ============  ==========  =====  ===========  ============  ==============================
+r01    placement    +38.5 ps      0              -9.6 ps     not routed    not routed  53.6%  24,447       not recorded  r01_first_placement.rst
+r02    placement    +37.7 ps      0              -7.7 ps     not routed    not routed  53.7%  23,652       4,211.8 um2   r02_prefetch_registers.rst
+r03    clock tree   +7.0 ps       0              +8.1 ps     not routed    not routed  56.3%  32,962       not recorded  r03_clock_tree.rst
+r04    final        +30.8 ps      0              -11.7 ps    0             0           56.6%  34,101       not recorded  r04_first_layout.rst
+r05    final        +16.7 ps      0              +4.9 ps     0             0           56.2%  32,119       5,000.5 um2   r05_grid_ports_eco.rst
+r06    final        +23.0 ps      0              +5.3 ps     0             0           56.0%  30,944       4,967.1 um2   r06_signoff.rst
+=====  ===========  ============  =============  ==========  ============  ==========  =====  ===========  ============  ==============================
 
 Hold is the worst over all clocks, before any hold repair at placement and
 after repair from the clock tree on, where the fast corner is timed too.
 The final row is timed on extracted parasitics. Cells are placed standard
-cells without taps and filler, with the 20 macros counted apart.
+cells without taps and filler, with the 20 macros counted apart, and cell
+area is their area without the macros. Runs before r05 recorded cell area
+only where their record gives it.
