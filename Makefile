@@ -134,7 +134,7 @@ FORCE:
 # ----------------------------------------------------------------------------
 PLACED ?= $(BUILD)/place.odb
 
-.PHONY: check-floorplan check-constraints clock-estimate slvt-share image ci-flow
+.PHONY: check-floorplan check-constraints clock-estimate slvt-share image unit-locations ci-flow
 
 check-floorplan: $(PLACED)
 	CHECK_ODB=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan.txt
@@ -166,6 +166,10 @@ slvt-share: $(PLACED)
 image: $(PLACED)
 	CHECK_ODB=$(PLACED) CHECK_IMAGE=$(REPORTS)/place.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) scripts/layout_image.tcl > $(LOGS)/image.log 2>&1
+
+# Register positions of each unit, to compare with the planned regions
+unit-locations: $(PLACED)
+	CHECK_ODB=$(PLACED) $(OPENROAD) scripts/unit_locations.tcl 2>&1 | tee $(REPORTS)/unit_locations.txt
 
 # Every check runs even after one has failed, and the target then fails.
 ci-flow: place
