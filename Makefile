@@ -213,20 +213,79 @@ signoff: $(BUILD)/final.gds
 	exit $$status
 
 # ----------------------------------------------------------------------------
-# Hand-off views: timing models at each corner, abstract, netlist, SPEF, SDC
+# Hand-off views: GDS, abstract, timing models, netlist, SPEF and SDC
 # ----------------------------------------------------------------------------
-VIEW_CORNERS ?= SS TT FF
+VIEW_NAME      := sfrm
+VIEW_CORNERS   ?= SS TT FF
+VIEW_MODES     ?= func shift capture
+VIEW_JOBS      ?= 3
+SIGNOFF_REPORT ?= build/signoff/sfrm/report.json
+KLAYOUT_PYTHON ?= $(PYTHON_EXE)
+STA            := sta -no_init -no_splash -exit
 
-.PHONY: views
+# The checks read the views from VIEW_DIR and work in VIEW_WORK, so that
+# they can be pointed at another copy of the views.
+export VIEW_DIR  ?= $(BUILD)/views
+export VIEW_WORK ?= $(BUILD)/views_work
+
+.PHONY: views views-write views-check views-tables
 
 views: $(BUILD)/final.gds
-	@mkdir -p $(BUILD)/views
-	@for view in $(VIEW_CORNERS); do \
-	  VIEW_CORNER=$$view $(OPENROAD) flow/views.tcl > $(LOGS)/views_$$view.log 2>&1 || \
-	    { tail -n 20 $(LOGS)/views_$$view.log; echo "views: $$view FAILED"; exit 1; }; \
-	done
-	cp $(BUILD)/final.gds $(BUILD)/final.v $(BUILD)/final.spef constraints/*.sdc $(BUILD)/views/
-	@ls $(BUILD)/views
+	@$(MAKE) --no-print-directory views-write
+	@$(MAKE) --no-print-directory views-check
+
+# Every session runs on one thread, VIEW_JOBS of them at a time.
+views-write: $(BUILD)/final.gds
+	@rm -rf $(VIEW_DIR) $(VIEW_WORK)
+	@mkdir -p $(VIEW_DIR) $(VIEW_WORK) $(LOGS)
+	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do echo $$mode $$corner; done; done | \
+	  xargs -P $(VIEW_JOBS) -n 2 sh -c 'VIEW_MODE=$$0 VIEW_CORNER=$$1 $(OPENROAD) flow/views_sdc.tcl \
+	    > $(LOGS)/views_sdc_$$0_$$1.log 2>&1 || { tail -n 5 $(LOGS)/views_sdc_$$0_$$1.log; \
+	    echo "views: SDC of $$0 at $$1 FAILED"; exit 1; }'
+	@printf '%s\n' $(VIEW_CORNERS) | \
+	  xargs -P $(VIEW_JOBS) -n 1 sh -c 'VIEW_CORNER=$$0 $(OPENROAD) flow/views.tcl \
+	    > $(LOGS)/views_$$0.log 2>&1 || { tail -n 5 $(LOGS)/views_$$0.log; \
+	    echo "views: model at $$0 FAILED"; exit 1; }'
+	cp $(BUILD)/final.gds $(VIEW_DIR)/$(VIEW_NAME).gds
+	for corner in $(VIEW_CORNERS); do cp $(BUILD)/final.spef $(VIEW_DIR)/$(VIEW_NAME)_$$corner.spef; done
+	cp $(BUILD)/scan_chains.txt $(VIEW_DIR)/$(VIEW_NAME)_scan_chains.txt
+	cp $(BUILD)/scan_chains_order.txt $(VIEW_DIR)/$(VIEW_NAME)_scan_order.txt
+
+# Each view is read by the tool that consumes it, and the netlist is timed
+# with its SPEF and SDC in every mode and corner against sign-off. Every
+# check runs, and the target fails if one failed.
+views-check:
+	@mkdir -p $(VIEW_WORK)/timing $(LOGS)
+	@status=0; \
+	$(OPENROAD) scripts/views_abstract.tcl > $(LOGS)/views_abstract.log 2>&1 \
+	  || { tail -n 5 $(LOGS)/views_abstract.log; status=1; }; \
+	$(KLAYOUT_PYTHON) scripts/views_layout.py --pins $(VIEW_WORK)/pins.txt --gds $(VIEW_DIR)/$(VIEW_NAME).gds \
+	  --lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --top $(VIEW_NAME) 2>&1 \
+	  | tee $(VIEW_WORK)/layout.txt || status=1; \
+	VIEW_CORNERS="$(VIEW_CORNERS)" $(STA) scripts/views_liberty.tcl > $(LOGS)/views_liberty.log 2>&1 \
+	  || status=1; \
+	grep '^\(Error\|views\):' $(LOGS)/views_liberty.log | tee $(VIEW_WORK)/liberty.txt; \
+	rm -f $(VIEW_WORK)/timing/*.txt; \
+	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do echo $$mode $$corner; done; done | \
+	  xargs -P $(VIEW_JOBS) -n 2 sh -c 'VIEW_MODE=$$0 VIEW_CORNER=$$1 VIEW_RESULT=$(VIEW_WORK)/timing/$$0_$$1.txt \
+	    $(STA) scripts/views_timing.tcl > $(LOGS)/views_timing_$$0_$$1.log 2>&1 \
+	    || { grep "^Error" $(LOGS)/views_timing_$$0_$$1.log; exit 1; }' || status=1; \
+	$(PYTHON) scripts/views_compare.py --report $(SIGNOFF_REPORT) --odb $(FINAL) --results $(VIEW_WORK)/timing \
+	  --sdc $(VIEW_DIR)/$(VIEW_NAME)_MODE_CORNER.sdc --modes "$(VIEW_MODES)" --corners "$(VIEW_CORNERS)" \
+	  --table $(VIEW_DIR)/timing_compare.txt || status=1; \
+	if [ $$status -ne 0 ]; then echo "views-check: FAILED"; else echo "views-check: passed"; fi; \
+	exit $$status
+
+# Figure tables of the integration notes, from the checked views and the
+# reports of the same run
+VIEW_RUN ?= this build
+
+views-tables:
+	$(PYTHON) scripts/views_tables.py --run "$(VIEW_RUN)" --pins $(VIEW_WORK)/pins.txt \
+	  --report $(SIGNOFF_REPORT) --clock-tree $(REPORTS)/clock_tree.txt --timing $(VIEW_WORK)/timing \
+	  --compare $(VIEW_DIR)/timing_compare.txt --chains $(VIEW_DIR)/$(VIEW_NAME)_scan_chains.txt \
+	  --modes "$(VIEW_MODES)" --corners "$(VIEW_CORNERS)" > $(VIEW_DIR)/integration_tables.rst
+	@cat $(VIEW_DIR)/integration_tables.rst
 
 # ----------------------------------------------------------------------------
 # Function: testbench, coverage, mutants, model and controller simulations

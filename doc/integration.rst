@@ -11,78 +11,205 @@ sfrm Superframe Framer: Integration Notes
 
 The chip places sfrm eight times, once for each carrier chain of the
 modulator. Each copy is a hard block with its own clock controllers, resets,
-registers and AHB-Lite slave, and the copies have no logic in common. A copy
-takes frames from its chain's mapper at the west edge, gives symbols to its
-chain's pulse shaper at the east edge, answers on the fabric's AHB bus at the
-north edge and takes the test pins at the south edge. The ports are listed in
-the Specification, section 2.1, and their behaviour is given in the Interface.
+registers and AHB-Lite slave, and the copies share no logic. A copy takes
+frames from its chain's mapper at the west edge, gives symbols to its chain's
+pulse shaper at the east edge, answers on the fabric's AHB bus at the north
+edge and takes the test pins at the south edge. The ports are listed in the
+Specification, section 2.1, and their behaviour is given in the Interface.
 
-Each copy decodes 16 address bits. The fabric gives each copy a 64 KB
-window and its own ``ahb_hsel``, and collects eight ``ahb_irq`` lines. The
-block is placed in R0, with the outline of the Implementation Plan,
-section 2.1. It uses M1 to M7 for signals and M8 and M9 for supply over its
-whole outline, and chip wiring must pass around it.
+The block has five lanes. ``sym_tdata`` and ``tx_data`` are 120 bits wide
+and ``tx_keep`` is 5 bits wide, so a copy moves 5.0 Gsym/s at 1.0 GHz in the
+core and emits 3.0 Gbaud at 600 MHz. Each copy decodes 16 address bits, so
+the fabric gives each copy a 64 KB window and its own ``ahb_hsel``, and
+collects eight ``ahb_irq`` lines.
 
-2 Clocks
+The tables of sections 2 to 8 are printed from a build by
+``scripts/views_tables.py`` (``make views-tables``), which reads the checked
+views, the sign-off report and the clock tree report of one run. The
+figures below are from run r06, with the port widths given for five lanes.
+
+2 Placement and supply
+======================
+
+2.1 Outline
+-----------
+
+The outline is a rectangle with the long side west to east. It is given
+below.
+
+======================  ==========
+Quantity                Value
+======================  ==========
+width, west to east     225.936 um
+height, south to north  151.200 um
+area                    34,162 um2
+aspect                  1.494
+======================  ==========
+
+The block is placed in R0, the orientation in which it was signed off, and
+its pins then face the mapper (west), the pulse shaper (east), the fabric
+(north) and the test pins (south). The abstract obstructs M1 to M9 over the
+whole outline, so no chip wiring passes over a copy. The chip keeps a
+placement halo of 2 um around each copy, as the block does around its own
+macros, so that the rows beside it end in end caps and the edge pins stay
+reachable on their layers.
+
+2.2 Pins
+--------
+
+The signal pins lie on the die edge. Pins on the west and east edges are on
+M4, and pins on the north and south edges are on M5 and M7. The map below
+gives each port's span along its edge, counted from the south-west corner.
+At five lanes the block has 409 signal pins: 159 on the west edge, 130 on
+the east edge, 100 on the north edge and 20 on the south edge.
+
+=====  =================  ======  ====  =====  ==============
+Edge   Port               Dir     Bits  Layer  Span (um)
+=====  =================  ======  ====  =====  ==============
+west   ``desc_data``      input   32    M4     46.2 to 95.6
+west   ``desc_ready``     output  1     M4     78.8 to 78.8
+west   ``sym_tready``     output  1     M4     78.9 to 78.9
+west   ``desc_valid``     input   1     M4     79.0 to 79.0
+west   ``sym_tvalid``     input   1     M4     79.1 to 79.1
+west   ``sym_tlast``      input   1     M4     79.7 to 79.8
+west   ``rst_core_n``     input   1     M4     95.0 to 95.0
+west   ``clk_core``       input   1     M4     95.7 to 95.7
+west   ``sym_tdata``      input   120   M4     95.8 to 104.9
+north  ``ahb_hrdata``     output  32    M5 M7  174.8 to 193.3
+north  ``ahb_hwdata``     input   32    M5 M7  175.0 to 194.9
+north  ``ahb_irq``        output  1     M5     175.5 to 175.6
+north  ``ahb_hresp``      output  1     M5     177.4 to 177.4
+north  ``ahb_hwrite``     input   1     M7     181.1 to 181.1
+north  ``ahb_haddr``      input   16    M7     181.2 to 186.5
+north  ``ahb_htrans``     input   2     M5 M7  181.8 to 223.3
+north  ``ahb_hsel``       input   1     M7     182.0 to 182.0
+north  ``ahb_hready``     input   1     M7     182.1 to 182.1
+north  ``ahb_hreadyout``  output  1     M7     183.9 to 183.9
+north  ``ahb_hsize``      input   3     M7     185.0 to 185.6
+north  ``ahb_hresetn``    input   1     M7     187.3 to 187.4
+north  ``hclk``           input   1     M7     210.5 to 210.5
+north  ``ahb_hprot``      input   4     M5     223.3 to 223.7
+north  ``ahb_hburst``     input   3     M5     223.7 to 223.9
+east   ``tx_data``        output  120   M4     45.6 to 72.7
+east   ``tx_keep``        output  5     M4     64.6 to 67.2
+east   ``tx_valid``       output  1     M4     66.4 to 66.4
+east   ``tx_dwell``       output  1     M4     72.8 to 72.8
+east   ``hop_strobe``     input   1     M4     73.1 to 73.1
+east   ``rst_tx_n``       input   1     M4     73.4 to 73.4
+east   ``clk_tx``         input   1     M4     103.2 to 103.3
+south  ``scan_out``       output  8     M5 M7  93.0 to 132.6
+south  ``scan_in``        input   8     M5 M7  93.1 to 132.9
+south  ``scan_en``        input   1     M5     93.3 to 93.3
+south  ``scan_clk``       input   1     M5     112.9 to 113.0
+south  ``test_mode``      input   1     M5     132.0 to 132.1
+south  ``test_at_speed``  input   1     M5     132.1 to 132.2
+=====  =================  ======  ====  =====  ==============
+
+The exact position of every pin is in the abstract, and the views check
+holds it equal to the GDS and the final database (section 8).
+
+2.3 Supply pins
+---------------
+
+The supply pins are the block's vertical M9 straps, listed below in um. M8
+carries the block's horizontal straps beneath them and is obstructed.
+
+===  =====  ======  =====  =====  ==============  ==============
+Net  Layer  Straps  Width  Pitch  x               y
+===  =====  ======  =====  =====  ==============  ==============
+VDD  M9     20      1.60   10.80  7.36 to 214.16  2.15 to 149.05
+VSS  M9     21      1.60   10.80  5.36 to 222.96  2.15 to 149.05
+===  =====  ======  =====  =====  ==============  ==============
+
+The chip joins every strap of every copy to its grid, by V9 vias from the
+Pad layer along the strap or by M9 wires into its ends, because the block's
+drop is computed with each strap held at its rail.
+
+2.4 IR budget
+-------------
+
+Static IR drops of the chip and the block add. The block's share of the
+budget is its own limit, 3% per rail at the slow corner (18.9 mV at 0.63 V),
+from its M9 pins to every cell and macro pin, computed with 2.0 mW for each
+``fakeram_256x64``, 1.0 mW for each ``fakeregfile_64x64`` and the logic power
+of the sustained workload. The chip holds its own drop, from the bumps to the
+M9 pins of each copy, within its total budget less that 3%. The block's
+measured drop in run r06 is given in section 7.
+
+3 Clocks
 ========
+
+3.1 Clock ports
+---------------
 
 The block takes four clocks, which are asynchronous to each other. They are
-listed below with the setup uncertainty that the block was timed with. The
-hold uncertainty is 10 ps on all clocks.
+listed below with the uncertainty that the block was timed with. The hold
+uncertainty is 10 ps on every clock.
 
-==========  ==========  ======================================  ===========
-Clock       Frequency   Source on the chip                      Setup unc.
-==========  ==========  ======================================  ===========
-clk_core    1.0 GHz     chip PLL                                30 ps
-clk_tx      600 MHz     the chain's DAC clock divided by 16     50 ps
-hclk        250 MHz     fabric                                  100 ps
-scan_clk    100 MHz     test pin                                100 ps
-==========  ==========  ======================================  ===========
+==========  ==========  =====  ======================================  ===========
+Clock       Frequency   Edge   Source on the chip                      Setup unc.
+==========  ==========  =====  ======================================  ===========
+clk_core    1.0 GHz     west   chip PLL                                30 ps
+clk_tx      600 MHz     east   the chain's DAC clock divided by 16     50 ps
+hclk        250 MHz     north  fabric                                  100 ps
+scan_clk    100 MHz     south  test pin                                100 ps
+==========  ==========  =====  ======================================  ===========
 
-The uncertainties must cover each source's jitter. The insertion delay from
-each clock port to the block's registers and macro pins is at most 350 ps in
-each mode, and the measured figure is recorded in the run table. The chip
-balances the mapper's registers to the block's clk_core insertion and the
-pulse shaper's registers to its clk_tx insertion, because the port budgets of
-section 4 are counted from the mean clock arrival at the registers.
+The uncertainties must cover each source's jitter. clk_tx is a divided
+clock. The block's constraints define it at the ``clk_tx`` port, and the
+chip's constraints define it as a clock generated from the DAC clock at the
+divider output, so that the east port and the pulse shaper are timed
+against the same divided clock.
 
-clk_tx is a divided clock. The block's constraints define it as a clock at
-the ``clk_tx`` port. The chip's constraints must define it as a clock
-generated from the DAC clock at the divider output, so that the block's east
-port and the pulse shaper are timed against the same divided clock.
+3.2 Insertion delay
+-------------------
 
-3 Resets
-========
+The port budgets of section 4 count from the mean clock arrival at the
+block's registers, so the chip balances the mapper's registers to the
+clk_core figure and the pulse shaper's registers to the clk_tx figure below,
+in the mode and corner at hand. The mean arrival is measured from the clock
+edge at the chip side of the ``BUFx4_ASAP7_75t_R`` that drives each clock
+port in the block's constraints, and is given below in ps.
 
-The block has one reset for each domain, with the minimum low times of the
-Specification, section 8.1. All clocks must run while a reset is held,
-because the block's registers reset synchronously. The requirements on each
-reset are given below.
+========  =======  =====  =====  =====
+Clock     Mode     SS     TT     FF
+========  =======  =====  =====  =====
+clk_core  func     248.1  194.9  167.9
+clk_tx    func     159.0  121.3  101.7
+hclk      func     127.8  94.6   77.3
+scan_clk  shift    250.3  194.0  164.9
+clk_core  capture  247.7  194.5  167.5
+clk_tx    capture  158.7  120.9  101.4
+scan_clk  capture  200.3  154.1  129.7
+========  =======  =====  =====  =====
 
-=================  ==========================  ===============================================
-Reset              Kind                        Requirement on the chip
-=================  ==========================  ===============================================
-``rst_core_n``     asynchronous, active low    no synchronizer needed, free of glitches,
-                                               delay within the bound of the block's SDC
-``rst_tx_n``       asynchronous, active low    as ``rst_core_n``
-``ahb_hresetn``    synchronous to hclk         released on an hclk edge together with the
-                                               AHB manager, timed as an AHB input
-=================  ==========================  ===============================================
+The spread of the insertion in each domain at the slow corner is given
+below in ps, from the clock port itself, without the driver. The limits are
+350 ps of insertion and 80 ps of skew in every domain and mode. In capture
+mode scan_clk reaches the hclk domain only.
 
-At power-up ``test_mode``, ``scan_en`` and ``test_at_speed`` must be low, so
-that the controllers select the functional clocks without scan_clk. The three
-resets are then held low for their minimum times and released in any order,
-and the host starts the block as the Interface, section 6 describes. The copies' resets may be driven
-together or apart.
+========  =======  ========  =====  ==============  ====
+Clock     Mode     Domain    Sinks  Insertion       Skew
+========  =======  ========  =====  ==============  ====
+clk_core  func     clk_core  6533   242.6 to 296.2  53.6
+clk_tx    func     clk_tx    476    170.2 to 183.4  13.2
+hclk      func     hclk      95     135.4 to 138.5  3.0
+scan_clk  shift    clk_core  6533   246.9 to 300.6  53.6
+scan_clk  shift    clk_tx    476    245.3 to 258.5  13.2
+scan_clk  shift    hclk      95     215.9 to 219.0  3.0
+clk_core  capture  clk_core  6533   242.6 to 296.2  53.6
+clk_tx    capture  clk_tx    476    170.2 to 183.4  13.2
+scan_clk  capture  hclk      95     215.9 to 219.0  3.0
+========  =======  ========  =====  ==============  ====
 
 4 Port budgets
 ==============
 
 Each budget below is the part of a path at the block boundary that the chip
-may use, counted from the mean clock arrival at the registers. An input budget
-is the time from the launching edge to the arrival at the block's pin, and an
-output budget is the time before the capturing edge that the chip needs from
-the pin to its register. The minimum delay is 0 at all ports.
+may use, counted from the mean clock arrival of section 3.2. An input budget
+is the time from the launching edge to the arrival at the block's pin, and
+an output budget is the time before the capturing edge that the chip needs
+from the pin to its register. The minimum delay is 0 at every port.
 
 ==============================  ==========  ==========  ==========
 Ports                           Clock       Input       Output
@@ -94,36 +221,108 @@ Ports                           Clock       Input       Output
 ``scan_*``, ``test_*``          scan_clk    5 ns        5 ns
 ==============================  ==========  ==========  ==========
 
-The block is timed with a ``BUFx4_ASAP7_75t_R`` driving each input, clocks
-and resets included, and a load of 10 fF on each output. A weaker driver or
-a larger load on the chip must be timed again at the chip level. The scan and
-test pins keep their 5 ns budget in all three modes. Skew at the port
-registers is part of the block's sign-off.
+In shift mode every functional port is timed against scan_clk with the 5 ns
+budget of the tester, and in capture mode so are the ``ahb_*`` ports. The
+block is timed with a ``BUFx4_ASAP7_75t_R`` driving each input, clocks and
+resets included, and 10 fF on each output. A weaker driver or a larger load
+on the chip is timed again at the chip level. ``rst_core_n`` and
+``rst_tx_n`` reach their synchronizers within 1 ns of the pin.
 
-5 Power
-=======
+With each budget fully used by the chip, the block keeps the slacks below,
+in ps. They are the worst over the ports of each row, from the hand-off
+netlist, SPEF and constraints.
 
-The supply pins are the block's vertical M9 straps for VDD and VSS, 1.6 um
-wide, one pair every 10.8 um across the whole core, which the chip feeds
-from its bumps or its top grid. Static IR drop adds across the
-levels of the hierarchy, and the limit is divided between them. The block's
-own drop, from its M9 pins to all cell and macro pins, is held to 3% per rail
-at the slow corner, which is 18.9 mV at 0.63 V. It is computed with 2.0 mW
-for each ``fakeram_256x64`` and 1.0 mW for each ``fakeregfile_64x64``, and
-with the logic power of the sustained workload. The chip's drop from its
-supply to the block's M9 pins must stay within the chip's own limit less the
-block's measured drop, or less 3% until that figure is recorded.
+=======  =============================  ======  ========  =======  =======
+Mode     Ports                          Dir     Setup SS  Hold SS  Hold FF
+=======  =============================  ======  ========  =======  =======
+func     ``ahb_*``                      input   1078.0    54.6     17.5
+func     ``ahb_*``                      output  1410.3    154.8    77.3
+func     ``desc_data``, ``desc_valid``  input   60.5      13.9     8.7
+func     ``desc_ready``                 output  316.3     199.4    101.0
+func     ``hop_strobe``                 input   599.7     80.0     28.2
+func     ``rst_core_n``, ``rst_tx_n``   input   875.8     -        -
+func     ``sym_*``                      input   31.8      47.4     10.7
+func     ``sym_tready``                 output  343.0     176.4    85.7
+func     ``tx_*``                       output  673.9     110.2    50.8
+shift    ``ahb_*``                      input   4211.5    82.9     38.8
+shift    ``ahb_*``                      output  4665.8    115.5    48.8
+shift    ``desc_data``, ``desc_valid``  input   4390.3    10.4     7.7
+shift    ``desc_ready``                 output  4645.2    201.6    102.1
+shift    ``hop_strobe``                 input   4678.9    88.0     35.2
+shift    ``rst_core_n``, ``rst_tx_n``   input   875.8     -        -
+shift    ``scan_en``, ``scan_in``       input   4680.6    18.6     12.3
+shift    ``scan_out``                   output  4630.3    134.3    59.2
+shift    ``sym_*``                      input   4361.6    44.0     9.6
+shift    ``sym_tready``                 output  4672.0    178.7    86.9
+shift    ``tx_*``                       output  4731.6    92.5     37.4
+capture  ``ahb_*``                      input   4268.3    42.5     9.5
+capture  ``ahb_*``                      output  4609.1    155.8    78.1
+capture  ``desc_data``, ``desc_valid``  input   59.6      13.0     8.0
+capture  ``desc_ready``                 output  316.3     199.4    101.0
+capture  ``hop_strobe``                 input   598.9     79.3     27.6
+capture  ``rst_core_n``, ``rst_tx_n``   input   875.8     -        -
+capture  ``sym_*``                      input   30.9      46.5     9.9
+capture  ``sym_tready``                 output  343.0     176.4    85.7
+capture  ``tx_*``                       output  673.9     110.2    50.8
+=======  =============================  ======  ========  =======  =======
 
-Each copy draws 38 mW of macro power, 60 mA at 0.63 V, plus its logic power,
-which is recorded with the IR figure. Eight copies draw eight times that.
+The resets have no hold check, since they are asynchronous. The scan and
+test ports are cut in func and capture mode, where scan_en is held low.
+Fast-corner hold at the west and north inputs is under 20 ps, so a chip path
+that reaches a copy earlier than the mean clock arrival of section 3.2 needs
+hold repair on the chip side.
+
+5 Resets and start-up
+=====================
+
+The block has one reset for each domain, with the minimum low times of the
+Specification, section 8.1. All clocks must run while a reset is held,
+because the block's registers reset synchronously. The requirements on each
+reset are given below.
+
+=================  ==========================  ===============================================
+Reset              Kind                        Requirement on the chip
+=================  ==========================  ===============================================
+``rst_core_n``     asynchronous, active low    no synchronizer needed, free of glitches,
+                                               at least 40 ns low
+``rst_tx_n``       asynchronous, active low    as ``rst_core_n``
+``ahb_hresetn``    synchronous to hclk         released on an hclk edge together with the
+                                               AHB manager, at least 2 hclk cycles low
+=================  ==========================  ===============================================
+
+A copy starts in the order below. The host steps are those of the
+Interface, section 6.
+
+1. At power-up ``test_mode``, ``scan_en`` and ``test_at_speed`` are held low,
+   so that both controllers select their functional clocks without scan_clk.
+2. clk_core, clk_tx and hclk run, and the three resets are held low for their
+   minimum times and released in any order. The copies' resets may be driven
+   together or apart.
+3. The host waits until HSTATUS bit 0 reads 0, writes the plan into the
+   shadow page, SF_CONFIG and IRQ_ENABLE, requests a swap and clears
+   IRQ_STATUS.RESTART.
+4. The mapper is flushed and the hop strobes are stopped. The host sets
+   CTRL.ENABLE and reads it back. ENABLE opens the west port and arms the
+   output.
+5. Once STATUS.ARMED reads 1, the chip starts the strobes and the mapper
+   sends frames for dwell 0 onwards. The first strobe after arming releases
+   dwell 0, whose first beat leaves the east port at most 8 clk_tx cycles
+   later.
+
+After a reset of the output domain alone, steps 3 to 5 apply without the
+plan, the swap and the flush, since the plan, the registers and the queued
+frames are kept.
 
 6 Test
 ======
 
+6.1 Modes and capture protocol
+------------------------------
+
 The test modes and the pins that set them are given in the Specification,
 section 9. The block supports those three modes only. At-speed capture
 follows the sequence below in each copy. The functional clocks clk_core and
-clk_tx must run throughout it.
+clk_tx run throughout it.
 
 1. Raise ``test_mode`` and ``scan_en`` with scan_clk low and the functional
    clocks running for at least 6 of their cycles, so that each controller
@@ -142,46 +341,159 @@ clk_tx must run throughout it.
 6. Raise ``scan_en``, which returns both controllers to scan_clk under their
    closed gates, and shift out.
 
-With ``test_at_speed`` low, the controllers pass scan_clk in capture as in
-shift, and all domains capture on scan_clk. That mode is not in the
-Specification's table and is not checked.
-
 A scan_clk edge between the falling edge of ``scan_en`` and the end of the
 capture can add a pulse to the capture, which is why the tester program must
-respect step 4. Crossings between domains are not captured at speed, so the
-pattern generator must treat the domains as asynchronous and mask any capture
-of data launched in another domain.
+keep to step 4. Crossings between domains are not captured at speed, so the
+pattern generator treats the domains as asynchronous and masks any capture
+of data launched in another domain. With ``test_at_speed`` low the
+controllers pass scan_clk in capture as in shift. That mode is not in the
+Specification's table and is not checked.
 
-Each copy has eight chains, six on clk_core, one on clk_tx and one on hclk,
-with ``scan_in`` and ``scan_out`` on the south edge. The ASAP7 scan register
-has an inverting output. A chain may therefore invert, and the chain
-description gives each chain's domain, length and inversion. Chains of different copies
-may be joined at the chip only within one domain, with a lockup latch between
-copies. The macros are not in the chains, and the block has no memory
-self-test.
+6.2 Scan chains
+---------------
 
-7 Hand-off views
+Each copy has the eight chains below, with ``scan_in`` and ``scan_out`` on
+the south edge. The ASAP7 scan register has an inverting output, so a chain
+with an odd number of flops inverts its data. The order of every chain is
+handed over with the views.
+
+=====  ========  ==============  ===============  =====  =======
+Chain  Domain    In              Out              Flops  Data
+=====  ========  ==============  ===============  =====  =======
+0      clk_core  ``scan_in[0]``  ``scan_out[0]``  1083   inverts
+1      clk_core  ``scan_in[1]``  ``scan_out[1]``  1083   inverts
+2      clk_core  ``scan_in[2]``  ``scan_out[2]``  1083   inverts
+3      clk_core  ``scan_in[3]``  ``scan_out[3]``  1083   inverts
+4      clk_core  ``scan_in[4]``  ``scan_out[4]``  1083   inverts
+5      clk_core  ``scan_in[5]``  ``scan_out[5]``  1083   inverts
+6      clk_tx    ``scan_in[6]``  ``scan_out[6]``  464    true
+7      hclk      ``scan_in[7]``  ``scan_out[7]``  92     true
+=====  ========  ==============  ===============  =====  =======
+
+Chains of different copies may be joined at the chip only within one domain,
+with a lockup latch between copies. Controller state and the first stage of
+every synchronizer are not in the chains. The macros are not scanned, and the
+block has no memory self-test.
+
+7 Power
+=======
+
+The power of one copy at the slow corner, with the activity of the
+testbench's sustained workload, and its supply drop are given below. Eight
+copies draw eight times the power.
+
+==============================  ===============
+Figure                          Value
+==============================  ===============
+total power, workload           106.9 mW
+of which macros                 97.7 mW
+of which clock network          4.3 mW
+leakage                         3.1 mW
+worst static drop, either rail  1.68% (10.6 mV)
+==============================  ===============
+
+The macro power and the drop rest on the macros' typical-only Liberty and on
+the stated macro power of section 2.4, and are estimates. The activity comes
+from a simulation without cell delays, so glitch power is left out.
+
+8 Hand-off views
 ================
 
-The views below are built by make from the signed-off routed database, and
-none of them is kept in the repository. Until the block is signed off they
-come from the best routed database, and the release says so.
+8.1 Files
+---------
 
-========================  ======================================================  =========
-View                      Content                                                 Status
-========================  ======================================================  =========
-GDS                       block layout, with the macros as empty cells, since     planned
-                          the platform has no layout for them
-LEF                       abstract with signal pins, M1 to M7 obstruction and     planned
-                          the M9 supply pins
-Liberty                   timing model at the slow and fast corners, in each      planned
-                          mode
-netlist                   scan-inserted Verilog of the routed block               planned
-SPEF                      parasitics of the routed block at each corner           planned
-SDC                       ``constraints/func.sdc``, ``shift.sdc`` and             planned
-                          ``capture.sdc``
-scan chains               domain, length, order and inversion of each chain       planned
-========================  ======================================================  =========
+``make views`` writes the views below into ``build/sfrm/views`` from the
+final database, and ``make views-check`` (part of ``make views``) reads
+them back. None of them is kept in the repository.
 
-The macros have typical Liberty only, and paths through them in the timing
-model are estimates.
+==============================  ==========================================================
+File                            Content
+==============================  ==========================================================
+``sfrm.gds``                    layout, with the macros as empty cells, since the platform
+                                has none for them
+``sfrm.lef``                    abstract: signal pins, M9 supply pins, M1 to M9 obstructed
+``sfrm_SS.lib`` and TT, FF      timing model of the functional mode at each corner
+``sfrm.v``                      scan-inserted netlist, without fill and tap cells
+``sfrm_SS.spef`` and TT, FF     parasitics of the routed block
+``sfrm_MODE_CORNER.sdc``        standalone constraints of func, shift and capture at SS,
+                                TT and FF
+``sfrm_scan_chains.txt``        domain, ports, length and inversion of each chain
+``sfrm_scan_order.txt``         the flops of each chain in shift order
+``timing_compare.txt``          worst slacks of the views against sign-off
+==============================  ==========================================================
+
+The kit has one set of extraction rules, so the three SPEF files hold the
+same extraction. Each timing model is written in an OpenROAD session with
+that corner's libraries alone, since with several corners loaded a fast
+model takes the slow clock-to-output and hides hold misses at the top. The
+models are written from the functional constraints without port drivers, so
+that no arc counts the driver of the clock port.
+
+8.2 Using the views
+-------------------
+
+The mode constraints give every port delay as a number, the budget of
+section 4 plus the clock arrival at the block's reference register in that
+mode and corner. They source no file, and there is one file for each mode
+and corner because the arrival differs between corners. They keep the
+block's own driver, load, derates and case analysis, and set OCV analysis.
+The block was signed off with recovery, removal and clock gate checks on,
+which are tool settings and must be set in the chip's timer too.
+
+ASAP7's clock gate carries a condition on its clock arc that makes OpenSTA
+pass no rising edge once the test enable is held high, so in shift mode the
+gated registers go untimed with the platform's Liberty. The block is timed
+with that condition removed from the clock gates of the flop libraries, and
+the chip's shift-mode timing needs the same.
+
+The timing models are written without the block's derates. The chip applies
+its own OCV to them, and paths through the macros inside a model carry none
+of the block's 10% macro margin. The models' clock tree arcs are not the
+figures to balance to. At SS the rising max_clock_tree_path of clk_core
+reads 370 ps, where the latest register is reached at 272 ps without
+derates, so the chip balances to the arrivals of section 3.2.
+
+8.3 Timing of the views
+-----------------------
+
+The hand-off netlist, SPEF and mode constraints are timed in a fresh OpenSTA
+session for each mode and corner, and the worst slacks are compared with
+sign-off's below, in ps. A difference of more than 2% of the mode's shortest
+clock period fails ``make views``. The views check also holds the LEF's
+outline and pins equal to the GDS and the final database, and reads each
+view in the tool that consumes it.
+
+=======  ======  =====  ======  ========  ==========  ======  =======
+Mode     Corner  Check  Views   Sign-off  Difference  Limit   Verdict
+=======  ======  =====  ======  ========  ==========  ======  =======
+func     SS      setup  22.97   22.97     0.00        20.00   ok
+func     SS      hold   13.86   13.86     0.00        20.00   ok
+func     TT      setup  199.89  199.89    0.00        20.00   ok
+func     TT      hold   13.11   13.12     0.00        20.00   ok
+func     FF      setup  283.53  283.53    0.00        20.00   ok
+func     FF      hold   5.66    5.66      0.00        20.00   ok
+shift    SS      setup  875.85  875.85    0.00        200.00  ok
+shift    SS      hold   10.45   10.45     0.00        200.00  ok
+shift    TT      setup  907.98  907.98    0.00        200.00  ok
+shift    TT      hold   12.16   12.16     0.00        200.00  ok
+shift    FF      setup  922.15  922.15    0.00        200.00  ok
+shift    FF      hold   5.33    5.33      0.00        200.00  ok
+capture  SS      setup  22.97   22.97     0.00        20.00   ok
+capture  SS      hold   13.01   13.01     0.00        20.00   ok
+capture  TT      setup  199.16  199.16    0.00        20.00   ok
+capture  TT      hold   12.39   12.39     0.00        20.00   ok
+capture  FF      setup  282.77  282.77    0.00        20.00   ok
+capture  FF      hold   5.66    5.66      0.00        20.00   ok
+=======  ======  =====  ======  ========  ==========  ======  =======
+
+The timing models are not compared with the netlist, and no chip-level run
+has read the views.
+
+9 Estimates
+===========
+
+The macros have a typical Liberty view only, which every corner reads with a
+derate of 10% on their delays and setup times. The following figures rest on
+that view and are estimates: timing through the macros, including their
+share of the slacks of sections 4 and 8, the macro power and the total power
+of section 7, and the static drop of sections 2.4 and 7.

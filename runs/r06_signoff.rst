@@ -159,3 +159,9 @@ abstract LEF, a timing model at SS, TT and FF (each in a session of its
 own, from constraints without a driving cell), the netlist, SPEF, GDS and
 the SDC of each mode. Sign-off does not judge them, and no chip-level run
 has read them.
+
+Correction, found when the views were checked later: ``set_drive 0`` did
+not override the mode constraints' ``set_driving_cell``, so these timing
+models still counted the port driver into the clk_core tree arcs (8 to
+10 ps), and the SDC files handed over sourced a file of the sign-off
+installation. Both are fixed in the view scripts that followed r06.
