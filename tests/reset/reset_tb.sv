@@ -4,7 +4,9 @@
 
 `timescale 1ns / 1ps
 
-module reset_tb;
+module reset_tb #(
+  parameter int LANES = 5
+);
 
   // ==========================================================================
   // Clocks, reset lengths and run lengths in ns
@@ -67,7 +69,7 @@ module reset_tb;
   logic [7:0]    scan_in       = 'x;
 
   // Idle stimulus. Data without its valid stays unknown.
-  logic [95:0]   sym_tdata     = 'x;
+  logic [24*LANES-1:0] sym_tdata     = 'x;
   logic          sym_tvalid    = 1'b0;
   logic          sym_tlast     = 1'bx;
   logic [31:0]   desc_data     = 'x;
@@ -85,10 +87,10 @@ module reset_tb;
 
   wire           sym_tready;
   wire           desc_ready;
-  wire  [95:0]   tx_data;
+  wire  [24*LANES-1:0] tx_data;
   wire           tx_valid;
   wire           tx_dwell;
-  wire  [3:0]    tx_keep;
+  wire  [LANES-1:0] tx_keep;
   wire  [31:0]   ahb_hrdata;
   wire           ahb_hreadyout;
   wire           ahb_hresp;
@@ -204,7 +206,7 @@ module reset_tb;
   // Checking starts when every reset pin has been released once.
   bit checking = 1'b0;
 
-  function automatic bit unknown(input logic [95:0] value);
+  function automatic bit unknown(input logic [24*LANES-1:0] value);
     return (^value) === 1'bx;
   endfunction
 
@@ -237,7 +239,7 @@ module reset_tb;
   real first_unknown_change;
   bit  unknown_before_reset;
 
-  task automatic sample(input int index, input logic [95:0] value);
+  task automatic sample(input int index, input logic [24*LANES-1:0] value);
     if (!checking) begin
       return;
     end

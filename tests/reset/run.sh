@@ -107,7 +107,10 @@ done
 # Build
 # ============================================================================
 
-iverilog -g2012 -s reset_tb -o "$build/reset_tb.vvp" \
+lanes=$(sed -n 's/^ *localparam int LANES *= *\([0-9][0-9]*\);.*/\1/p' rtl/sfrm_pkg.sv)
+[ -n "$lanes" ] || fail "no LANES in rtl/sfrm_pkg.sv"
+
+iverilog -g2012 -s reset_tb -Preset_tb.LANES=$lanes -o "$build/reset_tb.vvp" \
   tests/reset/reset_tb.sv \
   "$verilog" \
   "${models[@]}" \

@@ -124,7 +124,10 @@ done
 # ============================================================================
 
 start=$(date +%s)
-iverilog -g2012 -s scan_tb -o "$build/scan_tb.vvp" \
+lanes=$(sed -n 's/^ *localparam int LANES *= *\([0-9][0-9]*\);.*/\1/p' rtl/sfrm_pkg.sv)
+[ -n "$lanes" ] || fail "no LANES in rtl/sfrm_pkg.sv"
+
+iverilog -g2012 -s scan_tb -Pscan_tb.LANES=$lanes -o "$build/scan_tb.vvp" \
   tests/scan/scan_tb.sv \
   "$netlist" \
   "${models[@]}" \

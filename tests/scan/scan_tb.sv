@@ -4,7 +4,9 @@
 
 `timescale 1ns / 1ps
 
-module scan_tb;
+module scan_tb #(
+  parameter int LANES = 5
+);
 
   // ==========================================================================
   // Clocks and pattern sizes
@@ -48,7 +50,7 @@ module scan_tb;
   logic          rst_core_n    = 1'bx;
   logic          rst_tx_n      = 1'bx;
   logic          ahb_hresetn   = 1'bx;
-  logic [95:0]   sym_tdata     = 'x;
+  logic [24*LANES-1:0] sym_tdata     = 'x;
   logic          sym_tvalid    = 1'bx;
   logic          sym_tlast     = 1'bx;
   logic [31:0]   desc_data     = 'x;
@@ -66,10 +68,10 @@ module scan_tb;
 
   wire           sym_tready;
   wire           desc_ready;
-  wire  [95:0]   tx_data;
+  wire  [24*LANES-1:0] tx_data;
   wire           tx_valid;
   wire           tx_dwell;
-  wire  [3:0]    tx_keep;
+  wire  [LANES-1:0] tx_keep;
   wire  [31:0]   ahb_hrdata;
   wire           ahb_hreadyout;
   wire           ahb_hresp;
