@@ -5,57 +5,58 @@
 module sfrm_desc_queue
   import sfrm_pkg::*;
 (
-  input  logic                  clk,
-  input  logic                  rst,
-  input  logic                  enable,
+  input  logic                          clk,
+  input  logic                          rst,
+  input  logic                          enable,
 
   // Descriptor port
-  input  logic [31:0]           desc_data,
-  input  logic                  desc_valid,
-  output logic                  desc_ready,
-  output logic                  desc_written,
+  input  logic [31:0]                   desc_data,
+  input  logic                          desc_valid,
+  output logic                          desc_ready,
+  output logic                          desc_written,
 
   // Ingress
-  input  logic [DESC_DEPTH-1:0] in_select,
-  input  logic [DESC_DEPTH-1:0] in_select_next,
-  input  logic [DESC_DEPTH-1:0] in_event_select,
-  input  logic                  in_start,
-  input  logic                  in_done,
-  input  logic                  in_last,
-  input  logic [11:0]           in_end_beat,
-  output logic [12:0]           in_beats_this,
-  output logic [12:0]           in_beats_next,
-  output logic                  in_dropped,
+  input  logic [DESC_DEPTH-1:0]         in_select,
+  input  logic [DESC_DEPTH-1:0]         in_select_next,
+  input  logic [DESC_DEPTH-1:0]         in_event_select,
+  input  logic                          in_start,
+  input  logic                          in_done,
+  input  logic                          in_last,
+  input  logic [FB_LINE_W+LINE_POS_W:0] in_end,
+  output logic [12:0]                   in_beats_this,
+  output logic [12:0]                   in_beats_next,
+  output logic                          in_dropped,
 
   // Scheduler
-  input  logic                  decide_send,
-  input  logic                  decide_drop,
-  output logic [DESC_DEPTH-1:0] decide_select,
-  output logic                  head_valid,
-  output logic                  head_complete,
-  output logic                  head_invalid,
-  output logic                  head_long,
-  output logic [6:0]            head_code,
-  output logic [8:0]            head_slots,
-  output logic [7:0]            head_beam,
-  output logic [7:0]            head_seq,
+  input  logic                          decide_send,
+  input  logic                          decide_drop,
+  output logic [DESC_DEPTH-1:0]         decide_select,
+  output logic                          head_valid,
+  output logic                          head_complete,
+  output logic                          head_invalid,
+  output logic                          head_long,
+  output logic [6:0]                    head_code,
+  output logic [8:0]                    head_slots,
+  output logic [7:0]                    head_beam,
+  output logic [7:0]                    head_seq,
 
   // Release
-  input  logic                  mark_drop,
-  input  logic [DESC_DEPTH-1:0] mark_select,
-  input  logic                  release_pop,
-  output logic                  release_valid,
-  output logic                  release_sent,
-  output logic                  release_last,
-  output logic                  release_done,
-  output logic [FB_LINE_W:0]    release_end_line,
-  output logic [FB_LINE_W:0]    release_tail_line,
-  output logic [1:0]            release_tail_beats
+  input  logic                          mark_drop,
+  input  logic [DESC_DEPTH-1:0]         mark_select,
+  input  logic                          release_pop,
+  output logic                          release_valid,
+  output logic                          release_sent,
+  output logic                          release_last,
+  output logic                          release_done,
+  output logic [FB_LINE_W:0]            release_end_line,
+  output logic [FB_LINE_W:0]            release_tail_line,
+  output logic [LINE_POS_W-1:0]         release_tail_symbols
 );
 
   localparam int DEPTH          = DESC_DEPTH;
   localparam int COUNT_W        = $clog2(DEPTH + 1);
-  localparam int SLOT_W         = $clog2(LINE_SYMBOLS / LANES);
+  localparam int POS_W          = LINE_POS_W;
+  localparam int END_W          = FB_LINE_W + 1 + POS_W;
   localparam int BUFFER_SYMBOLS = FB_LINES * LINE_SYMBOLS;
 
   // Descriptor fields kept with the MODCOD class found on entry, reserved
@@ -84,7 +85,7 @@ module sfrm_desc_queue
     endcase
   endfunction
 
-  // Beats of payload, the last one padded
+  // Beats of payload
   function automatic logic [12:0] beats_of(input logic valid, input logic short_frame, input logic [1:0] class_index);
     return valid ? 13'((CU_SYMBOLS * slots_of(short_frame, class_index) + LANES - 1) / LANES) : '0;
   endfunction
@@ -209,7 +210,7 @@ module sfrm_desc_queue
   // ==========================================================================
 
   frame_desc_t      entry_desc     [DEPTH];
-  logic [11:0]      entry_end_beat [DEPTH];
+  logic [END_W-1:0] entry_end      [DEPTH];
   logic [DEPTH-1:0] entry_started;
   logic [DEPTH-1:0] entry_done;
   logic [DEPTH-1:0] entry_last;
@@ -223,7 +224,7 @@ module sfrm_desc_queue
         entry_desc[i] <= desc_hold;
       end
       if (in_done && in_event_select[i]) begin
-        entry_end_beat[i] <= in_end_beat;
+        entry_end[i] <= in_end;
       end
     end
   end
@@ -288,7 +289,7 @@ module sfrm_desc_queue
   logic        release_sent_read;
   logic        release_last_read;
   logic        release_done_read;
-  logic [11:0] release_end_read;
+  logic [END_W-1:0] release_end_read;
 
   always_comb begin
     this_size          = '0;
@@ -311,7 +312,7 @@ module sfrm_desc_queue
       release_sent_read  = release_sent_read | (entry_sent[i] & release_select[i]);
       release_last_read  = release_last_read | (entry_last[i] & release_select[i]);
       release_done_read  = release_done_read | (entry_done[i] & release_select[i]);
-      release_end_read   = release_end_read | (entry_end_beat[i] & {12{release_select[i]}});
+      release_end_read   = release_end_read | (entry_end[i] & {END_W{release_select[i]}});
     end
   end
 
@@ -358,9 +359,9 @@ module sfrm_desc_queue
   logic               release_partial;
   logic               release_whole;
 
-  assign release_partial   = release_end_read[SLOT_W-1:0] != '0;
+  assign release_partial   = release_end_read[POS_W-1:0] != '0;
   assign release_whole     = ~release_partial;
-  assign release_line_read = release_end_read[11:SLOT_W];
+  assign release_line_read = release_end_read[END_W-1:POS_W];
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -369,16 +370,16 @@ module sfrm_desc_queue
       release_last       <= 1'b0;
       release_done       <= 1'b0;
       release_end_line   <= '0;
-      release_tail_line  <= '0;
-      release_tail_beats <= '0;
+      release_tail_line    <= '0;
+      release_tail_symbols <= '0;
     end else begin
       release_valid      <= (decided_count != '0) & ~release_pop;
       release_sent       <= release_sent_read;
       release_last       <= release_last_read;
       release_done       <= release_done_read;
       release_end_line   <= release_line_read + (FB_LINE_W + 1)'(release_partial);
-      release_tail_line  <= release_line_read - (FB_LINE_W + 1)'(release_whole);
-      release_tail_beats <= release_end_read[SLOT_W-1:0];
+      release_tail_line    <= release_line_read - (FB_LINE_W + 1)'(release_whole);
+      release_tail_symbols <= release_end_read[POS_W-1:0];
     end
   end
 

@@ -5,41 +5,55 @@
 module sfrm_fbuf
   import sfrm_pkg::*;
 (
-  input  logic                               clk,
-  input  logic                               rst,
+  input  logic                                         clk,
+  input  logic                                         rst,
 
   // Line writes
-  input  logic [BEAT_W-1:0]                  beat_data,
-  input  logic [LINE_SYMBOLS/LANES-1:0]      beat_slot,
-  input  logic                               line_write,
-  input  logic [FB_LINE_W-1:0]               line_address,
+  input  logic [BEAT_W-1:0]                            beat_data,
+  input  logic [LINE_SYMBOLS-1:0]                      beat_rotate,
+  input  logic [FB_GROUPS-1:0][LINE_SYMBOLS-1:0]       symbol_enable,
+  input  logic [FB_GROUPS-1:0]                         line_write,
+  input  logic [FB_GROUPS-1:0][FB_LINE_W-2:0]          line_address,
 
   // Line reads
-  input  logic                               read_request,
-  input  logic [FB_LINE_W-1:0]               read_address,
-  output logic [1:0]                         read_done,
-  output logic [1:0][LINE_SYMBOLS*SYM_W-1:0] read_line
+  input  logic                                         read_request,
+  input  logic [FB_LINE_W-1:0]                         read_address,
+  output logic [FB_GROUPS-1:0]                         read_done,
+  output logic [FB_GROUPS-1:0][LINE_SYMBOLS*SYM_W-1:0] read_line
 );
 
-  localparam int WORDS          = LINE_SYMBOLS / 2;
-  localparam int WORD_W         = 2 * SYM_W;
-  localparam int WORDS_PER_BEAT = LANES / 2;
-  localparam int GROUPS         = FB_MACROS / WORDS;
-  localparam int ADDR_W         = FB_LINE_W - 1;
+  localparam int WORDS  = LINE_SYMBOLS / 2;
+  localparam int WORD_W = 2 * SYM_W;
+  localparam int GROUPS = FB_GROUPS;
+  localparam int ADDR_W = FB_LINE_W - 1;
 
   // ==========================================================================
-  // Write data, one register per word shared by both groups
+  // Write data, one line register per group
   // ==========================================================================
 
-  // Consecutive lines alternate groups. The data of a line is complete one
-  // cycle after its write command is registered, and the next line's first
-  // beat is loaded on the same edge that the macro samples the old value.
-  logic [WORD_W-1:0] write_word [WORDS];
+  // The rotator places the beat's lanes at their line positions. A line is
+  // complete one cycle after its write command is registered, and the macro
+  // takes it on the edge that may load the first symbols of the group's next
+  // line.
+  logic [LINE_SYMBOLS-1:0][SYM_W-1:0]             rotated;
+  logic [GROUPS-1:0][LINE_SYMBOLS-1:0][SYM_W-1:0] write_line;
+
+  always_comb begin
+    for (int q = 0; q < LINE_SYMBOLS; q++) begin
+      rotated[q] = '0;
+      for (int lane = 0; lane < LANES; lane++) begin
+        rotated[q] = rotated[q]
+                   | (beat_data[lane * SYM_W +: SYM_W] & {SYM_W{beat_rotate[(q - lane + LINE_SYMBOLS) % LINE_SYMBOLS]}});
+      end
+    end
+  end
 
   always_ff @(posedge clk) begin
-    for (int w = 0; w < WORDS; w++) begin
-      if (beat_slot[w / WORDS_PER_BEAT]) begin
-        write_word[w] <= beat_data[(w % WORDS_PER_BEAT) * WORD_W +: WORD_W];
+    for (int g = 0; g < GROUPS; g++) begin
+      for (int q = 0; q < LINE_SYMBOLS; q++) begin
+        if (symbol_enable[g][q]) begin
+          write_line[g][q] <= rotated[q];
+        end
       end
     end
   end
@@ -59,7 +73,7 @@ module sfrm_fbuf
   // Writes take the group, the prefetch never asks for it in that cycle.
   always_comb begin
     for (int g = 0; g < GROUPS; g++) begin
-      write_hit[g] = line_write & (line_address[0] == 1'(g));
+      write_hit[g] = line_write[g];
       read_hit[g]  = read_request & (read_address[0] == 1'(g)) & ~write_hit[g];
     end
   end
@@ -78,7 +92,7 @@ module sfrm_fbuf
   always_ff @(posedge clk) begin
     for (int g = 0; g < GROUPS; g++) begin
       if (write_hit[g]) begin
-        addr_q[g] <= line_address[FB_LINE_W-1:1];
+        addr_q[g] <= line_address[g];
       end else if (read_hit[g]) begin
         addr_q[g] <= read_address[FB_LINE_W-1:1];
       end
@@ -115,7 +129,7 @@ module sfrm_fbuf
       .ce    (ce_q[GROUP]),
       .we    (we_q[GROUP]),
       .addr  (addr_q[GROUP]),
-      .wdata ({{(64 - WORD_W){1'b0}}, write_word[WORD]}),
+      .wdata ({{(64 - WORD_W){1'b0}}, write_line[GROUP][2 * WORD + 1], write_line[GROUP][2 * WORD]}),
       .rdata (rdata)
     );
 

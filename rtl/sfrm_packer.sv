@@ -28,12 +28,11 @@ module sfrm_packer
   output logic              frame_finished,
 
   // Payload window
-  output logic              step,
   output logic [2:0]        step_pop,
   output logic [2:0]        step_pop_next,
   output logic              step_flush,
   input  logic [BEAT_W-1:0] window,
-  input  logic [5:0]        window_count,
+  input  logic [LANES-1:0]  window_present,
   output logic              fill_start,
 
   // Beats
@@ -61,8 +60,6 @@ module sfrm_packer
   localparam logic [2:0] LANE_PAY   = 3'd3;
   localparam logic [2:0] LANE_PILOT = 3'd4;
 
-  localparam int LANE_W = $clog2(LANES);
-
   localparam logic [11:0] PLUS_A  = AMPLITUDE;
   localparam logic [11:0] MINUS_A = -AMPLITUDE;
 
@@ -75,8 +72,20 @@ module sfrm_packer
     endcase
   endfunction
 
-  function automatic logic [6:0] field_length(input logic [1:0] kind);
-    return (kind == KIND_PILOT) ? 7'(PILOT_SYMBOLS) : 7'(CU_SYMBOLS);
+  // Beats of a field after the first beat that it holds from lane 0. A field
+  // that starts in a later lane of the beat before passes that lane, and one
+  // that starts with that beat passes LANES.
+  function automatic logic [4:0] beats_after(input int length, input int lane);
+    return 5'((length + lane - 1) / LANES - 1);
+  endfunction
+
+  // One-hot lane offset moved on by a field's length
+  function automatic logic [LANES-1:0] offset_after(input logic [LANES-1:0] offset, input int length);
+    logic [LANES-1:0] moved;
+    for (int lane = 0; lane < LANES; lane++) begin
+      moved[(lane + length) % LANES] = offset[lane];
+    end
+    return moved;
   endfunction
 
   // ==========================================================================
@@ -103,24 +112,35 @@ module sfrm_packer
   // Position loop
   // ==========================================================================
 
-  // The loop holds only the symbols left in the current field and its
-  // position. The selects of each placed beat leave it in registers.
-  logic       current_valid_q;
-  logic [1:0] current_kind_q;
-  logic [6:0] current_info_q;
-  logic       current_dwell_start_q;
-  logic       current_dwell_end_q;
-  logic       current_sf_start_q;
-  logic       current_frame_end_q;
-  logic [6:0] remaining_q;
-  logic [6:0] position_q;
+  // The loop holds the beats left in the current field, its header
+  // position and a one-hot lane offset, the lane where the next field starts
+  // in this field's last beat (lane 0 when that beat is full). A field moves
+  // the offset on by its length, which at five lanes leaves it in place for a
+  // unit and moves it by one for a pilot block. Every length and offset
+  // below is a constant selected by the one-hot offset, so the loop does no
+  // modulo arithmetic. The selects of each placed beat leave it in registers.
+  logic             current_valid_q;
+  logic [1:0]       current_kind_q;
+  logic [6:0]       current_info_q;
+  logic             current_dwell_start_q;
+  logic             current_dwell_end_q;
+  logic             current_sf_start_q;
+  logic             current_frame_end_q;
+  logic [4:0]       beats_left_q;
+  logic [LANES-1:0] offset_q;
+  logic [6:0]       position_q;
 
-  logic ends;
-  logic beat;
-  logic load;
+  logic             ends;
+  logic             beat;
+  logic             load;
+  logic             fresh;
+  logic [LANES-1:0] base_offset;
+  logic [6:0]       base_position;
+  logic [4:0]       unit_beats_left;
+  logic [4:0]       pilot_beats_left;
 
-  assign ends   = remaining_q <= 7'(LANES);
-  assign freeze = current_valid_q & (remaining_q <= 7'(2 * LANES));
+  assign ends   = beats_left_q == '0;
+  assign freeze = current_valid_q & (beats_left_q <= 5'd1);
 
   // A field that closes a dwell leaves the rest of its last beat empty.
   always_comb begin
@@ -143,6 +163,24 @@ module sfrm_packer
   assign frame_taken    = take & next_frame_start;
   assign frame_finished = advance & beat & ends & current_frame_end_q & (current_kind_q == KIND_PAY) & ~restart;
 
+  // A loaded field starts in lane 0 of the next beat after a dwell's end or
+  // a full beat, else at the offset lane, which its first symbol then holds.
+  assign fresh       = ~current_valid_q | current_dwell_end_q;
+  assign base_offset = fresh ? LANES'(1) : offset_q;
+
+  always_comb begin
+    base_position    = '0;
+    unit_beats_left  = '0;
+    pilot_beats_left = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (base_offset[lane]) begin
+        base_position    = (lane == 0) ? 7'd0 : 7'(LANES - lane);
+        unit_beats_left  = beats_after(CU_SYMBOLS, (lane == 0) ? LANES : lane);
+        pilot_beats_left = beats_after(PILOT_SYMBOLS, (lane == 0) ? LANES : lane);
+      end
+    end
+  end
+
   always_ff @(posedge clk) begin
     if (rst || restart) begin
       current_valid_q       <= 1'b0;
@@ -152,7 +190,8 @@ module sfrm_packer
       current_dwell_end_q   <= 1'b0;
       current_sf_start_q    <= 1'b0;
       current_frame_end_q   <= 1'b0;
-      remaining_q           <= '0;
+      beats_left_q          <= '0;
+      offset_q              <= LANES'(1);
       position_q            <= '0;
     end else if (advance) begin
       if (load) begin
@@ -163,42 +202,60 @@ module sfrm_packer
         current_dwell_end_q   <= next_dwell_end;
         current_sf_start_q    <= next_sf_start;
         current_frame_end_q   <= next_frame_end;
-        if (!current_valid_q || current_dwell_end_q) begin
-          remaining_q <= field_length(next_kind);
-          position_q  <= '0;
+        position_q            <= base_position;
+        if (next_kind == KIND_PILOT) begin
+          beats_left_q <= pilot_beats_left;
+          offset_q     <= offset_after(base_offset, PILOT_SYMBOLS);
         end else begin
-          remaining_q <= field_length(next_kind) - 7'(LANES) + remaining_q;
-          position_q  <= 7'(LANES) - remaining_q;
+          beats_left_q <= unit_beats_left;
+          offset_q     <= offset_after(base_offset, CU_SYMBOLS);
         end
       end else if (beat && !ends) begin
-        remaining_q <= remaining_q - 7'(LANES);
-        position_q  <= position_q + 7'(LANES);
+        beats_left_q <= beats_left_q - 1'b1;
+        position_q   <= position_q + 7'(LANES);
       end else if (beat) begin
         current_valid_q <= 1'b0;
       end
     end
   end
 
-  // Lane selects
+  // Lane selects. In the last beat of a field the lanes below the offset
+  // are its own, and the next field's symbol index counts from the offset.
+  logic [LANES-1:0]             own_lanes;
   logic [LANES-1:0][2:0]        lane_source;
   logic [LANES-1:0][6:0]        lane_index;
   logic [LANES-1:0][6:0]        lane_info;
-  logic [LANES-1:0][LANE_W-1:0] lane_fifo_index;
+  logic [LANES-1:0][2:0]        lane_next_index;
+  logic [LANES-1:0][2:0]        lane_fifo_index;
   logic [2:0]                   lane_pops;
+
+  always_comb begin
+    for (int i = 0; i < LANES; i++) begin
+      own_lanes[i]       = ~ends | offset_q[0];
+      lane_next_index[i] = '0;
+      for (int lane = 1; lane < LANES; lane++) begin
+        if (lane > i) begin
+          own_lanes[i] = own_lanes[i] | offset_q[lane];
+        end else if (offset_q[lane]) begin
+          lane_next_index[i] = 3'(i - lane);
+        end
+      end
+    end
+  end
 
   always_comb begin
     lane_pops = '0;
     for (int i = 0; i < LANES; i++) begin
-      if (7'(i) < remaining_q) begin
+      if (own_lanes[i]) begin
         lane_source[i] = source_of(current_kind_q);
         lane_index[i]  = position_q + 7'(i);
         lane_info[i]   = current_info_q;
       end else begin
         lane_source[i] = current_dwell_end_q ? LANE_EMPTY : source_of(next_kind);
-        lane_index[i]  = 7'(i) - remaining_q;
+        lane_index[i]  = 7'(lane_next_index[i]);
         lane_info[i]   = next_info;
       end
-      lane_fifo_index[i] = (current_kind_q == KIND_PAY) ? LANE_W'(i) : LANE_W'(7'(i) - remaining_q);
+      lane_fifo_index[i] = (current_kind_q == KIND_PAY) ? 3'(i) : lane_next_index[i];
       if (lane_source[i] == LANE_PAY) begin
         lane_pops = lane_pops + 1'b1;
       end
@@ -210,7 +267,7 @@ module sfrm_packer
   logic [LANES-1:0][2:0]        placed_source_q;
   logic [LANES-1:0][6:0]        placed_index_q;
   logic [LANES-1:0][6:0]        placed_info_q;
-  logic [LANES-1:0][LANE_W-1:0] placed_fifo_index_q;
+  logic [LANES-1:0][2:0]        placed_fifo_index_q;
   logic [2:0]                   placed_pops_q;
   logic                         placed_first_q;
   logic                         placed_last_q;
@@ -220,7 +277,7 @@ module sfrm_packer
   logic                         sf_starts;
 
   assign sf_starts = (current_sf_start_q & (position_q == '0))
-                   | (~current_dwell_end_q & (remaining_q < 7'(LANES)) & next_sf_start);
+                   | (~current_dwell_end_q & ends & ~offset_q[0] & next_sf_start);
 
   always_ff @(posedge clk) begin
     if (rst || restart) begin
@@ -296,7 +353,7 @@ module sfrm_packer
   logic                         mapped_valid_q;
   logic [LANES-1:0][2:0]        mapped_source_q;
   logic [LANES-1:0][1:0]        mapped_negative_q;
-  logic [LANES-1:0][LANE_W-1:0] mapped_fifo_index_q;
+  logic [LANES-1:0][2:0]        mapped_fifo_index_q;
   logic [2:0]                   mapped_pops_q;
   logic                         mapped_first_q;
   logic                         mapped_last_q;
@@ -328,7 +385,6 @@ module sfrm_packer
   // Payload and beat assembly
   // ==========================================================================
 
-  assign step          = advance;
   assign step_pop      = mapped_valid_q ? mapped_pops_q : '0;
   assign step_pop_next = placed_valid_q ? placed_pops_q : '0;
   assign step_flush    = mapped_valid_q & mapped_finish_q;
@@ -345,7 +401,7 @@ module sfrm_packer
   // end of the frame.
   always_comb begin
     for (int i = 0; i < LANES; i++) begin
-      lane_present[i]  = (6'(mapped_fifo_index_q[i]) < window_count) & ~filling_q;
+      lane_present[i]  = window_present[mapped_fifo_index_q[i]] & ~filling_q;
       lane_short[i]    = (mapped_source_q[i] == LANE_PAY) & ~lane_present[i];
       lane_keep[i]     = mapped_source_q[i] != LANE_EMPTY;
       lane_scramble[i] = (mapped_source_q[i] == LANE_PAY) | (mapped_source_q[i] == LANE_PILOT);

@@ -5,7 +5,7 @@
 package sfrm_pkg;
 
   // Data path
-  localparam int LANES      = 4;
+  localparam int LANES      = 5;
   localparam int SYM_W      = 24;
   localparam int BEAT_W     = LANES * SYM_W;
 
@@ -25,6 +25,8 @@ package sfrm_pkg;
   localparam int LINE_SYMBOLS  = 16;
   localparam int FB_LINES      = 512;
   localparam int FB_LINE_W     = 9;
+  localparam int LINE_POS_W    = 4;
+  localparam int FB_GROUPS     = 2;
 
   // Descriptor queue
   localparam int DESC_DEPTH    = 48;

@@ -5,63 +5,85 @@
 module sfrm_prefetch
   import sfrm_pkg::*;
 (
-  input  logic                               clk,
-  input  logic                               rst,
-  input  logic                               restart,
+  input  logic                                         clk,
+  input  logic                                         rst,
+  input  logic                                         restart,
 
   // Release port of the descriptor queue
-  input  logic                               release_valid,
-  input  logic                               release_sent,
-  input  logic                               release_last,
-  input  logic                               release_done,
-  input  logic [FB_LINE_W:0]                 release_end_line,
-  input  logic [FB_LINE_W:0]                 release_tail_line,
-  input  logic [1:0]                         release_tail_beats,
-  input  logic [DESC_DEPTH-1:0]              decide_select,
-  output logic                               release_pop,
-  output logic                               mark_drop,
-  output logic [DESC_DEPTH-1:0]              mark_select,
+  input  logic                                         release_valid,
+  input  logic                                         release_sent,
+  input  logic                                         release_last,
+  input  logic                                         release_done,
+  input  logic [FB_LINE_W:0]                           release_end_line,
+  input  logic [FB_LINE_W:0]                           release_tail_line,
+  input  logic [LINE_POS_W-1:0]                        release_tail_symbols,
+  input  logic [DESC_DEPTH-1:0]                        decide_select,
+  output logic                                         release_pop,
+  output logic                                         mark_drop,
+  output logic [DESC_DEPTH-1:0]                        mark_select,
 
   // Frame events from the packer
-  input  logic                               frame_taken,
-  input  logic                               frame_finished,
-  input  logic                               fill_start,
-  output logic                               kill,
+  input  logic                                         frame_taken,
+  input  logic                                         frame_finished,
+  input  logic                                         fill_start,
+  output logic                                         kill,
 
   // Buffer lines
-  input  logic [FB_LINE_W:0]                 commit_line,
-  output logic [FB_LINE_W:0]                 free_line,
-  output logic                               buffer_full,
+  input  logic [FB_LINE_W:0]                           commit_line,
+  output logic [FB_LINE_W:0]                           free_line,
+  output logic                                         buffer_full,
 
   // Frame buffer reads
-  input  logic                               line_write,
-  input  logic                               write_group,
-  output logic                               read_request,
-  output logic [FB_LINE_W-1:0]               read_address,
-  input  logic [1:0]                         read_done,
-  input  logic [1:0][LINE_SYMBOLS*SYM_W-1:0] read_line,
+  input  logic [FB_GROUPS-1:0]                         line_write,
+  output logic                                         read_request,
+  output logic [FB_LINE_W-1:0]                         read_address,
+  input  logic [FB_GROUPS-1:0]                         read_done,
+  input  logic [FB_GROUPS-1:0][LINE_SYMBOLS*SYM_W-1:0] read_line,
 
   // Payload window for the packer's mapped beat
-  input  logic                               step,
-  input  logic [2:0]                         step_pop,
-  input  logic [2:0]                         step_pop_next,
-  input  logic                               step_flush,
-  output logic [BEAT_W-1:0]                  window,
-  output logic [5:0]                         window_count
+  input  logic                                         out_stall,
+  input  logic [2:0]                                   step_pop,
+  input  logic [2:0]                                   step_pop_next,
+  input  logic                                         step_flush,
+  output logic [BEAT_W-1:0]                            window,
+  output logic [LANES-1:0]                             window_present
 );
 
-  localparam int PTR_W     = FB_LINE_W + 1;
-  localparam int FIFO_SIZE = 2 * LINE_SYMBOLS;
-  localparam int ROWS      = FIFO_SIZE / LANES;
-  localparam int ROW_W     = $clog2(ROWS);
-  localparam int FIFO_W    = $clog2(FIFO_SIZE);
-  localparam int LINE_ROWS = LINE_SYMBOLS / LANES;
-  localparam int LANE_W    = $clog2(LANES);
+  localparam int PTR_W      = FB_LINE_W + 1;
+  localparam int FIFO_LINES = LANES;
+  localparam int FIFO_SIZE  = FIFO_LINES * LINE_SYMBOLS;
+  localparam int ROWS       = FIFO_SIZE / LANES;
+  localparam int ROW_W      = $clog2(ROWS);
+  localparam int COUNT_W    = $clog2(FIFO_SIZE + 1);
+  localparam int LINES_W    = $clog2(FIFO_LINES + 1);
+  localparam int POS_W      = LINE_POS_W;
 
   // The buffer counts as full with up to two lines free. A line freed by a
   // read is refilled a few cycles later when the input runs at full rate, so
   // a long frame would otherwise see a full buffer only between reads.
   localparam int FULL_SLACK = 2;
+
+  // ==========================================================================
+  // Stall
+  // ==========================================================================
+
+  // Copies of the packer's stall register, one for each window lane and one
+  // for the rest, so that the stall reaches the window through a single 2:1
+  // level. Each copy is a register of its own, which synthesis keeps.
+  logic [LANES:0] stall_q;
+  logic           step;
+
+  for (genvar i = 0; i <= LANES; i++) begin : g_stall
+    always_ff @(posedge clk) begin
+      if (rst) begin
+        stall_q[i] <= 1'b0;
+      end else begin
+        stall_q[i] <= out_stall;
+      end
+    end
+  end
+
+  assign step = ~stall_q[LANES];
 
   // ==========================================================================
   // Frame accounting and release
@@ -183,17 +205,19 @@ module sfrm_prefetch
   assign held       = commit_line - free_line;
   assign read_group = free_line[0];
 
+  // A beat can write lines in both groups, and a read that meets a write in
+  // its group would be lost.
   assign read_request = reading
                       & (bound != free_line)
                       & (bound != free_behind_q)
                       & ~landing_busy_q[read_group]
                       & ~landing_full_q[read_group]
                       & ~landing_stale_q[read_group]
-                      & ~(line_write & (write_group == read_group));
+                      & ~line_write[read_group];
   assign read_address = free_line[FB_LINE_W-1:0];
 
-  assign last_line  = release_done & (free_line == release_tail_line) & (release_tail_beats != '0);
-  assign line_count = last_line ? 5'({release_tail_beats, {LANE_W{1'b0}}}) : 5'(LINE_SYMBOLS);
+  assign last_line  = release_done & (free_line == release_tail_line) & (release_tail_symbols != '0);
+  assign line_count = last_line ? 5'(release_tail_symbols) : 5'(LINE_SYMBOLS);
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -220,10 +244,9 @@ module sfrm_prefetch
   // Line landing and copy into the FIFO
   // ==========================================================================
 
-  logic [1:0] landing_ready;
-  logic       copy;
-  logic [1:0] halves_q;
-  logic       write_half_q;
+  logic [1:0]         landing_ready;
+  logic               copy;
+  logic [LINES_W-1:0] lines_q;
 
   always_comb begin
     for (int g = 0; g < 2; g++) begin
@@ -232,7 +255,7 @@ module sfrm_prefetch
   end
 
   // A copy in the cycle of a flush is harmless, the flush clears the count.
-  assign copy = active_q & landing_ready[copy_group_q] & (halves_q != 2'd2);
+  assign copy = active_q & landing_ready[copy_group_q] & (lines_q != LINES_W'(FIFO_LINES));
 
   always_ff @(posedge clk) begin
     if (rst) begin
@@ -288,98 +311,154 @@ module sfrm_prefetch
   // Payload FIFO
   // ==========================================================================
 
-  // Four banks hold symbol index modulo four, so a window of four symbols at
-  // any position reads one row of each bank.
+  // FIFO symbol k sits in bank k mod 5 and row k div 5, so that any five
+  // consecutive symbols lie in five banks. Line slot m holds symbols 16m to
+  // 16m + 15, so a line is copied in rotated by m, and the rotation is wiring.
   // Packed, so that synthesis keeps these as plain registers
   logic [LANES-1:0][ROWS-1:0][SYM_W-1:0] fifo_q;
-  logic [FIFO_W-1:0] fifo_ptr_q;
-  logic [FIFO_W-1:0] fifo_ptr_after_q;
-  logic [5:0]        fifo_count_q;
-
-  logic [FIFO_W-1:0] ptr_next;
-  logic [5:0]        count_next;
-  logic              crossing;
-
-  // The read position after the packer's mapped beat is kept ready in a
-  // register, so the window select never waits for an adder.
-  always_comb begin
-    if (step) begin
-      ptr_next   = fifo_ptr_after_q;
-      count_next = (fifo_count_q > 6'(step_pop)) ? fifo_count_q - 6'(step_pop) : '0;
-    end else begin
-      ptr_next   = fifo_ptr_q;
-      count_next = fifo_count_q;
-    end
-  end
-
-  assign crossing = ptr_next[FIFO_W-1] != fifo_ptr_q[FIFO_W-1];
-
-  always_ff @(posedge clk) begin
-    if (rst) begin
-      fifo_ptr_q       <= '0;
-      fifo_ptr_after_q <= '0;
-      fifo_count_q     <= '0;
-      halves_q         <= '0;
-      write_half_q     <= 1'b0;
-    end else if (flush) begin
-      fifo_ptr_q       <= '0;
-      fifo_ptr_after_q <= '0;
-      fifo_count_q     <= '0;
-      halves_q         <= '0;
-      write_half_q     <= 1'b0;
-    end else begin
-      fifo_ptr_q <= ptr_next;
-      if (step) begin
-        fifo_ptr_after_q <= fifo_ptr_after_q + FIFO_W'(step_pop_next);
-      end
-      fifo_count_q <= count_next + (copy ? 6'(landing_count_q[copy_group_q]) : 6'd0);
-      halves_q     <= halves_q + 2'(copy) - 2'(crossing);
-      if (copy) begin
-        write_half_q <= ~write_half_q;
-      end
-    end
-  end
-
-  // Line copy
-  logic [LINE_SYMBOLS*SYM_W-1:0] copy_line;
+  logic [FIFO_LINES-1:0]                 write_slot_q;
+  logic [LINE_SYMBOLS*SYM_W-1:0]         copy_line;
 
   assign copy_line = copy_group_q ? read_line[1] : read_line[0];
 
   always_ff @(posedge clk) begin
-    for (int half = 0; half < 2; half++) begin
-      if (copy && (int'(write_half_q) == half)) begin
-        for (int b = 0; b < LANES; b++) begin
-          for (int r = 0; r < LINE_ROWS; r++) begin
-            fifo_q[b][half * LINE_ROWS + r] <= copy_line[(r * LANES + b) * SYM_W +: SYM_W];
-          end
+    for (int b = 0; b < LANES; b++) begin
+      for (int r = 0; r < ROWS; r++) begin
+        if (copy && write_slot_q[(r * LANES + b) / LINE_SYMBOLS]) begin
+          fifo_q[b][r] <= copy_line[((r * LANES + b) % LINE_SYMBOLS) * SYM_W +: SYM_W];
         end
       end
     end
   end
 
-  // Window for the next mapped beat
-  logic [LANES-1:0][SYM_W-1:0] bank_out;
-  logic [ROW_W-1:0]            row_base;
-  logic [LANE_W-1:0]           lane_base;
+  // ==========================================================================
+  // Read position
+  // ==========================================================================
 
-  assign row_base  = ptr_next[FIFO_W-1:LANE_W];
-  assign lane_base = ptr_next[LANE_W-1:0];
+  // The held position is that of the mapped beat, the advanced one follows
+  // its pops. Each is a row and a one-hot lane, with the row that every bank
+  // reads decoded into a register. The advanced position moves by the pops
+  // of the placed beat, known one stage early.
+  logic [LANES-1:0]           held_lane_q;
+  logic [LANES-1:0][ROWS-1:0] held_select_q;
+  logic [ROW_W-1:0]           adv_row_q;
+  logic [LANES-1:0]           adv_lane_q;
+  logic [LANES-1:0][ROWS-1:0] adv_select_q;
+  logic [POS_W-1:0]           adv_offset_q;
+  logic                       adv_crossing_q;
+  logic [COUNT_W-1:0]         count_q;
+
+  logic [3:0]                 lane_sum;
+  logic                       carry;
+  logic [2:0]                 lane_after;
+  logic [ROW_W-1:0]           row_after;
+  logic [LANES-1:0]           lane_after_hot;
+  logic [LANES-1:0][ROWS-1:0] select_after;
+  logic [POS_W:0]             offset_sum;
+  logic                       crossing;
+  logic [COUNT_W-1:0]         count_next;
+
+  always_comb begin
+    lane_sum = '0;
+    for (int lane = 0; lane < LANES; lane++) begin
+      if (adv_lane_q[lane]) begin
+        lane_sum = 4'(lane) + 4'(step_pop_next);
+      end
+    end
+    carry      = lane_sum >= 4'(LANES);
+    lane_after = carry ? 3'(lane_sum - 4'(LANES)) : 3'(lane_sum);
+    row_after  = adv_row_q + ROW_W'(carry);
+    for (int lane = 0; lane < LANES; lane++) begin
+      lane_after_hot[lane] = lane_after == 3'(lane);
+    end
+    for (int b = 0; b < LANES; b++) begin
+      for (int r = 0; r < ROWS; r++) begin
+        select_after[b][r] = (row_after + ROW_W'(3'(b) < lane_after)) == ROW_W'(r);
+      end
+    end
+  end
+
+  assign offset_sum = {1'b0, adv_offset_q} + (POS_W + 1)'(step_pop_next);
+  assign crossing   = step & adv_crossing_q;
+  assign count_next = !step ? count_q : (count_q > COUNT_W'(step_pop)) ? count_q - COUNT_W'(step_pop) : '0;
+
+  always_ff @(posedge clk) begin
+    if (rst || flush) begin
+      held_lane_q    <= LANES'(1);
+      adv_row_q      <= '0;
+      adv_lane_q     <= LANES'(1);
+      adv_offset_q   <= '0;
+      adv_crossing_q <= 1'b0;
+      count_q        <= '0;
+      lines_q        <= '0;
+      write_slot_q   <= FIFO_LINES'(1);
+      for (int b = 0; b < LANES; b++) begin
+        held_select_q[b] <= ROWS'(1);
+        adv_select_q[b]  <= ROWS'(1);
+      end
+    end else begin
+      if (step) begin
+        held_lane_q    <= adv_lane_q;
+        held_select_q  <= adv_select_q;
+        adv_row_q      <= row_after;
+        adv_lane_q     <= lane_after_hot;
+        adv_select_q   <= select_after;
+        adv_offset_q   <= offset_sum[POS_W-1:0];
+        adv_crossing_q <= offset_sum[POS_W];
+      end
+      count_q <= count_next + (copy ? COUNT_W'(landing_count_q[copy_group_q]) : '0);
+      lines_q <= lines_q + LINES_W'(copy) - LINES_W'(crossing);
+      if (copy) begin
+        write_slot_q <= {write_slot_q[FIFO_LINES-2:0], write_slot_q[FIFO_LINES-1]};
+      end
+    end
+  end
+
+  // ==========================================================================
+  // Windows
+  // ==========================================================================
+
+  // Both candidate windows come from registers, and the stall copies choose
+  // between them last.
+  logic [LANES-1:0][SYM_W-1:0] held_bank;
+  logic [LANES-1:0][SYM_W-1:0] adv_bank;
+  logic [LANES-1:0][SYM_W-1:0] held_window;
+  logic [LANES-1:0][SYM_W-1:0] adv_window;
+  logic [LANES-1:0]            held_present;
+  logic [LANES-1:0]            adv_present;
 
   always_comb begin
     for (int b = 0; b < LANES; b++) begin
-      bank_out[b] = fifo_q[b][row_base + ROW_W'(LANE_W'(b) < lane_base)];
+      held_bank[b] = '0;
+      adv_bank[b]  = '0;
+      for (int r = 0; r < ROWS; r++) begin
+        held_bank[b] = held_bank[b] | (fifo_q[b][r] & {SYM_W{held_select_q[b][r]}});
+        adv_bank[b]  = adv_bank[b] | (fifo_q[b][r] & {SYM_W{adv_select_q[b][r]}});
+      end
+    end
+    for (int i = 0; i < LANES; i++) begin
+      held_window[i] = '0;
+      adv_window[i]  = '0;
+      for (int b = 0; b < LANES; b++) begin
+        held_window[i] = held_window[i] | (held_bank[b] & {SYM_W{held_lane_q[(b - i + LANES) % LANES]}});
+        adv_window[i]  = adv_window[i] | (adv_bank[b] & {SYM_W{adv_lane_q[(b - i + LANES) % LANES]}});
+      end
+      held_present[i] = count_q > COUNT_W'(i);
+      adv_present[i]  = count_q > COUNT_W'(step_pop) + COUNT_W'(i);
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    for (int i = 0; i < LANES; i++) begin
+      window[i * SYM_W +: SYM_W] <= stall_q[i] ? held_window[i] : adv_window[i];
     end
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      window       <= '0;
-      window_count <= '0;
+      window_present <= '0;
     end else begin
-      for (int i = 0; i < LANES; i++) begin
-        window[i * SYM_W +: SYM_W] <= bank_out[LANE_W'(lane_base + LANE_W'(i))];
-      end
-      window_count <= count_next;
+      window_present <= stall_q[LANES] ? held_present : adv_present;
     end
   end
 
