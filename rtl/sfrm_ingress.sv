@@ -56,6 +56,7 @@ module sfrm_ingress
   logic [12:0]          beats_left_q;
   logic [SYM_PTR_W-1:0] symbol_ptr_q;
   logic [PTR_W-1:0]     alloc_q;
+  logic [PTR_W-1:0]     alloc_next_q;
   logic [DEPTH-1:0]     select_q;
   logic [DEPTH-1:0]     select_next_q;
   logic [5:0]           waiting_q;
@@ -118,6 +119,8 @@ module sfrm_ingress
   // Frame state
   // ==========================================================================
 
+  // The next line to allocate is held in its own register, so that the
+  // port's valid only selects it and the increment stays off the input path.
   always_ff @(posedge clk) begin
     if (rst) begin
       busy_q        <= 1'b0;
@@ -126,6 +129,7 @@ module sfrm_ingress
       beats_left_q  <= '0;
       symbol_ptr_q  <= '0;
       alloc_q       <= '0;
+      alloc_next_q  <= PTR_W'(1);
       select_q      <= DEPTH'(1);
       select_next_q <= DEPTH'(2);
       waiting_q     <= '0;
@@ -146,7 +150,8 @@ module sfrm_ingress
         beats_left_q <= remaining - 1'b1;
         storing_q    <= ~final_beat;
         if (opens) begin
-          alloc_q <= alloc_q + 1'b1;
+          alloc_q      <= alloc_next_q;
+          alloc_next_q <= alloc_next_q + 1'b1;
         end
       end else if (accept && starting) begin
         symbol_ptr_q <= line_base;
