@@ -269,6 +269,11 @@ set route_setup_limit -20
 set route_hold_limit  0
 set route_repair_rounds 3
 set route_end_iteration 30
+
+# Global-route estimates read long enable nets 25 to 30% faster than the
+# extraction (r07: 275 ps against 392 ps at a clock gate's test enable, over
+# a 320 ps limit), so repair on the routes keeps slew 40% under the limit.
+set route_slew_margin 40
 set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R
                        FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 

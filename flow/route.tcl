@@ -33,6 +33,7 @@ global_route -congestion_report_file $report_dir/route_congestion.rpt -congestio
 # meet the limits below or the rounds run out.
 estimate_parasitics -global_routing
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
+  repair_design -slew_margin $route_slew_margin
   repair_timing -setup -setup_margin $repair_setup_margin -max_buffer_percent $repair_buffer_percent
   repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_buffer_percent \
     -max_utilization $repair_max_utilization
