@@ -22,6 +22,7 @@ r03    clock tree   +7.0 ps       0              +8.1 ps     not routed    not r
 r04    final        +30.8 ps      0              -11.7 ps    0             0           56.6%  34,101       not recorded  r04_first_layout.rst
 r05    final        +16.7 ps      0              +4.9 ps     0             0           56.2%  32,119       5,000.5 um2   r05_grid_ports_eco.rst
 r06    final        +23.0 ps      0              +5.3 ps     0             0           56.0%  30,944       4,967.1 um2   r06_signoff.rst
+r07    final        +18.9 ps      0              +5.1 ps     0             0           56.1%  40,057       6,595.9 um2   r07_five_lane_trial.rst
 =====  ===========  ============  =============  ==========  ============  ==========  =====  ===========  ============  ==============================
 
 Hold is the worst over all clocks, before any hold repair at placement and
