@@ -346,9 +346,20 @@ flush, since the plan, the registers and the queued frames are kept.
 7 Requests that meet
 ====================
 
-The outcome of each case in which two requests meet on one address or
-resource is given below. Where the order is free, either outcome may be seen
-and both are correct.
+Requests from different ports, or from a port and the core's own logic, can
+meet on one register, plan entry or crossing between clocks. The outcome of
+each such case is given below, as seen at the ports and in the registers.
+Where the order is free, either outcome may be seen and both are correct.
+Where a case is defined to the clk_core cycle, the host cannot place an
+access in a given cycle, so it sees the order as free, but the outcome of
+each order is fixed.
+
+7.1 Plan pages
+--------------
+
+The two plan pages share one access per clk_core cycle between the dwell
+fetch and host accesses. The fetch reads the active page, and host writes
+reach the shadow page only. The cases are below.
 
 .. list-table::
    :header-rows: 1
@@ -356,36 +367,54 @@ and both are correct.
 
    * - Case
      - Outcome
-   * - AHB access to the active page against the core's dwell fetch
-     - Both are served and the order is free. The access may take more wait
-       states, within the bound of section 4.1. The fetch is not delayed past
-       the start of its dwell, because it runs one dwell ahead and a dwell is
-       at least 4 CUs.
-   * - AHB access to the shadow page against the dwell fetch
-     - They do not meet, since the fetch reads the active page only.
+   * - AHB write to a plan entry in the cycle that the packer fetches it
+     - The written entry is in the shadow page and the fetched one in the
+       active page, so the fetch reads its entry unchanged. The fetch takes
+       the cycle and the write the next, within the wait states of section
+       4.1, and the entry reads back as written. Once a swap is pending the
+       fetch of entry 0 may read the shadow page, but a shadow write then
+       gets ERROR, so the two never meet on one entry.
+   * - AHB read of the active page in the cycle of the fetch
+     - Both are served. The fetch goes first and the read a cycle later, and
+       the read returns the entry.
    * - Shadow write while a swap is pending
      - ERROR, and the entry is unchanged. Shadow reads are served.
    * - Shadow read while a pending swap takes effect
      - The order is free. The read returns the entry from the page that was
        shadow before or after the swap. STATUS.ACTIVE_PAGE read afterwards
        tells which, once SWAP_PENDING reads 0.
+   * - Swap request during a fetch
+     - The swap is taken by the first fetch of entry 0 that the packer
+       issues two or more clk_core cycles after the CTRL write reached the
+       core. A request that reaches the core in the cycle of a fetch of entry
+       0, or in the cycle before it, waits for the next fetch of entry 0, a
+       plan round later, so the new page's first dwell follows the old
+       page's last dwell of that round. STATUS.SWAP_PENDING reads 1 until the
+       swap is taken.
    * - Swap request while the packer is stopped
      - The swap takes effect at once, before the OKAY response, and the first
        dwell after ENABLE comes from the new page.
-   * - Drop against a late input beat of the same frame
-     - All beats of the dropped frame are discarded, whether they arrive
-       before, in or after the cycle of the drop, up to and including its
-       ``sym_tlast``. No beat of the next frame is discarded.
-   * - Descriptor and its frame's symbols in either order
-     - The order is free. Pairing is by position in the two streams, and the
-       frame can become eligible only once its descriptor and its input (or a
-       full buffer, for P over 8,192) are both present.
-   * - W1C of an IRQ bit in the same cycle as a new event for it
+
+7.2 Registers and counters
+--------------------------
+
+Host writes and reads meet events of the core and of the output side in the
+core registers. The cases are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - W1C of an IRQ bit in the clk_core cycle of a new event for it
      - The event wins and the bit stays 1. Counters count the event.
+   * - Read of a counter in the cycle that it counts
+     - The read returns the count before the event, and the next read
+       returns it after. Successive reads of DROP_COUNT, FILL_COUNT and
+       UNDER_COUNT never fall between core resets.
    * - Counter at 0xFFFF and a new event
      - The counter stays at 0xFFFF, and the IRQ bit is set.
-   * - Read of a counter in the cycle of an event
-     - The order is free. The read returns the value before or after it.
    * - CTRL write in the same clk_core cycle as a restart
      - The restart wins for ENABLE, which reads 0 afterwards. A SWAP request in
        that write stands, and takes effect at once because the packer has
@@ -394,12 +423,82 @@ and both are correct.
      - The write has no effect and ENABLE reads 0. The host sets it again
        once the reset has ended, and dwell 0 is then the first dwell
        released.
+   * - ENABLE written, 0 or 1, as a hop strobe arrives at an armed output
+     - The output stays armed and the strobe is taken as it would be
+       without the write. A write of 0 closes the west port only.
+
+7.3 East port
+-------------
+
+The output stage takes hop strobes against its own dwell state and against
+arming by ENABLE. The cases are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
    * - Strobe near the end of a dwell
      - In the cycle of the last beat or later, it starts the next dwell. One
        or two cycles earlier the order is free (section 3.2).
-   * - Strobe and ENABLE reaching clk_tx in the same cycle
-     - The order is free, which is why the host sets ENABLE with the strobes
-       stopped.
+   * - Strobe in the first clk_tx cycle after arming
+     - The output is armed from the first clk_tx cycle in which it sees
+       ENABLE. A strobe seen in that cycle or later starts dwell 0, and one
+       seen earlier is ignored and raises no event. At the ports the order is
+       free for a strobe that arrives before the OKAY response of the ENABLE
+       write, and a strobe after that response is taken. A strobe taken
+       before dwell 0's first beat has reached the output stage is a late
+       start, counted in UNDER_COUNT and IRQ_STATUS.UNDERRUN, and dwell 0
+       starts when the beat arrives. This is why the host starts the strobes
+       once STATUS.ARMED reads 1.
+
+7.4 West port
+-------------
+
+The descriptor queue takes new descriptors while the packer sends and drops
+the frames at its head. The cases are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
+   * - Drop against a late input beat of the same frame
+     - All beats of the dropped frame are discarded, whether they arrive
+       before, in or after the cycle of the drop, up to and including its
+       ``sym_tlast``. No beat of the next frame is discarded.
+   * - Descriptor and its frame's symbols in either order
+     - The order is free. Pairing is by position in the two streams, and the
+       frame can become eligible only once its descriptor and its input (or a
+       full buffer, for P over 8,192) are both present.
+   * - A drop and a new descriptor in one clk_core cycle
+     - Both take effect. The new descriptor joins the queue behind the
+       others and pairs with the next frame of the stream, and DROP_COUNT
+       counts the drop once. The dropped frame's entry is freed once its
+       input has ended, so a full queue opens ``desc_ready`` only then.
+   * - ENABLE cleared while frames are queued
+     - Only the west port closes. The packer keeps running and the output
+       stays armed, so buffered frames go out in their dwells and dummy
+       frames fill the rest. A frame whose input was cut short waits for the
+       rest of it, is zero-filled if it has started, or is dropped once its
+       dwell has passed.
+
+7.5 Resets during crossings
+---------------------------
+
+A reset of one domain can fall at any step of a transfer between two clocks.
+The transfers are the host access handshake (hclk and clk_core), the output
+FIFO and the dwell start (clk_core and clk_tx), ENABLE and ARMED, and the
+UNDERRUN and EARLY events (clk_tx to clk_core). The outcomes are below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 35 65
+
+   * - Case
+     - Outcome
    * - ``rst_core_n`` during a core-side AHB access
      - The access ends with ERROR, or with OKAY if the core completed it
        before the reset reached it. The bus does not wait for the reset to end.
@@ -411,12 +510,20 @@ and both are correct.
        finished in the core.
    * - ``rst_tx_n`` during an AHB access
      - No effect on the access. IRQ_STATUS.RESTART is set and ENABLE cleared.
-   * - ENABLE cleared while frames are queued
-     - Only the west port closes. The packer keeps running and the output
-       stays armed, so buffered frames go out in their dwells and dummy
-       frames fill the rest. A frame whose input was cut short waits for the
-       rest of it, is zero-filled if it has started, or is dropped once its
-       dwell has passed.
+   * - ``rst_tx_n`` while a dwell starts, beats cross or an event crosses
+     - The dwell at the port is cut and the output FIFO empties. RESTART is
+       set and the counters keep their values. An EARLY or UNDERRUN event
+       raised before the reset counts if it reached the core before the
+       reset did, and is lost otherwise. Nothing of the old dwell leaves the
+       port after the restart.
+   * - ``rst_core_n`` while a dwell starts, beats cross or an event crosses
+     - The core registers clear, and no event raised before or during the
+       reset shows afterwards: IRQ_STATUS reads 0x04 and every counter 0.
+       The output side restarts as for ``rst_tx_n``.
+   * - ``rst_tx_n`` as ENABLE crosses into clk_tx
+     - ENABLE reads 0 and the output stays disarmed, unless the write reached
+       the core after the reset had ended there. Then ENABLE reads 1, the
+       output arms and the packer runs, as after any ENABLE.
 
 8 Test pins
 ===========

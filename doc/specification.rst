@@ -305,6 +305,12 @@ and the input otherwise at full rate, a frame that started from a full buffer
 tolerates one input pause of up to 2,700 ns. A pause of 4,000 ns or more that
 begins within the first 8,192 payload symbols of such a frame causes zero fill.
 
+The buffer takes the input a 16-symbol line at a time. A symbol is in the
+buffer once its line is complete or the frame's ``sym_tlast`` has been
+accepted, so an input that stops inside a line leaves up to 15 accepted
+symbols outside it. If the packer needs them before the line completes, the
+zero fill starts at the line's first symbol.
+
 6 Output
 ========
 

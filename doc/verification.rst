@@ -19,41 +19,129 @@ descrambling with each dwell's Gold code, the dwell lengths, ``tx_keep`` and
 ``tx_dwell``, and that each frame sent is the next legal one and each dummy
 frame or drop is allowed by the rules of the Specification, section 5. Its
 own self-test (``tests/model/``) checks the sequences and header codes against
-values worked by hand from EN 302 307-1.
+values worked by hand from EN 302 307-1. The testbench and the model take the
+lane count from the RTL package, and the results below are at five lanes.
+
+The model counts an input symbol as buffered once the 16-symbol buffer line
+that holds it is complete, or the frame's input has ended. A frame that runs
+dry is therefore zero-filled from the start of the line that the input left
+open, and the model accepts that and no earlier start.
+
+The clocks return to the same phases every 20 ns, since clk_tx runs as three
+cycles in exactly 5 ns. The collision sweeps use this to repeat a crossing at
+a chosen offset, trial after trial.
 
 2 Runs
 ======
 
 The twelve runs are listed below. All of them end with ``BENCH PASS`` on the
-RTL, and together they take 8.2 s of simulation.
+five-lane RTL, and together they take 5.9 s of simulation.
 
 ===========  ===================================================================================
 Run          Covers
 ===========  ===================================================================================
 workload     sustained traffic over several dwells; the three throughput and latency figures
-longframes   back-to-back normal QPSK frames with no dummy frame, a whole superframe of
-             pilot positions, SF_CONFIG changed mid-superframe
-drops        each drop cause, a second late frame of a beam, and a swap whose new page lacks
-             the last dwell's beam
-swap         swap while stopped and while running, shadow write while a swap is pending,
-             plan writes by byte, halfword and word, doubleword transfers, reset values
-oddlen       dwells of odd length with ``tx_keep`` and the dwell marker
-pause        input pauses within and beyond the stated limit
-buffer       a dropped long frame's lines, invalid frames taking no lines, each IRQ bit and mask
-queue        a full descriptor queue, then 192 frames through every entry
+longframes   back-to-back normal QPSK frames with no dummy frame, dwell 0 as one whole
+             superframe of 122,508 beats, SF_CONFIG changed mid-superframe, pops of every size
+             at the prefetch FIFO positions, pilot blocks at every lane, W1C of EARLY against
+             early strobes
+drops        each drop cause, a second late frame of a beam, a swap whose new page lacks the
+             last dwell's beam, 48 drops against new descriptors with DROP_COUNT read meanwhile
+swap         swap while stopped and while running, shadow write while a swap is pending, plan
+             writes by byte, halfword and word, doubleword transfers, reset values, swap
+             requests, shadow writes and active page reads against the dwell fetch, a
+             DROP_COUNT read against a drop
+oddlen       dwells of odd length, with every ``tx_keep`` pattern and pilot blocks at every lane
+pause        short QPSK and 16APSK frames back to back, input pauses of 2,600 ns and 4,000 ns,
+             wholly buffered frames packed at one beat per clk_core cycle
+buffer       a full buffer that stalls the beat needing a fifth line, a dropped long frame's
+             lines, invalid frames taking no lines, each IRQ bit and mask
+queue        a full descriptor queue, then 192 frames through every entry, DROP_COUNT read
+             while it counts
 wrap         a plan of 256 entries and dwell numbers past 255
-events       early strobes, late starts and underruns
-resets       each reset alone in mid-traffic, an access in the first cycle after each,
-             AHB accesses during a core reset, the west port closed until ENABLE
+events       early strobes, late starts and underruns, ENABLE written against strobes, strobes
+             against arming
+resets       each reset alone in mid-traffic, an access in the first cycle after each, AHB
+             accesses during a core reset, the west port closed until ENABLE, each reset
+             against a dwell start and an EARLY event in flight, an output reset against ENABLE
 minresets    the resets at their minimum length, alone and together, from a random start,
              in each cycle of an AHB handshake
 ===========  ===================================================================================
 
+2.1 Five-lane cases
+-------------------
+
+The cases added for five lanes are below, with the numbers that each run
+checks.
+
+=====================================  ===========  ===========================================================
+Case                                   Run          Check
+=====================================  ===========  ===========================================================
+line boundary inside a beat            pause        a boundary before each of lanes 1 to 4, and two line
+                                                    writes in the last beat of frames in both groups, every
+                                                    symbol checked against the model
+frame after a partial last line        pause        8,100 = 506 x 16 + 4 and 4,050 = 253 x 16 + 2, alternating
+pilot block at each lane               longframes,  pilot blocks start in all five lanes
+                                       oddlen
+dwell end at each lane                 oddlen       ``tx_keep`` shows all five patterns of kept low lanes
+whole superframe                       longframes   dwell 0 takes 122,508 beats
+full buffer                            buffer       a frame finds 4 free lines and stalls after 12 beats
+prefetch pops                          longframes   pops of 5 at all 80 positions, of 1 to 4 at 16 each, and
+                                                    of 0 at 8 (header and pilot beats)
+wholly buffered frame at full rate     pause        with clk_core at 500 MHz the packer gives 1.0 beat per
+                                                    clk_core cycle over a whole dwell, with no zero fill
+input pause of 2,600 ns                pause        no zero fill, FILL_COUNT 0
+input pause of 4,000 ns                pause        one zero fill, FILL_COUNT 1 and IRQ_STATUS.FILL
+=====================================  ===========  ===========================================================
+
+Pops that come from a stalled packer carry no symbol to the east port, so
+their FIFO positions are not seen there. Pops of 1 to 4 symbols arise only
+where a field boundary falls inside a beat, which on the grid ties them to
+the 16 positions next to slot boundaries.
+
+2.2 Requests that meet
+----------------------
+
+Each case of the Interface, section 7, is covered as below. Where an outcome
+depends on the clk_core cycle, the run sweeps one request across the other in
+steps of 1/3 ns, so that consecutive trials land in the same or neighbouring
+cycles. Each sweep was run once with monitors on internal signals, outside
+the testbench, which showed that the named requests met in one cycle.
+
+============================================  ===========  ====================================================
+Case                                          Run          How the meeting is reached and checked
+============================================  ===========  ====================================================
+plan write or active read against the fetch   swap         54 trials across the cycles in which a write takes
+                                                           the plan slot; the checker follows every dwell and
+                                                           the entries read back as written
+swap request against the fetch of entry 0     swap         a search per page length to two neighbouring
+                                                           offsets with different outcomes; the dwell lengths
+                                                           show the swap taken by that fetch or the next
+W1C against a new event of the same bit       longframes   60 offsets, each as a read and as a W1C reaching the
+                                                           core in the same cycle; the bit stays set exactly
+                                                           when the read did not yet see the event
+counter read against its event                swap, drops  a search to the cycle of a drop; DROP_COUNT read
+                                              queue        throughout the drops never falls
+ENABLE written against a strobe               events       12 strobe phases; each strobe starts its dwell and
+                                                           raises no event
+strobe against arming                         events       18 strobe positions across the ENABLE write; early
+                                                           ones are ignored, later ones start dwell 0, late
+                                                           starts count once, none after the OKAY is ignored
+drop and new descriptor in one cycle          drops        48 descriptor gaps after the dropped frame's beat;
+                                                           DROP_COUNT exact and the next frames paired
+reset during the AHB handshake                minresets    each reset kind at each hclk cycle of a write
+reset against a dwell start and EARLY         resets       12 output and 4 core resets at successive clk_tx
+                                                           edges; IRQ_STATUS and UNDER_COUNT as specified and
+                                                           dwell 0 first after each restart
+output reset against ENABLE                   resets       12 reset positions; ENABLE reads 1 only when the
+                                                           write came after the reset, and then the output arms
+============================================  ===========  ====================================================
+
 3 Figures
 =========
 
-The figures below come from ``make bench`` on the commit that adds this
-document.
+The figures below come from the function sign-off checks (``make bench``) on
+the five-lane RTL.
 
 =================================  ==========  ===================
 Figure                             Value       Target
@@ -61,31 +149,31 @@ Figure                             Value       Target
 sym_beats_per_cycle                1.0         1.0
 tx_beats_per_cycle                 1.0         1.0
 hop_latency_cycles, worst          3           at most 8
-line coverage                      97.6%       at least 90%
-branch coverage                    96.4%       at least 90%
-mutants caught, all                30 of 30    at least 26 of 30
-mutants caught, control            17 of 20    at least 14 of 20
+line coverage                      97.7%       at least 90%
+branch coverage                    96.8%       at least 90%
+mutants caught, all                29 of 30    at least 26 of 30
+mutants caught, control            18 of 20    at least 14 of 20
 =================================  ==========  ===================
 
 4 Surviving mutants
 ===================
 
-Three control mutants survive. Each was traced to its effect, and none
-changes a port under inputs that the specification allows.
+Three mutants survive. Each was traced to its effect.
 
 ======  ============================================  ===========================================================
 Mutant  Change                                        Why no port changes
 ======  ============================================  ===========================================================
+10      prefetch ``held`` bit 7 stuck at 1 in the     it changes ``buffer_full`` only when all 512 lines hold
+        upper bound of ``buffer_full``                committed data; a long frame at the head of the queue
+                                                      stops at 511 committed lines, since 8,192 is not a
+                                                      multiple of 5, and a run of short QPSK and long 32APSK
+                                                      frames back to back did not reach the state
 94      packer ``current_valid_q`` never cleared      it matters only if a field ends while the next is not
-                                                      ready and no dwell ends there; the next field is not ready
-                                                      for one cycle after each load, and every field lasts at
-                                                      least eight beats
-98      AHB ``page_request`` ignores the core reset   the plan port is held in the same core reset, and with a
+                                                      ready; the next field is not ready for one cycle after
+                                                      each load, and every field lasts at least seven beats
+99      AHB ``page_request`` ignores the core reset   the plan port is held in the same core reset, and with a
                                                       reset of the specified 40 ns the request falls long before
                                                       the reset ends
-106     descriptor queue end position always updated  it changes only how many padding symbols of a frame's last
-                                                      line enter the payload FIFO, which is cleared at the end of
-                                                      the frame
 ======  ============================================  ===========================================================
 
 5 Not covered
@@ -95,7 +183,14 @@ Counter saturation and the SF_COUNT wrap need 65,535 events and are not
 simulated. Scan modes are covered by the controller simulation
 (``tests/occ/``) and the scan shift simulation, not by this testbench. The
 sign-off gatesim check runs every testbench run on the synthesized and the
-final netlists, from random and all-ones start states. The check for a dummy frame sent while the
-head frame was eligible uses wide margins for frames over 8,192 symbols, which
-are held instead to exact dummy and frame counts in the longframes and workload
-runs.
+final netlists, from random and all-ones start states. The check for a dummy
+frame sent while the head frame was eligible uses wide margins for frames over
+8,192 symbols, which are held instead to exact dummy and frame counts in the
+longframes and workload runs.
+
+Two points of the five-lane RTL are not reached: a flush of the prefetch FIFO
+while a line read is still landing, and the end of a packer field with no
+next field loaded. The ports show which outcome a request met, but not the
+clk_core cycle in which it met the other, so the cycle of a swap request
+against the fetch and of a counter read against its event rests on the sweeps
+and the internal monitors of section 2.2.

@@ -27,6 +27,7 @@ package sfrm_model_pkg;
   localparam int          SF_HEADER_BITS  = 720;
   localparam int          MIN_DWELL_UNITS = 4;
   localparam int          BUFFER_SYMBOLS  = 8192;
+  localparam int          LINE_SYMBOLS    = 16;
   localparam int          GOLD_PERIOD     = 262143;
   localparam int          GOLD_SHIFT      = 131072;
   localparam logic [25:0] SOF_WORD        = 26'h18D2E82;
@@ -932,15 +933,22 @@ package sfrm_model_pkg;
     endfunction
 
     // The packer is never more than ready_margin_beats beats ahead of the
-    // port, so a symbol that arrived well before that beat left was in the
-    // buffer when the packer needed it.
+    // port, so a symbol whose buffer line was complete well before that beat
+    // left was in the buffer when the packer needed it. A line is complete
+    // with its sixteenth symbol or with the frame's last.
     function bit received_early(sfrm_frame frame, int index);
       realtime bound;
-      if (index / LANES >= frame.beat_at.size() || beats <= ready_margin_beats + 1 || ready_margin_beats >= 1000) begin
+      int      line_last;
+      line_last = (index / LINE_SYMBOLS) * LINE_SYMBOLS + LINE_SYMBOLS - 1;
+      if (frame.complete && line_last >= frame.symbols.size()) begin
+        line_last = frame.symbols.size() - 1;
+      end
+      if (line_last / LANES >= frame.beat_at.size() || beats <= ready_margin_beats + 1 ||
+          ready_margin_beats >= 1000) begin
         return 1'b0;
       end
       bound = beat_times[(beats - 1 - ready_margin_beats) % 1024];
-      return frame.beat_at[index / LANES] + ready_margin_ns < bound;
+      return frame.beat_at[line_last / LANES] + ready_margin_ns < bound;
     endfunction
 
     function bit header_is(logic [6:0] code_value);

@@ -13,6 +13,7 @@ module sfrm_tb;
   localparam int      BUFFER_LINES   = 512;
   localparam int      LINE_SYMBOLS   = 16;
   localparam int      WAIT_STATES    = 16;
+  localparam real     TX_PERIOD      = 5.0 / 3.0;
 
   // Address map
   localparam logic [15:0] ADDR_ID          = 16'h0000;
@@ -184,15 +185,19 @@ module sfrm_tb;
     end
   end
 
-  // 600 MHz as 0.833 ns high and 0.834 ns low
+  // 600 MHz as three cycles in exactly 5 ns, so that clk_tx, clk_core and
+  // hclk return to the same phases every 20 ns. The collision sweeps rely on
+  // that to repeat one crossing at a chosen offset.
   initial begin
     clk_tx = 1'b0;
     #0.3;
     forever begin
-      clk_tx = 1'b1;
-      #0.833;
-      clk_tx = 1'b0;
-      #0.834;
+      for (int step = 0; step < 3; step++) begin
+        clk_tx = 1'b1;
+        #0.833;
+        clk_tx = 1'b0;
+        #((step == 2) ? 0.833 : 0.834);
+      end
     end
   end
 
@@ -588,14 +593,16 @@ module sfrm_tb;
     return data;
   endfunction
 
-  task automatic queue_frame(logic [31:0] descriptor, int symbols, int pause_beat, realtime pause_ns);
+  // The pause, if any, follows the beat that carries input symbol
+  // pause_symbol - 1.
+  task automatic queue_frame(logic [31:0] descriptor, int symbols, int pause_symbol, realtime pause_ns);
     west_frame_t job;
     job.descriptor = descriptor;
     job.beats      = (symbols + L - 1) / L;
     if (job.beats < 1) begin
       job.beats = 1;
     end
-    job.pause_beat = pause_beat;
+    job.pause_beat = (pause_symbol < 0) ? -1 : (pause_symbol + L - 1) / L;
     job.pause_ns   = pause_ns;
     descriptor_jobs.push_back(job);
     data_jobs.push_back(job);
@@ -751,6 +758,93 @@ module sfrm_tb;
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Buffer lines met by input beats
+  // --------------------------------------------------------------------------
+  // Frames fill the buffer in order from line 0 after a core reset, each from
+  // a new line, and a frame takes ceil(P / 16) lines. After a frame whose
+  // input ends early the next start line is no longer known here.
+
+  int     line_payloads [$];
+  int     line_next          = 0;
+  bit     line_known         = 1'b1;
+  int     line_start         = 0;
+  int     line_taken         = 0;
+  int     line_payload       = -1;
+  longint line_inner_hits [L];
+  longint line_closing_hits [2];
+
+  task automatic line_tracker_reset();
+    line_payloads.delete();
+    line_next         = 0;
+    line_known        = 1'b1;
+    line_payload      = -1;
+  endtask
+
+  task automatic line_tracker_beat(bit last);
+    bit inner;
+    int symbol;
+    if (line_payload < 0) begin
+      line_payload = (line_payloads.size() > 0) ? line_payloads.pop_front() : 0;
+      line_start   = line_next;
+      line_taken   = 0;
+    end
+
+    // A line that starts in lane 1 or later ends in the same beat.
+    inner = 1'b0;
+    for (int lane = 1; lane < L; lane++) begin
+      symbol = line_taken + lane;
+      if (symbol < line_payload && symbol % LINE_SYMBOLS == 0) begin
+        line_inner_hits[lane]++;
+        inner = 1'b1;
+      end
+    end
+    if (inner && line_known && line_taken < line_payload && line_taken + L >= line_payload &&
+        line_payload % LINE_SYMBOLS != 0) begin
+      line_closing_hits[(line_start + (line_payload - 1) / LINE_SYMBOLS) % 2]++;
+    end
+    line_taken += L;
+
+    if (last) begin
+      if (line_taken < line_payload) begin
+        line_known = 1'b0;
+      end
+      line_next    = (line_start + (line_payload + LINE_SYMBOLS - 1) / LINE_SYMBOLS) % BUFFER_LINES;
+      line_payload = -1;
+    end
+  endtask
+
+  always @(posedge clk_core) begin
+    if (west_monitor_on) begin
+      if (desc_valid && desc_ready) begin
+        line_payloads.push_back(frame_symbols(desc_data));
+      end
+      if (sym_tvalid && sym_tready) begin
+        line_tracker_beat(sym_tlast);
+      end
+    end
+  end
+
+  // Every lane at which a line boundary falls inside a beat, and a frame end
+  // that completes a line and a partial last line in one beat, in each group.
+  task automatic check_line_cover(string what);
+    if (LINE_SYMBOLS % L == 0) begin
+      return;
+    end
+    for (int lane = 1; lane < L; lane++) begin
+      if (line_inner_hits[lane] == 0) begin
+        fail($sformatf("%s: no input beat had a line boundary before lane %0d", what, lane));
+      end
+    end
+    for (int group = 0; group < 2; group++) begin
+      if (line_closing_hits[group] == 0) begin
+        fail($sformatf("%s: no frame ended with two line writes in one beat in group %0d", what, group));
+      end
+    end
+    info($sformatf("line boundaries inside a beat by lane %p, closing double writes by group %p", line_inner_hits,
+                   line_closing_hits));
+  endtask
+
   // ==========================================================================
   // Traffic generator
   // ==========================================================================
@@ -895,6 +989,7 @@ module sfrm_tb;
   int     hop_worst          = -1;
   int     hop_count          = 0;
   int     late_starts        = 0;
+  int     last_latency       = 0;
   int     slow_latency [$];
   int     strobes_ignored    = 0;
 
@@ -926,10 +1021,121 @@ module sfrm_tb;
     end
   end
 
+  // --------------------------------------------------------------------------
+  // Cover at the east port
+  // --------------------------------------------------------------------------
+  // A packer beat takes from the prefetch FIFO the payload symbols that it
+  // carries, so the payload symbols of each beat give the size of a pop and
+  // the frame's payload index gives its position. The FIFO holds L lines and
+  // starts each frame at position 0.
+
+  localparam int FIFO_SYMBOLS = LINE_SYMBOLS * L;
+
+  longint      pop_hits [L+1][FIFO_SYMBOLS];
+  bit          pilot_lanes [L];
+  int          keep_patterns [logic [L-1:0]];
+  longint      dwell_beat_counts [$];
+  longint      dwell_cycle_counts [$];
+  sfrm_frame   cover_frame;
+  int          cover_index;
+  longint      cover_dwells;
+
+  function automatic void cover_pop(int first, int count);
+    if (count >= 0 && count <= L) begin
+      pop_hits[count][first % FIFO_SYMBOLS]++;
+    end
+  endfunction
+
+  // Lane of the first symbol of each pilot block of a dwell
+  function automatic void cover_pilots(longint first_unit, int units);
+    longint symbols;
+    symbols = 0;
+    for (int unit = 0; unit < units; unit++) begin
+      symbols += UNIT_SYMBOLS;
+      if ((first_unit + unit) % BLOCK_UNITS == BLOCK_UNITS - 1) begin
+        pilot_lanes[symbols % L] = 1'b1;
+        symbols += PILOT_SYMBOLS;
+      end
+    end
+  endfunction
+
+  task automatic east_cover_before();
+    cover_frame  = chk.sending_unknown ? null : chk.sending;
+    cover_index  = chk.payload_index;
+    cover_dwells = chk.dwells_done;
+  endtask
+
+  task automatic east_cover_after();
+    sfrm_frame now_frame;
+    if (!tx_valid) begin
+      return;
+    end
+    keep_patterns[tx_keep] = 1;
+    now_frame = chk.sending_unknown ? null : chk.sending;
+    if (cover_frame != null && now_frame == cover_frame) begin
+      cover_pop(cover_index, chk.payload_index - cover_index);
+    end else if (cover_frame != null) begin
+      cover_pop(cover_index, cover_frame.payload() - cover_index);
+    end
+    if (now_frame != null && now_frame != cover_frame) begin
+      cover_pop(0, chk.payload_index);
+    end
+    if (chk.dwells_done != cover_dwells) begin
+      dwell_beat_counts.push_back(chk.beats - chk.dwell_first_beat);
+      dwell_cycle_counts.push_back(chk.cycle - chk.dwell_first_cycle + 1);
+      cover_pilots(chk.dwell_end_unit - chk.units, chk.units);
+    end
+  endtask
+
+  // Pops of every size, the full size at every position, and pilot blocks
+  // and dwell ends at every lane.
+  task automatic check_pop_cover(string what);
+    int positions;
+    for (int count = 0; count <= L; count++) begin
+      positions = 0;
+      for (int position = 0; position < FIFO_SYMBOLS; position++) begin
+        positions += (pop_hits[count][position] != 0) ? 1 : 0;
+      end
+      info($sformatf("pops of %0d symbols at %0d of %0d positions", count, positions, FIFO_SYMBOLS));
+      if (positions == 0 || (count == L && LINE_SYMBOLS % L != 0 && positions != FIFO_SYMBOLS)) begin
+        fail($sformatf("%s: pops of %0d symbols at %0d FIFO positions", what, count, positions));
+      end
+    end
+  endtask
+
+  // Field lengths are multiples of 18 symbols, so only lanes that are
+  // multiples of gcd(18, L) can be reached.
+  task automatic check_lane_cover(string what, bit keeps);
+    logic [L-1:0] pattern;
+    int           step;
+    step = 1;
+    for (int divisor = 2; divisor <= L; divisor++) begin
+      if (18 % divisor == 0 && L % divisor == 0) begin
+        step = divisor;
+      end
+    end
+    for (int lane = 0; lane < L; lane += step) begin
+      if (!pilot_lanes[lane]) begin
+        fail($sformatf("%s: no pilot block started in lane %0d", what, lane));
+      end
+    end
+    for (int kept = step; kept <= L && keeps; kept += step) begin
+      pattern = L'((1 << kept) - 1);
+      if (!keep_patterns.exists(pattern)) begin
+        fail($sformatf("%s: tx_keep %b never seen", what, pattern));
+      end
+    end
+    if (keeps && keep_patterns.size() != L / step) begin
+      fail($sformatf("%s: %0d tx_keep patterns seen", what, keep_patterns.size()));
+    end
+  endtask
+
   always @(posedge clk_tx) begin
     int latency;
     if (east_monitor_on) begin
+      east_cover_before();
       chk.tx_cycle(tx_valid, tx_dwell, tx_keep, tx_data, tx_cycles, $realtime);
+      east_cover_after();
       if (tx_valid && expect_quiet) begin
         fail("a beat left the east port while the output was not armed");
       end
@@ -938,17 +1144,18 @@ module sfrm_tb;
           fail("a dwell started without a hop strobe");
         end else begin
           latency = int'(tx_cycles - start_cycle);
+          last_latency = latency;
           start_pending = 1'b0;
+          // Where late starts are allowed the first beat need not be
+          // ready, so those latencies stay out of the figure.
           if (late_start_allowed) begin
             slow_latency.push_back(latency);
-          end
-          if (latency <= HOP_LIMIT) begin
+            late_starts += (latency > HOP_LIMIT) ? 1 : 0;
+          end else if (latency <= HOP_LIMIT) begin
             hop_count++;
             if (latency > hop_worst) begin
               hop_worst = latency;
             end
-          end else if (late_start_allowed) begin
-            late_starts++;
           end else begin
             hop_count++;
             hop_worst = latency;
@@ -1329,6 +1536,9 @@ module sfrm_tb;
     chk.schedule_sf_config(new_config);
     headers_before = chk.sf_headers_done;
 
+    // The W1C sweep runs inside the superframe-long dwell 0.
+    sweep_clear_against_event("long frames");
+
     wait_dwells(2, 300000.0, "long frames");
     strobe_auto = 1'b0;
     #200.0;
@@ -1354,6 +1564,17 @@ module sfrm_tb;
       fail($sformatf("%0d superframes started, %0d headers, 2 expected", chk.superframes_started, chk.sf_headers_done));
     end
     check_counters(0, 0, 1'b0, "long frames");
+
+    // Dwell 0 is one whole superframe.
+    if (dwell_beat_counts.size() < 1 || dwell_beat_counts[0] != longint'((SF_SYMBOLS + L - 1) / L)) begin
+      fail($sformatf("dwell 0 took %0d beats, one superframe is %0d", (dwell_beat_counts.size() > 0) ?
+                     dwell_beat_counts[0] : 0, (SF_SYMBOLS + L - 1) / L));
+    end
+    // Lane counts that divide a line reach fewer pop sizes and pilot lanes.
+    if (LINE_SYMBOLS % L != 0) begin
+      check_pop_cover("long frames");
+      check_lane_cover("long frames", 1'b0);
+    end
   endtask
 
   // ==========================================================================
@@ -1455,6 +1676,9 @@ module sfrm_tb;
     if (ahb_irq) begin
       fail("ahb_irq stays high after DROP is cleared");
     end
+
+    // Drops against new descriptors, with DROP_COUNT read meanwhile
+    sweep_drop_against_descriptor("drops");
   endtask
 
   // ==========================================================================
@@ -1697,6 +1921,16 @@ module sfrm_tb;
       fail($sformatf("%0d frames sent, 2 expected", chk.frames_sent));
     end
     check_counters(0, 0, 1'b0, "swap");
+
+    // Swap requests, then host accesses, against the dwell fetch. The swap
+    // sweep finds the offset at which a request meets the fetch, and the
+    // access sweep covers the cycles around it.
+    plan_write_entry(0, make_entry(8'd33, 18'd3333, 16'(SHORT_UNITS), 1'b1));
+    swap_while_waiting("swap");
+    plan_write_entry(0, make_entry(8'd34, 18'd4444, 16'(LONG_UNITS), 1'b1));
+    sweep_swap_against_fetch("swap");
+    sweep_plan_against_fetch(fetch_meet_point - 24, fetch_meet_point + 2, "swap");
+    search_count_against_drop("swap");
   endtask
 
   // ==========================================================================
@@ -1743,6 +1977,7 @@ module sfrm_tb;
                      chk.frames_dropped));
     end
     check_counters(0, int'(chk.frames_short_input), 1'b0, "odd-length dwells");
+    check_lane_cover("odd-length dwells", 1'b1);
   endtask
 
   // ==========================================================================
@@ -1774,7 +2009,7 @@ module sfrm_tb;
         queue_frame(make_descriptor(invalid[frame % 4], 1'b1, 1'b0, 8'd90, 8'd0), 4 * $urandom_range(1, 3), -1, 0.0);
       end else if (frame == 68 || frame == 129) begin
         queue_frame(make_descriptor(5'($urandom_range(24, 28)), 1'b0, 1'($urandom_range(0, 1)), 8'd90, 8'd0), 12960,
-                    2600, 5000.0);
+                    10400, 5000.0);
       end else begin
         queue_frame(make_descriptor(5'($urandom_range(24, 28)), 1'b1, 1'($urandom_range(0, 1)), 8'd90, 8'd0), 3240,
                     -1, 0.0);
@@ -1798,7 +2033,12 @@ module sfrm_tb;
                      chk.frames_sent));
     end
     west_data_hold = 1'b0;
+    poll_on = 1'b1;
+    fork
+      poll_counter(ADDR_DROP_COUNT, 72, "descriptor queue");
+    join_none
     wait_dwells(1, 350000.0, "descriptor queue");
+    poll_on = 1'b0;
     strobe_auto = 1'b0;
     #300.0;
     if (chk.frames_filled != 2) begin
@@ -1871,52 +2111,94 @@ module sfrm_tb;
   endtask
 
   // ==========================================================================
-  // Run: input pause within and beyond the stated limit
+  // Run: line boundaries, input pauses and a packer at full rate
   // ==========================================================================
+
+  localparam real SLOW_CORE = 2.0;
 
   task automatic run_pause();
     plan_page_t  page;
     logic [31:0] value;
+    longint      full_rate_beats;
+    longint      full_rate_cycles;
+    real         full_rate;
     page    = empty_page();
-    page[0] = make_entry(8'd5, 18'd321, 16'd1200, 1'b1);
-    deadline = 150000.0;
+    page[0] = make_entry(8'd5, 18'd321, 16'd600, 1'b0);
+    page[1] = make_entry(8'd5, 18'd4321, 16'd1200, 1'b0);
+    page[2] = make_entry(8'd5, 18'd99, 16'd400, 1'b1);
+    deadline = 200000.0;
     power_on_reset(100.0, 100.0, 4);
-    bring_up(page, 1, 32'h1F);
+    bring_up(page, 3, 32'h1F);
 
-    // Each pause starts at symbol 12,000 of a 32,400-symbol frame, well after
-    // the frame started from a full buffer.
-    queue_frame(make_descriptor(5'd3, 1'b0, 1'b0, 8'd5, 8'd0), 32400, 3000, 3000.0);
-    queue_frame(make_descriptor(5'd7, 1'b0, 1'b1, 8'd5, 8'd0), 32400, 3000, 4000.0);
-    queue_frame(make_descriptor(5'd24, 1'b1, 1'b0, 8'd5, 8'd0), 3240, -1, 0.0);
-    queue_frame(make_descriptor(5'd13, 1'b1, 1'b1, 8'd5, 8'd0), 5400, -1, 0.0);
+    // Dwell 0: short QPSK and 16APSK frames back to back. Each ends in a
+    // partial line (8,100 = 506 x 16 + 4 and 4,050 = 253 x 16 + 2), so each
+    // frame after the first starts after a partial line, and beats meet line
+    // boundaries at every lane.
+    for (int pair = 0; pair < 4; pair++) begin
+      queue_frame(make_descriptor(5'($urandom_range(1, 11)), 1'b1, 1'($urandom_range(0, 1)), 8'd5, 8'd0), 8100, -1,
+                  0.0);
+      queue_frame(make_descriptor(5'($urandom_range(18, 23)), 1'b1, 1'($urandom_range(0, 1)), 8'd5, 8'd0), 4050, -1,
+                  0.0);
+    end
+
+    // Dwell 1: each pause starts at symbol 15,000 of a 32,400-symbol frame,
+    // well after the frame started from a full buffer.
+    queue_frame(make_descriptor(5'd3, 1'b0, 1'b0, 8'd5, 8'd1), 32400, 15000, 2600.0);
+    queue_frame(make_descriptor(5'd7, 1'b0, 1'b1, 8'd5, 8'd1), 32400, 15000, 4000.0);
+    queue_frame(make_descriptor(5'd24, 1'b1, 1'b0, 8'd5, 8'd1), 3240, -1, 0.0);
+    queue_frame(make_descriptor(5'd13, 1'b1, 1'b1, 8'd5, 8'd1), 5400, -1, 0.0);
+
+    // Dwell 2: wholly buffered short QPSK frames
+    for (int frame = 0; frame < 3; frame++) begin
+      queue_frame(make_descriptor(5'($urandom_range(1, 11)), 1'b1, 1'($urandom_range(0, 1)), 8'd5, 8'd2), 8100, -1,
+                  0.0);
+    end
     enable_output(0);
     start_strobes();
 
-    // First frame at the port, then its registers
-    while (chk.frames_sent < 2) begin
-      if ($realtime > 60000.0) begin
-        fail("the second frame never started");
+    while (chk.frames_sent < 10) begin
+      if ($realtime > 100000.0) begin
+        fail("the second paused frame never started");
         finish_run();
       end
       #50.0;
     end
     if (chk.frames_filled != 0) begin
-      fail("a pause of 3,000 ns zero-filled the frame");
+      fail("a pause of 2,600 ns zero-filled the frame");
     end
-    reg_expect(ADDR_FILL_COUNT, 32'hFFFF, 32'h0, "FILL_COUNT after a pause of 3,000 ns");
+    reg_expect(ADDR_FILL_COUNT, 32'hFFFF, 32'h0, "FILL_COUNT after a pause of 2,600 ns");
     info($sformatf("first pause %0.0f ns", pause_ended - pause_started));
 
-    wait_dwells(1, 80000.0, "pause");
+    // With the core at 500 MHz the port drains faster than the packer fills,
+    // so the packer and the prefetch FIFO run at one beat in every cycle
+    // through dwell 2, and the dwells start late.
+    while (chk.frames_sent < 12) begin
+      #50.0;
+    end
+    late_start_allowed = 1'b1;
+    core_period = SLOW_CORE * core_nominal;
+    wait_dwells(3, 120000.0, "pause");
+    core_period = core_nominal;
     strobe_auto = 1'b0;
     #300.0;
     info($sformatf("second pause %0.0f ns", pause_ended - pause_started));
-    if (chk.frames_sent != 4 || chk.frames_filled != 1) begin
-      fail($sformatf("%0d frames sent, %0d zero-filled; 4 and 1 expected", chk.frames_sent, chk.frames_filled));
+
+    if (chk.frames_sent != 15 || chk.frames_filled != 1) begin
+      fail($sformatf("%0d frames sent, %0d zero-filled; 15 and 1 expected", chk.frames_sent, chk.frames_filled));
     end
-    check_counters(0, 1, 1'b0, "pause");
+    full_rate_beats  = dwell_beat_counts[2];
+    full_rate_cycles = dwell_cycle_counts[2];
+    full_rate = real'(full_rate_beats) / real'(full_rate_cycles) * SLOW_CORE * core_nominal / TX_PERIOD;
+    info($sformatf("dwell 2: %0d beats in %0d clk_tx cycles, %0.3f beats per clk_core cycle", full_rate_beats,
+                   full_rate_cycles, full_rate));
+    if (full_rate < 0.98) begin
+      fail($sformatf("the packer gave %0.3f beats per clk_core cycle in dwell 2, 1.0 expected", full_rate));
+    end
+    check_line_cover("pause");
+    check_counters(0, 1, 1'b1, "pause");
     reg_read(ADDR_IRQ_STATUS, value);
-    if (value[4:0] != 5'b00010) begin
-      fail($sformatf("IRQ_STATUS 0x%02h after the zero fill, FILL alone expected", value));
+    if (value[4:0] != 5'b01010) begin
+      fail($sformatf("IRQ_STATUS 0x%02h after the zero fill and the slow core, FILL and UNDERRUN expected", value));
     end
   endtask
 
@@ -1982,7 +2264,8 @@ module sfrm_tb;
 
     // Frames 0 and 2 wait for dwell 1 and hold 254 lines each. Frame 1 has
     // an invalid MODCOD, so it has no payload and its input takes no line.
-    // Frame 3 then finds the last 4 lines and stalls after 16 beats.
+    // Frame 3 then finds the last 4 lines and stalls on the first beat that
+    // needs a fifth.
     holding[0] = make_descriptor(5'd18, 1'b1, 1'b0, 8'd2, 8'd1);
     holding[1] = make_descriptor(5'd0, 1'b1, 1'b0, 8'd2, 8'd1);
     holding[2] = make_descriptor(5'd20, 1'b1, 1'b1, 8'd2, 8'd1);
@@ -2180,6 +2463,11 @@ module sfrm_tb;
     check_irq_pin("underrun");
     info($sformatf("underrun: %0d cycles in %0d gaps, UNDER_COUNT %0d, hop latency with the core slow %p",
                    chk.underrun_cycles, chk.underrun_gaps, under_count[15:0], slow_latency));
+
+    // ENABLE against strobes, once armed and while arming
+    clear_irq(32'h1F);
+    sweep_enable_against_strobe("events");
+    sweep_strobe_against_arming("events");
   endtask
 
   // ==========================================================================
@@ -2356,6 +2644,7 @@ module sfrm_tb;
 
     // The mapper is flushed and restarted with new frames.
     chk.flush_input();
+    line_tracker_reset();
     dropped_before = chk.frames_dropped;
     west_flush = 1'b0;
     west_monitor_on = 1'b1;
@@ -2375,6 +2664,11 @@ module sfrm_tb;
       fail($sformatf("DROP_COUNT %0d after the core reset, the port showed %0d drops", value[15:0],
                      chk.frames_dropped - dropped_before));
     end
+
+    // Each reset against a dwell start and an early strobe in flight, and
+    // an output reset against ENABLE
+    sweep_reset_against_crossings("resets");
+    sweep_reset_against_enable("resets");
   endtask
 
   // ==========================================================================
@@ -2579,6 +2873,870 @@ module sfrm_tb;
     end
     strobe_auto = 1'b0;
     #300.0;
+  endtask
+
+  // ==========================================================================
+  // Requests that meet
+  // ==========================================================================
+  // clk_core, clk_tx and hclk return to the same phases every 20 ns, that is
+  // every twelfth clk_tx edge, so a trial started on such an edge repeats
+  // every crossing of an earlier trial cycle for cycle.
+
+  localparam int PATTERN_TX_EDGES = 12;
+
+  // The wait first lets the handshake of the last host access settle, so
+  // that the next access starts its request on its own hclk edge.
+  task automatic wait_pattern_start();
+    #60.0;
+    do begin
+      @(posedge clk_tx);
+    end while (tx_cycles % PATTERN_TX_EDGES != 0);
+  endtask
+
+  // --------------------------------------------------------------------------
+  // W1C of an IRQ bit in the cycle that raises it
+  // --------------------------------------------------------------------------
+  // An early strobe inside a dwell raises EARLY. Each offset between the
+  // strobe and an AHB access is tried twice: with a read of IRQ_STATUS, and
+  // with a W1C of EARLY one hclk cycle earlier, since a write needs one more
+  // hclk cycle before its request. Both reach the core in the same cycle.
+  // The event wins, so the bit must stay set exactly when the read did not
+  // see it yet, the same cycle included.
+
+  task automatic early_access(int strobe_edge, int access_edge, bit clear, output bit seen);
+    logic [31:0] value;
+    bit          error_seen;
+    int          waits;
+    bit          aborted;
+    wait_pattern_start();
+    fork
+      begin
+        repeat (strobe_edge) @(posedge clk_tx);
+        send_strobe(STROBE_IGNORE, 1);
+      end
+      begin
+        repeat (access_edge + (clear ? 1 : 2)) @(posedge hclk);
+        #SKEW;
+        ahb_request(clear, ADDR_IRQ_STATUS, 3'b010, 32'h10, 1'b1, value, error_seen, waits, aborted);
+        if (error_seen || aborted) begin
+          fail("IRQ_STATUS access in the early strobe sweep got ERROR");
+        end
+      end
+    join
+    #100.0;
+    if (clear) begin
+      reg_read(ADDR_IRQ_STATUS, value);
+    end
+    seen = value[IRQ_EARLY];
+    reg_write(ADDR_IRQ_STATUS, 32'h10);
+  endtask
+
+  task automatic sweep_clear_against_event(string what);
+    bit read_seen;
+    bit kept;
+    int kept_count;
+    int cleared_count;
+    kept_count    = 0;
+    cleared_count = 0;
+    for (int strobe_edge = 0; strobe_edge < PATTERN_TX_EDGES; strobe_edge++) begin
+      for (int access_edge = 0; access_edge < 5; access_edge++) begin
+        if (!chk.in_dwell) begin
+          fail($sformatf("%s: the port left the dwell during the sweep", what));
+          return;
+        end
+        early_access(strobe_edge, access_edge, 1'b0, read_seen);
+        early_access(strobe_edge, access_edge, 1'b1, kept);
+        if (kept == read_seen) begin
+          fail($sformatf("%s: strobe at edge %0d, access at hclk edge %0d: the read saw EARLY %0d, the W1C left it %0d",
+                         what, strobe_edge, access_edge, read_seen, kept));
+        end
+        kept_count    += kept ? 1 : 0;
+        cleared_count += kept ? 0 : 1;
+      end
+    end
+    info($sformatf("%s: W1C against EARLY left the bit set %0d times and cleared it %0d times", what, kept_count,
+                   cleared_count));
+    if (kept_count == 0 || cleared_count == 0) begin
+      fail($sformatf("%s: the sweep did not cross the event (%0d kept, %0d cleared)", what, kept_count,
+                     cleared_count));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // ENABLE written as a strobe arrives, with the output armed
+  // --------------------------------------------------------------------------
+  // ENABLE written 0 or 1 leaves an armed output armed, so each strobe
+  // starts its dwell within the latency and raises no event.
+
+  task automatic sweep_enable_against_strobe(string what);
+    logic [31:0] value;
+    logic [31:0] under_before;
+    longint      started_before;
+    bit          error_seen;
+    int          waits;
+    bit          aborted;
+    strobe_auto = 1'b0;
+    reg_read(ADDR_UNDER_COUNT, under_before);
+    for (int strobe_edge = 0; strobe_edge < PATTERN_TX_EDGES; strobe_edge++) begin
+      while (chk.in_dwell || idle_cycles < 4) begin
+        @(posedge clk_tx);
+      end
+      started_before = chk.dwells_started;
+      wait_pattern_start();
+      fork
+        begin
+          repeat (strobe_edge) @(posedge clk_tx);
+          send_strobe(STROBE_START, 1);
+        end
+        begin
+          repeat (2) @(posedge hclk);
+          #SKEW;
+          ahb_request(1'b1, ADDR_CTRL, 3'b010, 32'(strobe_edge % 2), 1'b1, value, error_seen, waits, aborted);
+          if (error_seen || aborted) begin
+            fail($sformatf("%s: CTRL write against a strobe got ERROR", what));
+          end
+        end
+      join
+      #200.0;
+      if (chk.dwells_started != started_before + 1) begin
+        fail($sformatf("%s: a strobe met by a write of ENABLE = %0d started %0d dwells", what, strobe_edge % 2,
+                       chk.dwells_started - started_before));
+      end
+    end
+    reg_write(ADDR_CTRL, 32'h1);
+    reg_expect(ADDR_STATUS, 32'h9, 32'h9, {what, ": STATUS after ENABLE writes against strobes"});
+    reg_expect(ADDR_UNDER_COUNT, 32'hFFFF, under_before, {what, ": UNDER_COUNT after ENABLE writes against strobes"});
+    reg_expect(ADDR_IRQ_STATUS, 32'h1F, 32'h0, {what, ": IRQ_STATUS after ENABLE writes against strobes"});
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Strobe in the first cycles after arming
+  // --------------------------------------------------------------------------
+  // The output is disarmed by a reset of the output domain, and the strobe
+  // is swept across the clk_tx cycle in which ENABLE arms it. A strobe seen
+  // before that cycle is ignored and raises nothing. From that cycle on it
+  // starts dwell 0, late and counted in UNDER_COUNT if the first beat is not
+  // there yet.
+
+  task automatic sweep_strobe_against_arming(string what);
+    logic [31:0] value;
+    logic [31:0] under_before;
+    longint      started_before;
+    longint      done_before;
+    int          ignored;
+    int          taken;
+    int          late;
+    bit          error_seen;
+    int          waits;
+    bit          aborted;
+    bit          started;
+    bit          counted;
+    realtime     strobe_time;
+    realtime     okay_time;
+    realtime     last_ignored;
+    last_ignored = 0.0;
+    ignored = 0;
+    taken   = 0;
+    late    = 0;
+    strobe_auto = 1'b0;
+    late_start_allowed = 1'b1;
+    for (int strobe_edge = 8; strobe_edge < 26; strobe_edge++) begin
+      chk.begin_restart();
+      rst_tx_n = 1'b0;
+      #40.0;
+      rst_tx_n = 1'b1;
+      #200.0;
+      reg_expect(ADDR_STATUS, 32'h9, 32'h0, {what, ": STATUS after the output reset"});
+      reg_write(ADDR_IRQ_STATUS, 32'h1F);
+      reg_read(ADDR_UNDER_COUNT, under_before);
+      chk.start_epoch(plan_mem[active_page], sf_config, 0);
+      expect_quiet   = 1'b0;
+      start_pending  = 1'b0;
+      idle_cycles    = 0;
+      started_before = chk.dwells_started;
+      done_before    = chk.dwells_done;
+      wait_pattern_start();
+      fork
+        begin
+          repeat (strobe_edge) @(posedge clk_tx);
+          strobe_time = $realtime;
+          send_strobe(STROBE_START, 1);
+        end
+        begin
+          @(posedge hclk);
+          #SKEW;
+          ahb_request(1'b1, ADDR_CTRL, 3'b010, 32'h1, 1'b1, value, error_seen, waits, aborted);
+          okay_time = $realtime;
+          if (error_seen || aborted) begin
+            fail($sformatf("%s: ENABLE write got ERROR", what));
+          end
+        end
+      join
+      #300.0;
+      started = chk.dwells_started != started_before;
+      if (!started && strobe_time > okay_time) begin
+        fail($sformatf("%s: a strobe %0.1f ns after the OKAY of the ENABLE write was ignored", what,
+                       strobe_time - okay_time));
+      end
+      if (!started) begin
+        last_ignored = okay_time - strobe_time;
+        ignored++;
+        start_pending = 1'b0;
+        @(posedge clk_tx);
+        send_strobe(STROBE_START, 1);
+      end else begin
+        taken++;
+      end
+      wait_dwells(done_before + 1, 5000.0, {what, ": dwell 0 after a strobe against arming"});
+      reg_read(ADDR_UNDER_COUNT, value);
+      if (value[15:0] - under_before[15:0] > 16'd1 || (started && last_latency > HOP_LIMIT &&
+          value[15:0] == under_before[15:0]) || (!started && value[15:0] != under_before[15:0])) begin
+        fail($sformatf("%s: strobe at edge %0d %s (latency %0d), UNDER_COUNT from %0d to %0d", what, strobe_edge,
+                       started ? "taken" : "ignored", last_latency, under_before[15:0], value[15:0]));
+      end
+      counted = value[15:0] != under_before[15:0];
+      late   += counted ? 1 : 0;
+      reg_read(ADDR_IRQ_STATUS, value);
+      if (value[IRQ_EARLY] || value[IRQ_UNDERRUN] != counted) begin
+        fail($sformatf("%s: IRQ_STATUS 0x%02h after a strobe at edge %0d against arming", what, value, strobe_edge));
+      end
+    end
+    late_start_allowed = 1'b0;
+    info($sformatf("%s: strobes against arming: %0d ignored, %0d taken, %0d of them late; the last ignored came %0.1f ns before the OKAY",
+                   what, ignored, taken, late, last_ignored));
+    if (ignored == 0 || taken == 0) begin
+      fail($sformatf("%s: the sweep did not cross the arming edge (%0d ignored, %0d taken)", what, ignored, taken));
+    end
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Plan accesses against the dwell fetch
+  // --------------------------------------------------------------------------
+  // With a plan of one 4-unit dwell the packer fetches entry 0 for every
+  // dwell. While the strobes wait the packer stands in the dwell at the port,
+  // and a strobe sets it going, so it fetches the dwell after next a fixed
+  // time after the strobe. The accesses are swept across that time.
+
+  localparam int SHORT_UNITS = 4;
+  localparam int LONG_UNITS  = 5;
+
+  task automatic wait_between_dwells();
+    strobe_auto = 1'b0;
+    while (chk.in_dwell || start_pending || idle_cycles < 4) begin
+      @(posedge clk_tx);
+    end
+  endtask
+
+  task automatic swap_while_waiting(string what);
+    int seq_value;
+    wait_between_dwells();
+    steady_dwell_seq(seq_value);
+    reg_write(ADDR_CTRL, 32'h3);
+    chk.schedule_swap(plan_mem[1 - active_page], chk.packer_dwell(seq_value) + 2);
+    strobe_auto = 1'b1;
+    wait_dwells(chk.dwells_done + 4, 20000.0, {what, ": swap to a plan of one dwell"});
+    reg_expect(ADDR_STATUS, 32'h2, 32'h0, {what, ": SWAP_PENDING after the swap"});
+    active_page = 1 - active_page;
+  endtask
+
+  // Shadow writes of every size and active page reads, swept in thirds of a
+  // ns across the two cycles in which a write takes the plan slot. The fetch
+  // goes first and the host access a cycle later. The checker follows every
+  // dwell, and the entries read back as written.
+  task automatic sweep_plan_against_fetch(int first_point, int last_point, string what);
+    logic [31:0] value;
+    logic [31:0] unused;
+    logic [2:0]  size;
+    logic [10:0] offset;
+    logic [31:0] data;
+    bit          error_seen;
+    int          waits;
+    bit          aborted;
+    int          trial;
+    if (entry_units(plan_mem[active_page][0]) != SHORT_UNITS) begin
+      swap_while_waiting(what);
+    end
+    trial = 0;
+    for (int point = first_point; point <= last_point; point++) begin
+      for (int access = 0; access < 2; access++) begin
+        size   = 3'(trial % 3);
+        offset = 11'(8 * (100 + trial % 50) + ((size == 0) ? trial % 8 : (size == 1) ? 2 * (trial % 4) :
+                                                                   4 * (trial % 2)));
+        data   = $urandom();
+        wait_between_dwells();
+        while (pilots_in(chk.unit, SHORT_UNITS) != 0) begin
+          @(posedge clk_tx);
+          send_strobe(STROBE_START, 1);
+          wait_dwells(chk.dwells_done + 1, 2000.0, {what, ": dwell before the plan access sweep"});
+          wait_between_dwells();
+        end
+        wait_pattern_start();
+        fork
+          begin
+            repeat (swap_strobe_edge[point]) @(posedge clk_tx);
+            send_strobe(STROBE_START, 1);
+          end
+          begin
+            repeat (swap_access_edge[point] + (access == 0 ? 1 : 2)) @(posedge hclk);
+            #SKEW;
+            if (access == 1) begin
+              ahb_request(1'b0, ADDR_ACTIVE, 3'b010, 32'h0, 1'b1, value, error_seen, waits, aborted);
+              if (value != plan_mem[active_page][0][31:0]) begin
+                fail($sformatf("%s: active entry 0 reads 0x%08h against the fetch", what, value));
+              end
+            end else begin
+              ahb_request(1'b1, ADDR_SHADOW + {5'b0, offset}, size, data << (8 * offset[1:0]), 1'b1, unused,
+                          error_seen, waits, aborted);
+              for (int index = 0; index < (1 << size); index++) begin
+                plan_mem[1 - active_page][offset / 8][8 * ((offset % 8) + index) +: 8] = data[8 * index +: 8];
+              end
+            end
+            if (error_seen || aborted) begin
+              fail($sformatf("%s: plan access against the fetch got ERROR", what));
+            end
+          end
+        join
+        trial++;
+      end
+    end
+    wait_dwells(chk.dwells_done + 1, 5000.0, {what, ": last dwell of the plan access sweep"});
+    plan_check(1'b1, 100, 50, {what, ": shadow entries written against the fetch"});
+    plan_check(1'b0, 0, 1, {what, ": active entry after the sweep"});
+  endtask
+
+  task automatic wait_port_quiet(int cycles);
+    int quiet;
+    quiet = 0;
+    while (quiet < cycles) begin
+      @(posedge clk_tx);
+      quiet = tx_valid ? 0 : quiet + 1;
+    end
+  endtask
+
+  // Beats of each dwell, counted without the checker
+  longint plain_beats = 0;
+  longint plain_dwells [$];
+
+  always @(posedge clk_tx) begin
+    if (tx_valid) begin
+      if (tx_dwell && plain_beats != 0) begin
+        plain_dwells.push_back(plain_beats);
+        plain_beats = 0;
+      end
+      plain_beats++;
+    end
+  end
+
+  // A swap request against the fetch of entry 0. The pages alternate
+  // between one dwell of 4 units and one of 5, so the dwell lengths show
+  // where the swap took effect. A request before the fetch of the dwell
+  // after next is taken by it, and a later one by the next fetch. Offsets
+  // between the strobe and the request are tried on a grid of 1/3 ns, and a
+  // search per page finds two neighbouring offsets with different outcomes.
+  // Their requests reach the core in neighbouring cycles, so the later one
+  // reached it in the cycle of the fetch. The dwell released by the strobe
+  // holds no pilot block, so the fetch comes at the same time in every trial.
+
+  int     grid_unit;
+  int     fetch_meet_point = 24;
+  int     swap_access_edge [$];
+  int     swap_strobe_edge [$];
+
+  function automatic bit long_dwell(longint beats);
+    return beats > longint'((SHORT_UNITS * UNIT_SYMBOLS + PILOT_SYMBOLS + L - 1) / L);
+  endfunction
+
+  task automatic release_plain_dwell();
+    wait_port_quiet(6);
+    #SKEW;
+    hop_strobe = 1'b1;
+    @(posedge clk_tx);
+    #SKEW;
+    hop_strobe = 1'b0;
+    while (tx_valid == 1'b0) begin
+      @(posedge clk_tx);
+    end
+    wait_port_quiet(6);
+  endtask
+
+  // Grid points of an access at hclk edge a and a strobe at clk_tx edge t
+  // after the start of the pattern, ordered by the access's offset 12a - 5t
+  // after the strobe in thirds of a ns.
+  task automatic build_grid(int first_offset, int last_offset, ref int access_edges [$], ref int tx_edges [$]);
+    int offsets [$];
+    int offset;
+    int used [int];
+    for (int access_edge = 0; access_edge < 40; access_edge++) begin
+      for (int tx_edge = 0; tx_edge < 3 * PATTERN_TX_EDGES; tx_edge++) begin
+        offset = 12 * access_edge - 5 * tx_edge;
+        if (offset >= first_offset && offset <= last_offset && !used.exists(offset)) begin
+          used[offset] = 1;
+          offsets.push_back(offset - first_offset);
+        end
+      end
+    end
+    // Sorted from zero, since the sort takes the values as unsigned
+    offsets.sort();
+    access_edges.delete();
+    tx_edges.delete();
+    foreach (offsets[index]) begin
+      offsets[index] += first_offset;
+      for (int tx_edge = 0; tx_edge < 3 * PATTERN_TX_EDGES; tx_edge++) begin
+        if ((offsets[index] + 5 * tx_edge) % 12 == 0 && offsets[index] + 5 * tx_edge >= 0) begin
+          access_edges.push_back((offsets[index] + 5 * tx_edge) / 12);
+          tx_edges.push_back(tx_edge);
+          break;
+        end
+      end
+    end
+  endtask
+
+  task automatic swap_trial(int point, string what, output int first_new);
+    logic [31:0] value;
+    bit          error_seen;
+    int          waits;
+    bit          aborted;
+    int          old_units;
+    int          new_units;
+    int          strobe_edge;
+    int          access_edge;
+    old_units   = entry_units(plan_mem[active_page][0]);
+    new_units   = entry_units(plan_mem[1 - active_page][0]);
+    strobe_edge = swap_strobe_edge[point];
+    access_edge = swap_access_edge[point];
+
+    // Dwells that hold a pilot block go out first.
+    while (pilots_in(grid_unit, old_units) != 0) begin
+      release_plain_dwell();
+      grid_unit += old_units;
+    end
+    plain_dwells.delete();
+    plain_beats = 0;
+    wait_pattern_start();
+    fork
+      begin
+        repeat (strobe_edge) @(posedge clk_tx);
+        #SKEW;
+        hop_strobe = 1'b1;
+        @(posedge clk_tx);
+        #SKEW;
+        hop_strobe = 1'b0;
+      end
+      begin
+        repeat (access_edge + 1) @(posedge hclk);
+        #SKEW;
+        ahb_request(1'b1, ADDR_CTRL, 3'b010, 32'h3, 1'b1, value, error_seen, waits, aborted);
+        if (error_seen || aborted) begin
+          fail($sformatf("%s: swap request against the fetch got ERROR", what));
+        end
+      end
+    join
+    while (plain_beats == 0) begin
+      @(posedge clk_tx);
+    end
+    for (int dwell = 1; dwell < 6; dwell++) begin
+      release_plain_dwell();
+    end
+
+    // Dwells 0 to 4 are listed; dwell 5 is the last one released.
+    first_new = -1;
+    foreach (plain_dwells[index]) begin
+      if (first_new < 0 && long_dwell(plain_dwells[index]) == (new_units > old_units)) begin
+        first_new = index;
+      end
+    end
+    if (first_new < 0) begin
+      first_new = 5;
+    end
+    for (int index = 0; index < plain_dwells.size(); index++) begin
+      if (long_dwell(plain_dwells[index]) != ((index >= first_new) == (new_units > old_units))) begin
+        fail($sformatf("%s: dwell lengths %p after a swap against the fetch", what, plain_dwells));
+        break;
+      end
+    end
+    for (int dwell = 0; dwell < 6; dwell++) begin
+      grid_unit += (dwell >= first_new) ? new_units : old_units;
+    end
+    reg_expect(ADDR_STATUS, 32'h2, 32'h0, {what, ": SWAP_PENDING after a swap against the fetch"});
+    active_page = 1 - active_page;
+  endtask
+
+  task automatic sweep_swap_against_fetch(string what);
+    int low [2];
+    int high [2];
+    int stage [2];
+    int point;
+    int first_new;
+    int kind;
+    build_grid(0, 320, swap_access_edge, swap_strobe_edge);
+    wait_between_dwells();
+    grid_unit = int'(chk.unit);
+    east_monitor_on = 1'b0;
+    for (kind = 0; kind < 2; kind++) begin
+      low[kind]   = 0;
+      high[kind]  = swap_access_edge.size() - 1;
+      stage[kind] = 0;
+    end
+
+    // Each trial swaps the pages, so the two searches take turns.
+    for (int trial = 0; trial < 40 && (stage[0] < 3 || stage[1] < 3); trial++) begin
+      kind = (entry_units(plan_mem[active_page][0]) == SHORT_UNITS) ? 0 : 1;
+      case (stage[kind])
+        0:       point = low[kind];
+        1:       point = high[kind];
+        2:       point = (low[kind] + high[kind]) / 2;
+        default: point = high[kind];
+      endcase
+      swap_trial(point, what, first_new);
+      if (first_new != 2 && first_new != 3) begin
+        fail($sformatf("%s: a swap request %0d/3 ns after the strobe took effect at dwell %0d", what,
+                       12 * swap_access_edge[point] - 5 * swap_strobe_edge[point], first_new));
+        stage[kind] = 3;
+      end else begin
+        case (stage[kind])
+          0: begin
+            stage[kind] = (first_new == 2) ? 1 : 3;
+            if (first_new != 2) begin
+              fail($sformatf("%s: a swap request with the strobe waited for a second fetch", what));
+            end
+          end
+          1: begin
+            stage[kind] = (first_new == 3) ? 2 : 3;
+            if (first_new != 3) begin
+              fail($sformatf("%s: a swap request %0d/3 ns after the strobe was taken by the first fetch", what,
+                             12 * swap_access_edge[point] - 5 * swap_strobe_edge[point]));
+            end
+          end
+          2: begin
+            if (first_new == 2) begin
+              low[kind] = point;
+            end else begin
+              high[kind] = point;
+            end
+            if (high[kind] - low[kind] <= 1) begin
+              stage[kind] = 3;
+            end
+          end
+          default: begin
+            if (first_new != 3) begin
+              fail($sformatf("%s: a swap request at the found offset was taken by the first fetch", what));
+            end
+          end
+        endcase
+      end
+    end
+    fetch_meet_point = high[0];
+    for (kind = 0; kind < 2; kind++) begin
+      info($sformatf("%s: with a %0d-unit dwell active the fetch meets a swap request %0d/3 ns after the strobe",
+                     what, kind == 0 ? SHORT_UNITS : LONG_UNITS,
+                     12 * swap_access_edge[high[kind]] - 5 * swap_strobe_edge[high[kind]]));
+      if (stage[kind] != 3 || high[kind] - low[kind] != 1) begin
+        fail($sformatf("%s: the swap search with %0d units did not close (%0d to %0d)", what,
+                       kind == 0 ? SHORT_UNITS : LONG_UNITS, low[kind], high[kind]));
+      end
+    end
+
+    // The checker takes up again from a restart.
+    chk.begin_restart();
+    rst_tx_n = 1'b0;
+    #40.0;
+    rst_tx_n = 1'b1;
+    #300.0;
+    east_monitor_on = 1'b1;
+    restart_host(0, 32'h1F);
+    plan_check(1'b0, 0, 1, {what, ": active page after the swap sweep"});
+    plan_check(1'b1, 0, 1, {what, ": shadow page after the swap sweep"});
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Counter reads while the counter counts
+  // --------------------------------------------------------------------------
+  // A read returns the count before or after an event of the same cycle,
+  // so successive reads never fall and never pass the final count.
+
+  bit poll_on    = 1'b0;
+  int poll_reads = 0;
+
+  task automatic poll_counter(logic [15:0] address, int limit, string what);
+    logic [31:0] value;
+    logic [15:0] last;
+    last = '0;
+    while (poll_on) begin
+      reg_read(address, value);
+      if (value[15:0] < last || int'(value[15:0]) > limit) begin
+        fail($sformatf("%s: counter 0x%04h reads %0d after %0d, at most %0d expected", what, address, value[15:0],
+                       last, limit));
+      end
+      last = value[15:0];
+      poll_reads++;
+      #50.0;
+    end
+  endtask
+
+  // A frame with an invalid MODCOD and one beat is dropped a fixed time
+  // after it is queued, while the port waits. A read of DROP_COUNT is swept
+  // across the drop on the grid of the swap search, and the search ends at
+  // two neighbouring offsets whose reads reach the core in neighbouring
+  // cycles, one of them the cycle of the drop. That read returns the count
+  // before the drop.
+
+  int count_access_edge [$];
+  int count_queue_edge [$];
+
+  task automatic count_trial(int point, string what, output bit counted);
+    logic [31:0] count_before;
+    logic [31:0] value;
+    logic [31:0] count_after;
+    bit          error_seen;
+    int          waits;
+    bit          aborted;
+    reg_read(ADDR_DROP_COUNT, count_before);
+    wait_between_dwells();
+    while (pilots_in(chk.unit, SHORT_UNITS) != 0) begin
+      @(posedge clk_tx);
+      send_strobe(STROBE_START, 1);
+      wait_dwells(chk.dwells_done + 1, 2000.0, {what, ": dwell count_before the count sweep"});
+      wait_between_dwells();
+    end
+    wait_pattern_start();
+    fork
+      begin
+        repeat (count_queue_edge[point]) @(posedge clk_tx);
+        queue_frame(make_descriptor(5'd31, 1'b1, 1'b0, 8'd33, 8'd0), L, -1, 0.0);
+      end
+      begin
+        repeat (count_access_edge[point] + 2) @(posedge hclk);
+        #SKEW;
+        ahb_request(1'b0, ADDR_DROP_COUNT, 3'b010, 32'h0, 1'b1, value, error_seen, waits, aborted);
+        if (error_seen || aborted) begin
+          fail($sformatf("%s: DROP_COUNT read against a drop got ERROR", what));
+        end
+      end
+    join
+    @(posedge clk_tx);
+    send_strobe(STROBE_START, 1);
+    wait_dwells(chk.dwells_done + 1, 5000.0, {what, ": dwell of the count sweep"});
+    reg_read(ADDR_DROP_COUNT, count_after);
+    if (count_after[15:0] != count_before[15:0] + 16'd1 || (value[15:0] != count_before[15:0] && value[15:0] != count_after[15:0])) begin
+      fail($sformatf("%s: DROP_COUNT read %0d against a drop from %0d to %0d", what, value[15:0], count_before[15:0],
+                     count_after[15:0]));
+    end
+    counted = value[15:0] == count_after[15:0];
+  endtask
+
+  task automatic search_count_against_drop(string what);
+    int  low;
+    int  high;
+    int  point;
+    bit  counted;
+    build_grid(-150, 0, count_access_edge, count_queue_edge);
+    low  = 0;
+    high = count_access_edge.size() - 1;
+    count_trial(low, what, counted);
+    if (counted) begin
+      fail($sformatf("%s: a read with the frame already counted its drop", what));
+      return;
+    end
+    count_trial(high, what, counted);
+    if (!counted) begin
+      fail($sformatf("%s: a read %0d/3 ns after the frame did not count its drop", what,
+                     12 * count_access_edge[high] - 5 * count_queue_edge[high]));
+      return;
+    end
+    while (high - low > 1) begin
+      point = (low + high) / 2;
+      count_trial(point, what, counted);
+      if (counted) begin
+        high = point;
+      end else begin
+        low = point;
+      end
+    end
+    info($sformatf("%s: a DROP_COUNT read %0d/3 ns after the frame is queued meets the drop and returns the count before it",
+                   what, 12 * count_access_edge[low] - 5 * count_queue_edge[low]));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // A drop and a new descriptor in one cycle
+  // --------------------------------------------------------------------------
+  // A frame with an invalid MODCOD and one beat is dropped at the next field
+  // decision after its beat. The next descriptor follows 0 to 47 cycles
+  // after that beat, so the sweep brings a descriptor into the cycle of the
+  // drop before it. Two valid frames then show that frames and descriptors
+  // are still paired.
+
+  task automatic sweep_drop_against_descriptor(string what);
+    logic [31:0] value;
+    int          seq_value;
+    int          taken;
+    longint      accepted;
+    longint      dropped_before;
+    longint      sent_before;
+    logic [7:0]  beam;
+    dropped_before = chk.frames_dropped;
+    sent_before    = chk.frames_sent;
+    strobe_auto = 1'b1;
+    poll_on = 1'b1;
+    fork
+      poll_counter(ADDR_DROP_COUNT, int'(dropped_before) + 48, what);
+    join_none
+    for (int gap = 0; gap < 48; gap++) begin
+      taken    = descriptors_taken;
+      accepted = beats_accepted;
+      queue_frame(make_descriptor(5'd0, 1'b1, 1'b0, 8'd20, 8'd0), L, -1, 0.0);
+      while (beats_accepted == accepted) begin
+        @(posedge clk_core);
+      end
+      repeat (gap) @(posedge clk_core);
+    end
+    poll_on = 1'b0;
+
+    // The new page alternates beams 20 and 21 from dwell 8.
+    reg_read(ADDR_DWELL_SEQ, value);
+    seq_value = int'(value[7:0]) + 3;
+    for (int frame = 0; frame < 2; frame++) begin
+      beam = 8'(20 + (seq_value + frame - 8) % 2);
+      queue_frame(make_descriptor(5'd25, 1'b1, 1'b0, beam, 8'(seq_value + frame)), 3240, -1, 0.0);
+    end
+    while (chk.frames_sent < sent_before + 2) begin
+      if ($realtime > deadline - 2000.0) begin
+        fail($sformatf("%s: the frames after the drop sweep were not sent", what));
+        return;
+      end
+      #100.0;
+    end
+    wait_dwells(chk.dwells_done + 1, 20000.0, {what, ": after the drop sweep"});
+    if (chk.frames_dropped != dropped_before + 48) begin
+      fail($sformatf("%s: %0d frames dropped in the sweep, 48 expected", what, chk.frames_dropped - dropped_before));
+    end
+    reg_expect(ADDR_DROP_COUNT, 32'hFFFF, 32'(dropped_before + 48), {what, ": DROP_COUNT after the drop sweep"});
+    info($sformatf("%s: %0d counter reads during the drops", what, poll_reads));
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Resets against the crossings of a dwell start
+  // --------------------------------------------------------------------------
+  // A strobe starts a dwell and an early strobe follows it, so the output
+  // FIFO pointers, the start of the dwell and the EARLY toggle are crossing
+  // when the reset falls, at each clk_tx edge of that sequence. After an
+  // output reset only RESTART, and EARLY if its toggle was seen first, may
+  // be set, and the counters stay. After a core reset nothing of the old
+  // crossings may show.
+
+  task automatic sweep_reset_against_crossings(string what);
+    logic [31:0] value;
+    logic [31:0] under_before;
+    bit          core;
+    traffic_on  = 1'b0;
+    strobe_auto = 1'b1;
+    for (int step = 0; step < 400 && (chk.pending_frames() != 0 || data_jobs.size() != 0); step++) begin
+      #100.0;
+    end
+    if (chk.pending_frames() != 0) begin
+      fail($sformatf("%s: %0d frames still queued before the reset sweep", what, chk.pending_frames()));
+    end
+    for (int trial = 0; trial < 16; trial++) begin
+      core = trial >= 12;
+      wait_between_dwells();
+      clear_irq(32'h1F);
+      reg_read(ADDR_UNDER_COUNT, under_before);
+      wait_pattern_start();
+      fork
+        begin
+          send_strobe(STROBE_START, 1);
+          repeat (6) @(posedge clk_tx);
+          send_strobe(STROBE_IGNORE, 1);
+        end
+        begin
+          repeat (core ? trial - 4 : trial) @(posedge clk_tx);
+          chk.begin_restart();
+          #SKEW;
+          if (core) begin
+            rst_core_n = 1'b0;
+          end else begin
+            rst_tx_n = 1'b0;
+          end
+          #40.0;
+          rst_core_n = 1'b1;
+          rst_tx_n   = 1'b1;
+        end
+      join
+      #300.0;
+      if (core) begin
+        wait_core_out_of_reset(what);
+        reg_expect(ADDR_IRQ_STATUS, 32'h1F, 32'h04, {what, ": IRQ_STATUS after a core reset against the crossings"});
+        reg_expect(ADDR_UNDER_COUNT, 32'hFFFF, 32'h0, {what, ": UNDER_COUNT after a core reset"});
+        chk.flush_input();
+        line_tracker_reset();
+        active_page = 0;
+      end else begin
+        reg_read(ADDR_IRQ_STATUS, value);
+        if ((value[4:0] & 5'b01111) != 5'b00100) begin
+          fail($sformatf("%s: IRQ_STATUS 0x%02h after an output reset at edge %0d", what, value, trial));
+        end
+        reg_expect(ADDR_UNDER_COUNT, 32'hFFFF, under_before, {what, ": UNDER_COUNT after an output reset"});
+      end
+      restart_host(0, 32'h1F);
+    end
+  endtask
+
+  // An output reset falls at clk_tx edges before and during an ENABLE write,
+  // with the output disarmed. ENABLE reads 1 only if the write reached the
+  // core after the reset had ended there, and then the output arms and
+  // dwell 0 follows the first strobe.
+  task automatic sweep_reset_against_enable(string what);
+    logic [31:0] value;
+    bit          error_seen;
+    int          waits;
+    bit          aborted;
+    int          enabled;
+    enabled = 0;
+    for (int trial = 0; trial < 12; trial++) begin
+      wait_between_dwells();
+      chk.begin_restart();
+      rst_tx_n = 1'b0;
+      #40.0;
+      rst_tx_n = 1'b1;
+      #300.0;
+      clear_irq(32'h1F);
+      chk.start_epoch(plan_mem[active_page], sf_config, 0);
+      expect_quiet  = 1'b0;
+      start_pending = 1'b0;
+      idle_cycles   = 0;
+      wait_pattern_start();
+      fork
+        begin
+          repeat (8) @(posedge hclk);
+          #SKEW;
+          ahb_request(1'b1, ADDR_CTRL, 3'b010, 32'h1, 1'b1, value, error_seen, waits, aborted);
+          if (error_seen || aborted) begin
+            fail($sformatf("%s: ENABLE write against an output reset got ERROR", what));
+          end
+        end
+        begin
+          repeat (3 * trial) @(posedge clk_tx);
+          #SKEW;
+          rst_tx_n = 1'b0;
+          #40.0;
+          rst_tx_n = 1'b1;
+        end
+      join
+      #300.0;
+      reg_read(ADDR_CTRL, value);
+      if (value[CTRL_ENABLE]) begin
+        enabled++;
+        reg_expect(ADDR_STATUS, 32'hF, 32'h9, {what, ": STATUS with ENABLE written after an output reset"});
+        strobe_auto = 1'b1;
+        wait_dwells(chk.dwells_done + 1, 5000.0, {what, ": dwell 0 after ENABLE against an output reset"});
+        strobe_auto = 1'b0;
+      end else begin
+        restart_host(0, 32'h1F);
+      end
+    end
+    info($sformatf("%s: ENABLE against an output reset took effect %0d times of 12", what, enabled));
+    if (enabled == 0 || enabled == 12) begin
+      fail($sformatf("%s: the sweep did not cross the end of the output reset", what));
+    end
   endtask
 
   // ==========================================================================
