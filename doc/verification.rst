@@ -35,7 +35,7 @@ a chosen offset, trial after trial.
 ======
 
 The twelve runs are listed below. All of them end with ``BENCH PASS`` on the
-five-lane RTL, and together they take 5.9 s of simulation.
+five-lane RTL, and together they take 6.5 s of simulation.
 
 ===========  ===================================================================================
 Run          Covers
@@ -55,7 +55,8 @@ oddlen       dwells of odd length, with every ``tx_keep`` pattern and pilot bloc
 pause        short QPSK and 16APSK frames back to back, input pauses of 2,600 ns and 4,000 ns,
              wholly buffered frames packed at one beat per clk_core cycle
 buffer       a full buffer that stalls the beat needing a fifth line, a dropped long frame's
-             lines, invalid frames taking no lines, each IRQ bit and mask
+             lines, invalid frames taking no lines, each IRQ bit and mask, a long head
+             frame with all 512 lines committed behind a dropped frame
 queue        a full descriptor queue, then 192 frames through every entry, DROP_COUNT read
              while it counts
 wrap         a plan of 256 entries and dwell numbers past 255
@@ -151,30 +152,86 @@ tx_beats_per_cycle                 1.0         1.0
 hop_latency_cycles, worst          3           at most 8
 line coverage                      97.7%       at least 90%
 branch coverage                    96.8%       at least 90%
-mutants caught, all                29 of 30    at least 26 of 30
+mutants caught, all                30 of 30    at least 26 of 30
 mutants caught, control            18 of 20    at least 14 of 20
 =================================  ==========  ===================
 
 4 Surviving mutants
 ===================
 
-Three mutants survive. Each was traced to its effect.
+Two mutants survive the function sign-off, and no input that the
+Specification allows makes either of them visible. They are listed below,
+and the argument for each follows.
 
-======  ============================================  ===========================================================
-Mutant  Change                                        Why no port changes
-======  ============================================  ===========================================================
-10      prefetch ``held`` bit 7 stuck at 1 in the     it changes ``buffer_full`` only when all 512 lines hold
-        upper bound of ``buffer_full``                committed data; a long frame at the head of the queue
-                                                      stops at 511 committed lines, since 8,192 is not a
-                                                      multiple of 5, and a run of short QPSK and long 32APSK
-                                                      frames back to back did not reach the state
-94      packer ``current_valid_q`` never cleared      it matters only if a field ends while the next is not
-                                                      ready; the next field is not ready for one cycle after
-                                                      each load, and every field lasts at least seven beats
-99      AHB ``page_request`` ignores the core reset   the plan port is held in the same core reset, and with a
-                                                      reset of the specified 40 ns the request falls long before
-                                                      the reset ends
-======  ============================================  ===========================================================
+======  ===============================================  ===========================================
+Mutant  Change                                           Why no port changes
+======  ===============================================  ===========================================
+94      packer ``current_valid_q`` not cleared when a    the branch is unreachable: the next dwell is
+        field ends with no next field loaded             always presented before the current one ends
+99      AHB ``page_request`` without the core reset      the request changes only while the plan
+                                                         port is held in the same reset
+======  ===============================================  ===========================================
+
+4.1 Packer field end with no next field
+---------------------------------------
+
+The packer takes its next field in the last beat of the current one. Only a
+field that closes a dwell may end while the next field is not valid, so the
+mutant acts only in the last beat of a dwell with the scheduler's next field
+invalid. The next field is invalid in two cases. It is cleared for one cycle
+after each load, and every field lasts at least 7 beats. It is also invalid
+while the next dwell has not been presented. The plan fetches that dwell when
+the first beat of the current dwell leaves the packer, with the fetch ahead
+of host accesses at the plan port, and presents it about 30 clk_core cycles
+later (the entry read, the 19 steps of the code jump and the scrambler
+queue). A dwell lasts at least 4 units, that is 72 beats, so the next dwell is
+presented before the current one can end, whatever the stalls and whatever
+the clk_core frequency. Clearing ENABLE does not stop a running packer, and a
+restart clears the field and the fetch together. The branch is therefore never
+taken, which is also why the coverage lists it as not reached.
+
+4.2 Plan request through a core reset
+-------------------------------------
+
+With the mutant, ``page_request`` follows its next-state logic during a core
+reset. The handshake state is still reset to idle, so the request rises only
+if the AHB request, synchronized into clk_core, is high. The plan port is
+reset by the same core reset and ignores the request, so the mutant shows
+only if the AHB request is still high in the last clk_core cycle of the
+reset. With the clocks and reset lengths of the Specification, section 8.1,
+it is not. The timing is below, from the fall of ``rst_core_n``.
+
+=============================================================  ============
+Event                                                          Latest
+=============================================================  ============
+the hclk side sees the core reset, 3 hclk edges                12 ns
+the transfer drops its request, or raises none, 1 hclk edge    16 ns
+the request is low in clk_core, 3 clk_core edges               19 ns
+the core reset ends, 40 ns and 2 clk_core edges at the least   41 ns
+=============================================================  ============
+
+When ``rst_core_n`` rises, clk_core leaves the reset within 3 ns and the
+hclk side no sooner than 4 ns, so no new request can rise before
+``page_request`` is out of reset in both versions. The mutant would show
+only with a core reset shorter than about 20 ns, or with hclk stopped or
+slower than about 100 MHz during the reset, and the Specification allows
+neither.
+
+4.3 Prefetch full-buffer bound
+------------------------------
+
+Mutant 10, bit 7 of the prefetch ``held`` count stuck at 1 in the upper bound
+of ``buffer_full``, is caught by the buffer run. It changes the flag only when
+all 512 lines hold committed data. A long frame alone stops at 511 lines, since 8,192 is not a multiple of
+5, so the buffer run holds other lines behind a sent frame. A long frame fills
+dwell 0 of a new plan, and a short QPSK frame of 507 lines waits behind it for
+want of room. It is dropped once the next field opens dwell 1 but keeps its
+lines until the long frame has left the packer. The long frame of dwell 1
+then fills the last 5 lines with 80 symbols, and all 512 lines are committed
+when its decision freezes. The run requires that frame at the first unit of
+its 145-unit dwell, with no dummy frame in either dwell and one more drop in
+DROP_COUNT. The mutant sends a dummy frame there instead, and the frame is
+then dropped because it no longer fits.
 
 5 Not covered
 =============

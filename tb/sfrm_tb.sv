@@ -2361,6 +2361,65 @@ module sfrm_tb;
       fail("ahb_irq high with IRQ_ENABLE 0");
     end
     check_irq_bits("buffer");
+
+    check_full_buffer_head("buffer");
+  endtask
+
+  // Frame 9 fills dwell 0 of a new plan and goes from a full buffer. Frame
+  // 10, a short QPSK frame of 507 lines, waits behind it for want of room and
+  // is dropped once the next field opens dwell 1, but its lines stay held
+  // until frame 9 has left the packer. Long frame 11 of dwell 1 then fills
+  // the other 5 lines exactly, so all 512 lines are committed when the
+  // decision for the first unit of dwell 1 freezes, and frame 11 must go
+  // there and fill the dwell.
+  task automatic check_full_buffer_head(string what);
+    plan_page_t  page;
+    logic [31:0] frames [3];
+    logic [31:0] drops_before;
+    int          first;
+    int          sent_before;
+    int          dropped_before;
+    int          dwell_index;
+    longint      dwells_before;
+    page    = empty_page();
+    page[0] = make_entry(8'd40, 18'd4000, 16'd153, 1'b0);
+    page[1] = make_entry(8'd41, 18'd4100, 16'd145, 1'b1);
+    load_plan(page, 2);
+    reg_read(ADDR_DROP_COUNT, drops_before);
+
+    frames[0] = make_descriptor(5'd26, 1'b0, 1'b0, 8'd40, 8'd0);
+    frames[1] = make_descriptor(5'd3, 1'b1, 1'b1, 8'd40, 8'd0);
+    frames[2] = make_descriptor(5'd25, 1'b0, 1'b1, 8'd41, 8'd1);
+    if ((BUFFER_LINES - frame_lines(frames[1])) * LINE_SYMBOLS % L != 0 || frame_symbols(frames[2]) <= 8192) begin
+      fail($sformatf("%s: frame 11 cannot fill the buffer exactly behind frame 10", what));
+    end
+    first          = frames_generated;
+    sent_before    = chk.sent_numbers.size();
+    dropped_before = chk.dropped_numbers.size();
+    dwell_index    = chk.dummies_per_dwell.size();
+    dwells_before  = chk.dwells_done;
+    for (int index = 0; index < 3; index++) begin
+      queue_frame(frames[index], frame_symbols(frames[index]), -1, 0.0);
+    end
+    enable_output(0);
+    start_strobes();
+    wait_dwells(dwells_before + 2, 40000.0, {what, ", full buffer"});
+    strobe_auto = 1'b0;
+    #300.0;
+
+    if (chk.sent_numbers.size() != sent_before + 2 || chk.dropped_numbers.size() != dropped_before + 1 ||
+        chk.sent_numbers[sent_before] != first || chk.sent_numbers[sent_before + 1] != first + 2 ||
+        chk.dropped_numbers[dropped_before] != first + 1) begin
+      fail($sformatf("%s: frames sent %p and dropped %p; %0d and %0d sent, %0d dropped expected", what,
+                     chk.sent_numbers[sent_before:$], chk.dropped_numbers[dropped_before:$], first, first + 2,
+                     first + 1));
+    end
+    if (chk.dummies_per_dwell.size() < dwell_index + 2 || chk.dummies_per_dwell[dwell_index] != 0 ||
+        chk.dummies_per_dwell[dwell_index + 1] != 0) begin
+      fail($sformatf("%s: dummy frames per dwell %p, none expected in the two dwells with every line committed",
+                     what, chk.dummies_per_dwell[dwell_index:$]));
+    end
+    reg_expect(ADDR_DROP_COUNT, 32'hFFFF, drops_before + 1, {what, ": DROP_COUNT after the full-buffer dwells"});
   endtask
 
   // ==========================================================================
