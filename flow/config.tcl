@@ -281,12 +281,17 @@ set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t
 # ECO
 # ----------------------------------------------------------------------------
 
-# Repair on the extracted routes, margins in ps. The hold margin covers the
-# few ps by which sign-off's extraction and derates differ from the flow's.
-set eco_setup_margin  0
-set eco_hold_margin   5
+# Repair on the extracted routes, which sign-off extracts alike, so the
+# margins of the repair above are what sign-off keeps. Hold is repaired a
+# further 1 ps, since the new buffers' routes and the rerouted tree roots
+# take a few tenths of a ps back from their estimates.
+set eco_hold_guard    1
 set eco_buffer_percent 5
 set eco_padding       1
+
+# Routing attempts, each with the nets whose pins lacked an access point in
+# the one before
+set eco_route_attempts 4
 
 # ----------------------------------------------------------------------------
 # Finishing

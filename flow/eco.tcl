@@ -7,6 +7,91 @@ source flow/lib/report.tcl
 source flow/lib/common.tcl
 source flow/lib/timing.tcl
 
+# ----------------------------------------------------------------------------
+# Routing session
+# ----------------------------------------------------------------------------
+
+# The repair is routed in a session of its own, which reads the repaired
+# database and writes the stage's. A router stopped by an error keeps that
+# attempt's markers in memory and reports them again after any reroute, so
+# every attempt starts a new session.
+proc route_repair {} {
+  global build_dir report_dir route_threads route_end_iteration fill_cells
+  global route_min_layer route_max_layer route_clock_min route_clock_max
+  load_libraries
+  read_db $build_dir/eco_repaired.odb
+  set_thread_count $route_threads
+  set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_min-$route_clock_max
+  set block [ord::get_db_block]
+
+  set figures [dict create]
+  set handle [open $report_dir/figures_eco.txt]
+  foreach line [split [string trim [read $handle]] "\n"] {
+    if {[regexp {^([^=]+)=(.*)$} $line -> key value]} {
+      dict set figures $key $value
+    }
+  }
+  close $handle
+
+  set violations 0
+  if {[dict get $figures eco_nets_rerouted] > 0} {
+    set arguments [list -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_end_iteration \
+                     -drc_report_iter_step 10 -verbose 1]
+
+    # When its search and repair rips up a net that the repair left alone,
+    # the router can stop on one of its pins for want of an access point
+    # (DRT-1231), where the wire read back reaches the pin away from the
+    # point that pin access chose. Those nets lose their wires too, and
+    # the next attempt routes them.
+    utl::teeStringBegin
+    set failed [catch {detailed_route {*}$arguments} message]
+    set output [utl::teeStringEnd]
+    if {$failed} {
+      set pins [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $output]
+      if {[llength $pins] == 0} {
+        error $message
+      }
+      foreach {match pin} $pins {
+        set slash [string last / $pin]
+        set inst [$block findInst [string range $pin 0 $slash-1]]
+        set net [[$inst findITerm [string range $pin $slash+1 end]] getNet]
+        if {[$net getWire] ne "NULL"} {
+          odb::dbWire_destroy [$net getWire]
+          dict incr figures eco_nets_rerouted
+        }
+        puts "eco: $pin has no access point, so [$net getName] is routed again"
+      }
+      record_figures eco $figures
+      write_db $build_dir/eco_repaired.odb
+      exit 3
+    }
+    set handle [open $report_dir/eco_drc.rpt]
+    set violations [regexp -all -line {^\s*violation type:} [read $handle]]
+    close $handle
+  }
+  filler_placement $fill_cells
+  connect_supplies
+  check_placement -verbose -report_file_name $report_dir/eco_check_placement.rpt
+
+  dict set figures drc_count $violations
+  record_figures eco $figures
+  foreach {key value} $figures {
+    puts [format "eco: %-28s %s" $key $value]
+  }
+  write_stage eco
+  if {$violations > 0} {
+    error "$violations routing violations remain after the repair"
+  }
+}
+
+if {[info exists ::env(FLOW_ECO_ROUTE)]} {
+  route_repair
+  exit
+}
+
+# ----------------------------------------------------------------------------
+# Routed database
+# ----------------------------------------------------------------------------
 load_corners
 read_db $build_dir/route.odb
 set ::clock_tree_built 1
@@ -15,6 +100,9 @@ set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set_thread_count $route_threads
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_min-$route_clock_max
+foreach {layer adjustment} $route_adjustments {
+  set_global_routing_layer_adjustment $layer $adjustment
+}
 
 set block [ord::get_db_block]
 
@@ -51,8 +139,9 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 repair_design
-repair_timing -setup -setup_margin $eco_setup_margin -max_buffer_percent $eco_buffer_percent
-repair_timing -hold -hold_margin $eco_hold_margin -max_buffer_percent $eco_buffer_percent \
+repair_timing -setup -setup_margin $repair_setup_margin -max_buffer_percent $eco_buffer_percent
+repair_timing -hold -hold_margin [expr {$repair_hold_margin + $eco_hold_guard}] \
+  -max_buffer_percent $eco_buffer_percent \
   -max_utilization $repair_max_utilization
 
 # New cells keep a site clear on each side, so that they leave their
@@ -98,6 +187,20 @@ foreach inst [$block getInsts] {
     }
   }
 }
+
+# The router tapers a net under a non-default rule to the default width and
+# spacing at its pins, but the database keeps no mark of the taper. Read
+# back, those pin connections count as full-rule wires and break the
+# rule's doubled spacing to the rails and their neighbours on M1 and M2.
+# Such nets are therefore routed again with the repair, and the router
+# tapers them afresh.
+if {[dict size $touched] > 0} {
+  foreach net [$block getNets] {
+    if {[$net getNonDefaultRule] ne "NULL" && [$net getWire] ne "NULL"} {
+      dict set touched [$net getName] $net
+    }
+  }
+}
 dict for {name net} $touched {
   set wire [$net getWire]
   if {$wire ne "NULL"} {
@@ -112,56 +215,20 @@ dict set figures eco_nets_rerouted [dict size $touched]
 # Routing of the changed nets
 # ----------------------------------------------------------------------------
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt
-
-# Read back from the database, the tree's non-default rule makes the router
-# report the root nets' own wires, which the route stage left clean under
-# that rule, as too close to the rails (19 spacing markers). Those wires
-# already keep the wider spacing, so the rule is taken off for the repair.
-foreach net [$block getNets] {
-  if {[$net getNonDefaultRule] ne "NULL"} {
-    $net setNonDefaultRule NULL
-  }
-}
-if {$changed > 0} {
-  set route_arguments [list -output_drc $report_dir/eco_drc.rpt -droute_end_iter $route_end_iteration \
-                         -drc_report_iter_step 10 -verbose 1]
-
-  # A new cell can still leave an untouched neighbour's pin without an
-  # access point (DRT-1231). Every signal net is then routed again from its
-  # guides, which takes about as long as the route stage.
-  if {[catch {detailed_route {*}$route_arguments} message]} {
-    puts "eco: detailed routing stopped ($message), so every signal net is routed again"
-    foreach net [$block getNets] {
-      if {![$net isSpecial] && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    detailed_route {*}$route_arguments
-    dict set figures eco_nets_rerouted all
-  }
-  set handle [open $report_dir/eco_drc.rpt]
-  set violations [regexp -all -line {^\s*violation type:} [read $handle]]
-  close $handle
-} else {
-  set violations 0
-}
-filler_placement $fill_cells
-connect_supplies
-check_placement -verbose -report_file_name $report_dir/eco_check_placement.rpt
-
-# ----------------------------------------------------------------------------
-# Reports
-# ----------------------------------------------------------------------------
-estimate_parasitics -global_routing
 set figures [dict merge [cell_figures] $figures]
 dict set figures util_pct [utilization_percent]
-dict set figures drc_count $violations
 record_figures eco $figures
-foreach {key value} $figures {
-  puts [format "eco: %-28s %s" $key $value]
-}
+write_db $build_dir/eco_repaired.odb
 
-write_stage eco
-if {$violations > 0} {
-  error "$violations routing violations remain after the repair"
+set ::env(FLOW_ECO_ROUTE) 1
+for {set attempt 1} {1} {incr attempt} {
+  puts "eco: routing attempt $attempt"
+  if {![catch {exec openroad -exit -no_init -no_splash flow/eco.tcl >@ stdout 2>@ stderr} message options]} {
+    break
+  }
+  set code [dict get $options -errorcode]
+  if {[lindex $code 0] ne "CHILDSTATUS" || [lindex $code 2] != 3 || $attempt >= $eco_route_attempts} {
+    error "routing of the repair failed in attempt $attempt: $message"
+  }
 }
+file delete $build_dir/eco_repaired.odb
