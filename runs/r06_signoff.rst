@@ -145,6 +145,15 @@ clean. The eco stage now takes the rule off the nets before it routes, since
 their wires already keep the wider spacing. The third attempt routed the
 54 nets of the repair with no marker in 12 minutes.
 
+Correction, from a later diagnosis on this run's routed database: the 19
+markers lie on the pin connections of the six root nets, which the router
+tapers to the default width and spacing but the database stores without a
+mark of the taper. Read back in a new session, those connections are held
+to the doubled spacing of the rule. DRT-1231 arose in the router's rip-up
+around these markers, not from the hold buffers, and the fallback reported
+the markers that the stopped attempt still held in memory. The eco stage that
+followed r07 routes the ruled nets again with the repair, under the rule.
+
 4 What failed or went unchecked
 ===============================
 
