@@ -3215,6 +3215,12 @@ module sfrm_tb;
     if (entry_units(plan_mem[active_page][0]) != SHORT_UNITS) begin
       swap_while_waiting(what);
     end
+
+    // Plan contents are undefined after power-up, and the sweep writes
+    // single bytes and halves, so its entries start from known values.
+    for (int entry = 100; entry < 150; entry++) begin
+      plan_write_entry(entry, '0);
+    end
     trial = 0;
     for (int point = first_point; point <= last_point; point++) begin
       for (int access = 0; access < 2; access++) begin
