@@ -299,9 +299,9 @@ check. A failing run stays in the table as failing.
      - serious
      - The held and the advanced windows are both computed from registers
        and chosen by duplicated stall registers at a final 2:1 level.
-     - placed timing at SS at the first five-lane placement, and sign-off
-       setup on the routed block
-     - open, no routed run at five lanes
+     - placed timing at SS at the first five-lane placement (the stall to
+       window path at +459 ps), and sign-off setup on the routed block
+     - passes, r07, and r08 at +15.2 ps
    * - L4
      - A 32,400-symbol QPSK frame starts from a full buffer and a 3,000 ns
        input pause begins at symbol 15,000. At 3.0 Gbaud about 8,600 symbols

@@ -9,7 +9,7 @@ sfrm Superframe Framer: Implementation Plan
 1 Design
 ========
 
-sfrm is implemented flat as one level, top module ``sfrm``, with four lanes.
+sfrm is implemented flat as one level, top module ``sfrm``, with five lanes.
 Its function and ports are those of the Specification. Symbols flow from west
 to east. The west port and the descriptor queue sit at the west pins, the
 frame buffer macros lie in two rows along the north and south edges, the
@@ -35,6 +35,33 @@ Each macro input needs about 50 ps of hold at each corner, which takes about
 five delay buffers beside the pin. The 1,616 macro inputs therefore add about
 8,000 cells in placement.
 
+1.1 Lane count and size
+-----------------------
+
+The requirements accept 3 to 6 lanes and leave the count to the first
+synthesis, which should come nearest the planned 48,000 placed cells. At four
+lanes the first complete layout (run r06) held 24,012 synthesized and 30,944
+placed cells. Five lanes is the largest count whose beat still fits the
+128-bit output FIFO entry (120 data bits, 5 keep bits and the two dwell
+markers), so the block is built with five. The cell counts of both at each
+stage are given below.
+
+==========================  ===========  ===========  ==================
+Stage                       Four lanes   Five lanes   Source
+==========================  ===========  ===========  ==================
+synthesis                   24,012       31,574       r06, r07
+placement                   24,507       32,084       r06, r07
+clock tree and hold repair  30,469       39,362       r06, r07
+routing                     30,917       40,891       r06, r08   
+final layout                30,944       41,625       r06, r08   
+==========================  ===========  ===========  ==================
+
+The planned size is therefore corrected from 48,000 to the five-lane final
+figure, about 41,600 placed cells (run r08). The design is neither padded nor
+cut to reach the earlier figure.
+Six lanes would need a 150-bit entry and is excluded, and the count of 48,000
+was an estimate made before any unit was written (section 6).
+
 2 Floorplan
 ===========
 
@@ -48,19 +75,20 @@ area, the core area is A_core = (A_cells + A_macro) / 0.53, its width is
 W = sqrt(1.5 A_core) and its height H = W / 1.5. W is rounded to the 0.054 um
 site and H to the 0.27 um row.
 
-The derivation is given below. A_cells waits on synthesis, and the figures
-that follow from it are estimates until the synthesis report gives it.
+The derivation is given below, with A_cells from the first five-lane
+synthesis (run r07). The floorplan script computes the same figures from the
+netlist that it reads.
 
 =================================  ==============================  ============
 Quantity                           Derivation                      Value
 =================================  ==============================  ============
 A_macro                            18 x 702.24 + 2 x 234.08        13,108 um2
-A_cells (estimate)                 synthesis, scan-replaced        5,500 um2
-A_core                             (A_cells + A_macro) / 0.53      35,110 um2
-W                                  sqrt(1.5 A_core), on sites      229.50 um
-H                                  W / 1.5, on rows (567)          153.09 um
+A_cells                            synthesis, scan-replaced        5,691 um2
+A_core                             (A_cells + A_macro) / 0.53      35,470 um2
+W                                  sqrt(1.5 A_core), on sites      230.69 um
+H                                  W / 1.5, on rows (568)          153.36 um
 macro share of the core            A_macro / A_core                37%
-middle band height                 H - 2 x 42.00                   69.09 um
+middle band height                 H - 2 x 42.00                   69.36 um
 =================================  ==============================  ============
 
 2.2 Macro rows and channels
@@ -92,7 +120,7 @@ buffers (2 x 74 x 5 at 0.073 um2) and their read and write registers (about
 276 at 0.365 um2) need about 155 um2 there, a density of 37% (estimate).
 
 A row is 4 x (2 x 16.72 + 14) + (16.72 + 14) = 220.48 um long, which leaves
-9 um of the estimated 229.50 um width east of HP0. The rows therefore fit at
+10 um of the 230.69 um width east of HP0. The rows therefore fit at
 53% only while A_cells is at least 0.53 x 220.48^2 / 1.5 - A_macro, about
 4,070 um2. Below that, W is set by the rows and the utilization falls below
 53%.
@@ -134,10 +162,10 @@ pin groups are given below.
 ==========  =====  ==============================================  ============
 Edge        Pins   Span                                            Pitch
 ==========  =====  ==============================================  ============
-West        135    middle band, 42 to 111 um from the south edge   about 0.5 um
-East        105    about 50 um centred on mid-height               about 0.5 um
-North       100    east half, over FB5 to FB7 and HP0              about 1.1 um
-South       20     around the centre, ``scan_clk`` at the centre   about 2 um
+West        159    middle band, 46 to 111 um from the south edge   about 0.4 um
+East        130    49 to 91 um from the south edge                 about 0.3 um
+North       100    east half, over FB5 to FB7 and HP0              about 0.6 um
+South       22     ``scan_clk`` at the centre, test pins east      about 6 um
 ==========  =====  ==============================================  ============
 
 The AHB pins are reached over the north row on M5 and M7, about 42 um of wire
@@ -325,16 +353,16 @@ gave them, from the run table.
 =============================  ============================================  ================  ========
 Figure                         Formula or source                             Estimate          Measured
 =============================  ============================================  ================  ========
-A_cells                        synthesis area + 0.0729 um2 per register      5,500 um2         4,184 um2, r02
-W x H                          section 2.1                                   229.50 x 153.09   221.62 x 146.88, r06
-cells placed                   synthesis + macro hold + scan hold + tree     43,000 to 48,000  30,944, r06
+A_cells                        synthesis area + 0.0729 um2 per register      5,500 um2         5,701 um2, r08
+W x H                          section 2.1                                   230.69 x 153.36   230.74 x 153.36, r08
+cells placed                   synthesis + macro hold + scan hold + tree     41,600 (1.1)      41,625, r08
                                + repair
-SLVT share of cells            final layout, limit 28%                       below 28%         5.3%, r06
-N_core, N_tx, N_hclk           synthesis, registers by domain                3,456, 250, 150   6,432, 466, 94, r02
-longest chain                  ceil(N_core / 6)                              576               1,072, r02
-power, workload                sustained workload on the final netlist       about 108 mW      106.9 mW, r06
+SLVT share of cells            final layout, limit 28%                       below 28%         5.0%, r08
+N_core, N_tx, N_hclk           synthesis, registers by domain                3,456, 250, 150   8,558, 564, 92, r08
+longest chain                  ceil(N_core / 6)                              576               1,427, r08
+power, workload                sustained workload on the final netlist       about 108 mW      109.0 mW, r08
 strap drop, M6 to M8           section 4.2                                   3.8 mV            not measured
-static IR drop                 sign-off IR check, limit 3%                   below 3%          1.68%, r06
-clk_core insertion             insertion script, limit 350 ps                325 ps            301 ps, r06
-skew per domain                insertion script, limit 80 ps                 below 80 ps       53.6 ps, r06
+static IR drop                 sign-off IR check, limit 3%                   below 3%          2.20%, r08
+clk_core insertion             insertion script, limit 350 ps                325 ps            314 ps, r08
+skew per domain                insertion script, limit 80 ps                 below 80 ps       73.2 ps, r08
 =============================  ============================================  ================  ========

@@ -23,6 +23,7 @@ r04    final        +30.8 ps      0              -11.7 ps    0             0    
 r05    final        +16.7 ps      0              +4.9 ps     0             0           56.2%  32,119       5,000.5 um2   r05_grid_ports_eco.rst
 r06    final        +23.0 ps      0              +5.3 ps     0             0           56.0%  30,944       4,967.1 um2   r06_signoff.rst
 r07    final        +18.9 ps      0              +5.1 ps     0             0           56.1%  40,057       6,595.9 um2   r07_five_lane_trial.rst
+r08    final        +15.2 ps      0              +6.5 ps     0             0           56.5%  41,625       6,727.6 um2   r08_clean_signoff.rst
 =====  ===========  ============  =============  ==========  ============  ==========  =====  ===========  ============  ==============================
 
 Hold is the worst over all clocks, before any hold repair at placement and
