@@ -26,10 +26,9 @@ or hangs a port, and moderate when it costs margin or data in a bounded way.
 The findings are listed below with the run or check that covers each. Testbench
 runs are those of the top-level testbench ``tb/sfrm_tb.sv``, selected by
 ``+test=NAME``. The status gives the last result of the run or check and
-where it ran: r06 is the whole sign-off run (its bench check runs every
-testbench run), 5L is the function sign-off (bench, coverage and mutants) on
-the five-lane RTL, and CI runs the controller simulation and the floorplan
-check. A failing run stays in the table as failing.
+where it ran: r06 is the four-lane whole sign-off run and r08 the five-lane
+one (the bench check of each runs every testbench run on the RTL), and CI runs
+the controller simulation and the floorplan check. A failing run stays in the table as failing.
 
 .. list-table::
    :header-rows: 1
@@ -277,7 +276,7 @@ check. A failing run stays in the table as failing.
        boundary inside a beat at every lane and two line writes in the last
        beat of frames in both groups, and ``+test=buffer``, where the beat
        that needs a fifth free line stalls, all checked against the model
-     - passes, 5L
+     - passes, r08
    * - L2
      - A 32-symbol prefetch FIFO takes one row from each bank, which needs a
        length that is a multiple of the lane count. At position 30 a
@@ -291,7 +290,7 @@ check. A failing run stays in the table as failing.
        and of 1 to 4 symbols at the 16 positions each that the ports can
        reach, and ``+test=pause``, with wholly buffered frames packed at one
        beat per clk_core cycle and no zero fill
-     - passes, 5L
+     - passes, r08
    * - L3
      - The worst clk_core path at four lanes, ``u_packer.stall_q`` to
        ``u_prefetch.window[69]``, had +23 ps at SS. At five lanes the lane
@@ -311,4 +310,4 @@ check. A failing run stays in the table as failing.
      - The tolerated pause is restated as 2,700 ns at five lanes.
      - ``+test=pause``, with pauses of 2,600 ns (no fill) and 4,000 ns (one
        fill counted in FILL_COUNT and IRQ_STATUS.FILL) at symbol 15,000
-     - passes, 5L
+     - passes, r08

@@ -26,7 +26,7 @@ collects eight ``ahb_irq`` lines.
 The tables of sections 2 to 8 are printed from a build by
 ``scripts/views_tables.py`` (``make views-tables``), which reads the checked
 views, the sign-off report and the clock tree report of one run. The
-figures below are from run r06, with the port widths given for five lanes.
+figures below are from run r08, the clean five-lane run.
 
 2 Placement and supply
 ======================
@@ -40,10 +40,10 @@ below.
 ======================  ==========
 Quantity                Value
 ======================  ==========
-width, west to east     225.936 um
-height, south to north  151.200 um
-area                    34,162 um2
-aspect                  1.494
+width, west to east     235.062 um
+height, south to north  157.680 um
+area                    37,065 um2
+aspect                  1.491
 ======================  ==========
 
 The block is placed in R0, the orientation in which it was signed off, and
@@ -66,43 +66,43 @@ the east edge, 100 on the north edge and 20 on the south edge.
 =====  =================  ======  ====  =====  ==============
 Edge   Port               Dir     Bits  Layer  Span (um)
 =====  =================  ======  ====  =====  ==============
-west   ``desc_data``      input   32    M4     46.2 to 95.6
-west   ``desc_ready``     output  1     M4     78.8 to 78.8
-west   ``sym_tready``     output  1     M4     78.9 to 78.9
-west   ``desc_valid``     input   1     M4     79.0 to 79.0
-west   ``sym_tvalid``     input   1     M4     79.1 to 79.1
-west   ``sym_tlast``      input   1     M4     79.7 to 79.8
-west   ``rst_core_n``     input   1     M4     95.0 to 95.0
-west   ``clk_core``       input   1     M4     95.7 to 95.7
-west   ``sym_tdata``      input   120   M4     95.8 to 104.9
-north  ``ahb_hrdata``     output  32    M5 M7  174.8 to 193.3
-north  ``ahb_hwdata``     input   32    M5 M7  175.0 to 194.9
-north  ``ahb_irq``        output  1     M5     175.5 to 175.6
-north  ``ahb_hresp``      output  1     M5     177.4 to 177.4
-north  ``ahb_hwrite``     input   1     M7     181.1 to 181.1
-north  ``ahb_haddr``      input   16    M7     181.2 to 186.5
-north  ``ahb_htrans``     input   2     M5 M7  181.8 to 223.3
-north  ``ahb_hsel``       input   1     M7     182.0 to 182.0
-north  ``ahb_hready``     input   1     M7     182.1 to 182.1
-north  ``ahb_hreadyout``  output  1     M7     183.9 to 183.9
-north  ``ahb_hsize``      input   3     M7     185.0 to 185.6
-north  ``ahb_hresetn``    input   1     M7     187.3 to 187.4
-north  ``hclk``           input   1     M7     210.5 to 210.5
-north  ``ahb_hprot``      input   4     M5     223.3 to 223.7
-north  ``ahb_hburst``     input   3     M5     223.7 to 223.9
-east   ``tx_data``        output  120   M4     45.6 to 72.7
-east   ``tx_keep``        output  5     M4     64.6 to 67.2
-east   ``tx_valid``       output  1     M4     66.4 to 66.4
-east   ``tx_dwell``       output  1     M4     72.8 to 72.8
-east   ``hop_strobe``     input   1     M4     73.1 to 73.1
-east   ``rst_tx_n``       input   1     M4     73.4 to 73.4
-east   ``clk_tx``         input   1     M4     103.2 to 103.3
-south  ``scan_out``       output  8     M5 M7  93.0 to 132.6
-south  ``scan_in``        input   8     M5 M7  93.1 to 132.9
-south  ``scan_en``        input   1     M5     93.3 to 93.3
-south  ``scan_clk``       input   1     M5     112.9 to 113.0
-south  ``test_mode``      input   1     M5     132.0 to 132.1
-south  ``test_at_speed``  input   1     M5     132.1 to 132.2
+west   ``sym_tdata``      input   120   M4     46.2 to 59.7
+west   ``desc_data``      input   32    M4     47.3 to 111.3
+west   ``sym_tvalid``     input   1     M4     62.8 to 62.9
+west   ``sym_tlast``      input   1     M4     62.9 to 63.0
+west   ``sym_tready``     output  1     M4     63.1 to 63.1
+west   ``desc_ready``     output  1     M4     69.9 to 70.0
+west   ``desc_valid``     input   1     M4     70.0 to 70.1
+west   ``rst_core_n``     input   1     M4     72.9 to 72.9
+west   ``clk_core``       input   1     M4     92.1 to 92.1
+north  ``ahb_haddr``      input   16    M5 M7  175.0 to 178.5
+north  ``ahb_hsel``       input   1     M7     175.8 to 175.8
+north  ``ahb_htrans``     input   2     M5 M7  175.9 to 232.4
+north  ``ahb_hready``     input   1     M7     176.1 to 176.1
+north  ``ahb_hreadyout``  output  1     M7     176.2 to 176.2
+north  ``ahb_hwrite``     input   1     M7     177.0 to 177.0
+north  ``ahb_hsize``      input   3     M5 M7  177.1 to 178.3
+north  ``ahb_hrdata``     output  32    M5 M7  177.3 to 195.4
+north  ``ahb_hresp``      output  1     M5     177.9 to 178.0
+north  ``ahb_hwdata``     input   32    M5     182.4 to 189.5
+north  ``ahb_irq``        output  1     M5     183.1 to 183.1
+north  ``ahb_hresetn``    input   1     M5     185.1 to 185.2
+north  ``hclk``           input   1     M7     221.1 to 221.2
+north  ``ahb_hprot``      input   4     M5     232.5 to 232.8
+north  ``ahb_hburst``     input   3     M5     232.8 to 233.1
+east   ``tx_data``        output  120   M4     48.9 to 85.9
+east   ``tx_keep``        output  5     M4     70.2 to 81.8
+east   ``tx_dwell``       output  1     M4     72.0 to 72.1
+east   ``rst_tx_n``       input   1     M4     73.5 to 73.5
+east   ``hop_strobe``     input   1     M4     73.6 to 73.6
+east   ``tx_valid``       output  1     M4     86.0 to 86.0
+east   ``clk_tx``         input   1     M4     87.7 to 87.7
+south  ``scan_out``       output  8     M5 M7  97.6 to 137.2
+south  ``scan_in``        input   8     M5 M7  97.7 to 137.4
+south  ``scan_en``        input   1     M5     97.9 to 97.9
+south  ``scan_clk``       input   1     M5     117.5 to 117.5
+south  ``test_mode``      input   1     M5     136.6 to 136.6
+south  ``test_at_speed``  input   1     M5     136.7 to 136.7
 =====  =================  ======  ====  =====  ==============
 
 The exact position of every pin is in the abstract, and the views check
@@ -117,8 +117,8 @@ carries the block's horizontal straps beneath them and is obstructed.
 ===  =====  ======  =====  =====  ==============  ==============
 Net  Layer  Straps  Width  Pitch  x               y
 ===  =====  ======  =====  =====  ==============  ==============
-VDD  M9     20      1.60   10.80  7.36 to 214.16  2.15 to 149.05
-VSS  M9     21      1.60   10.80  5.36 to 222.96  2.15 to 149.05
+VDD  M9     21      1.60   10.80  7.36 to 224.96  2.15 to 155.53
+VSS  M9     21      1.60   10.80  5.36 to 222.96  2.15 to 155.53
 ===  =====  ======  =====  =====  ==============  ==============
 
 The chip joins every strap of every copy to its grid, by V9 vias from the
@@ -134,7 +134,7 @@ from its M9 pins to every cell and macro pin, computed with 2.0 mW for each
 ``fakeram_256x64``, 1.0 mW for each ``fakeregfile_64x64`` and the logic power
 of the sustained workload. The chip holds its own drop, from the bumps to the
 M9 pins of each copy, within its total budget less that 3%. The block's
-measured drop in run r06 is given in section 7.
+measured drop in run r08 is given in section 7.
 
 3 Clocks
 ========
@@ -174,13 +174,13 @@ port in the block's constraints, and is given below in ps.
 ========  =======  =====  =====  =====
 Clock     Mode     SS     TT     FF
 ========  =======  =====  =====  =====
-clk_core  func     248.1  194.9  167.9
-clk_tx    func     159.0  121.3  101.7
-hclk      func     127.8  94.6   77.3
-scan_clk  shift    250.3  194.0  164.9
-clk_core  capture  247.7  194.5  167.5
-clk_tx    capture  158.7  120.9  101.4
-scan_clk  capture  200.3  154.1  129.7
+clk_core  func     247.7  196.2  170.0
+clk_tx    func     152.4  117.0  98.7
+hclk      func     125.0  94.2   77.6
+scan_clk  shift    244.9  191.1  163.1
+clk_core  capture  247.3  195.8  169.6
+clk_tx    capture  152.1  116.7  98.4
+scan_clk  capture  246.5  190.6  160.8
 ========  =======  =====  =====  =====
 
 The spread of the insertion in each domain at the slow corner is given
@@ -191,15 +191,15 @@ mode scan_clk reaches the hclk domain only.
 ========  =======  ========  =====  ==============  ====
 Clock     Mode     Domain    Sinks  Insertion       Skew
 ========  =======  ========  =====  ==============  ====
-clk_core  func     clk_core  6533   242.6 to 296.2  53.6
-clk_tx    func     clk_tx    476    170.2 to 183.4  13.2
-hclk      func     hclk      95     135.4 to 138.5  3.0
-scan_clk  shift    clk_core  6533   246.9 to 300.6  53.6
-scan_clk  shift    clk_tx    476    245.3 to 258.5  13.2
-scan_clk  shift    hclk      95     215.9 to 219.0  3.0
-clk_core  capture  clk_core  6533   242.6 to 296.2  53.6
-clk_tx    capture  clk_tx    476    170.2 to 183.4  13.2
-scan_clk  capture  hclk      95     215.9 to 219.0  3.0
+clk_core  func     clk_core  8593   240.6 to 313.8  73.2
+clk_tx    func     clk_tx    576    161.1 to 180.7  19.6
+hclk      func     hclk      95     131.4 to 136.7  5.3
+scan_clk  shift    clk_core  8593   238.8 to 312.0  73.2
+scan_clk  shift    clk_tx    576    238.3 to 257.8  19.6
+scan_clk  shift    hclk      95     264.6 to 269.9  5.3
+clk_core  capture  clk_core  8593   240.6 to 313.8  73.2
+clk_tx    capture  clk_tx    576    161.1 to 180.7  19.6
+scan_clk  capture  hclk      95     264.6 to 269.9  5.3
 ========  =======  ========  =====  ==============  ====
 
 4 Port budgets
@@ -235,35 +235,35 @@ netlist, SPEF and constraints.
 =======  =============================  ======  ========  =======  =======
 Mode     Ports                          Dir     Setup SS  Hold SS  Hold FF
 =======  =============================  ======  ========  =======  =======
-func     ``ahb_*``                      input   1078.0    54.6     17.5
-func     ``ahb_*``                      output  1410.3    154.8    77.3
-func     ``desc_data``, ``desc_valid``  input   60.5      13.9     8.7
-func     ``desc_ready``                 output  316.3     199.4    101.0
-func     ``hop_strobe``                 input   599.7     80.0     28.2
-func     ``rst_core_n``, ``rst_tx_n``   input   875.8     -        -
-func     ``sym_*``                      input   31.8      47.4     10.7
-func     ``sym_tready``                 output  343.0     176.4    85.7
-func     ``tx_*``                       output  673.9     110.2    50.8
-shift    ``ahb_*``                      input   4211.5    82.9     38.8
-shift    ``ahb_*``                      output  4665.8    115.5    48.8
-shift    ``desc_data``, ``desc_valid``  input   4390.3    10.4     7.7
-shift    ``desc_ready``                 output  4645.2    201.6    102.1
-shift    ``hop_strobe``                 input   4678.9    88.0     35.2
-shift    ``rst_core_n``, ``rst_tx_n``   input   875.8     -        -
-shift    ``scan_en``, ``scan_in``       input   4680.6    18.6     12.3
-shift    ``scan_out``                   output  4630.3    134.3    59.2
-shift    ``sym_*``                      input   4361.6    44.0     9.6
-shift    ``sym_tready``                 output  4672.0    178.7    86.9
-shift    ``tx_*``                       output  4731.6    92.5     37.4
-capture  ``ahb_*``                      input   4268.3    42.5     9.5
-capture  ``ahb_*``                      output  4609.1    155.8    78.1
-capture  ``desc_data``, ``desc_valid``  input   59.6      13.0     8.0
-capture  ``desc_ready``                 output  316.3     199.4    101.0
-capture  ``hop_strobe``                 input   598.9     79.3     27.6
-capture  ``rst_core_n``, ``rst_tx_n``   input   875.8     -        -
-capture  ``sym_*``                      input   30.9      46.5     9.9
-capture  ``sym_tready``                 output  343.0     176.4    85.7
-capture  ``tx_*``                       output  673.9     110.2    50.8
+func     ``ahb_*``                      input   1054.3    87.0     36.2
+func     ``ahb_*``                      output  1392.2    127.4    60.9
+func     ``desc_data``, ``desc_valid``  input   52.7      37.0     15.2
+func     ``desc_ready``                 output  330.6     190.0    92.4
+func     ``hop_strobe``                 input   634.1     52.0     16.4
+func     ``rst_core_n``, ``rst_tx_n``   input   831.0     -        -
+func     ``sym_*``                      input   57.7      39.6     15.4
+func     ``sym_tready``                 output  355.7     167.1    82.3
+func     ``tx_*``                       output  668.6     100.4    46.2
+shift    ``ahb_*``                      input   4238.2    60.5     22.7
+shift    ``ahb_*``                      output  4592.1    137.7    64.0
+shift    ``desc_data``, ``desc_valid``  input   4383.8    36.3     15.3
+shift    ``desc_ready``                 output  4659.1    190.2    92.9
+shift    ``hop_strobe``                 input   4713.2    58.3     22.3
+shift    ``rst_core_n``, ``rst_tx_n``   input   831.0     -        -
+shift    ``scan_en``, ``scan_in``       input   4664.9    22.5     14.2
+shift    ``scan_out``                   output  4564.0    126.4    57.1
+shift    ``sym_*``                      input   4388.8    39.0     15.5
+shift    ``sym_tready``                 output  4684.2    167.4    82.8
+shift    ``tx_*``                       output  4726.2    84.2     33.7
+capture  ``ahb_*``                      input   4240.8    68.9     24.3
+capture  ``ahb_*``                      output  4589.5    129.3    62.4
+capture  ``desc_data``, ``desc_valid``  input   51.8      36.0     14.4
+capture  ``desc_ready``                 output  330.6     190.0    92.4
+capture  ``hop_strobe``                 input   633.1     51.1     15.5
+capture  ``rst_core_n``, ``rst_tx_n``   input   831.0     -        -
+capture  ``sym_*``                      input   56.8      38.7     14.5
+capture  ``sym_tready``                 output  355.7     167.1    82.3
+capture  ``tx_*``                       output  668.8     100.6    46.4
 =======  =============================  ======  ========  =======  =======
 
 The resets have no hold check, since they are asynchronous. The scan and
@@ -360,13 +360,13 @@ handed over with the views.
 =====  ========  ==============  ===============  =====  =======
 Chain  Domain    In              Out              Flops  Data
 =====  ========  ==============  ===============  =====  =======
-0      clk_core  ``scan_in[0]``  ``scan_out[0]``  1083   inverts
-1      clk_core  ``scan_in[1]``  ``scan_out[1]``  1083   inverts
-2      clk_core  ``scan_in[2]``  ``scan_out[2]``  1083   inverts
-3      clk_core  ``scan_in[3]``  ``scan_out[3]``  1083   inverts
-4      clk_core  ``scan_in[4]``  ``scan_out[4]``  1083   inverts
-5      clk_core  ``scan_in[5]``  ``scan_out[5]``  1083   inverts
-6      clk_tx    ``scan_in[6]``  ``scan_out[6]``  464    true
+0      clk_core  ``scan_in[0]``  ``scan_out[0]``  1426   true
+1      clk_core  ``scan_in[1]``  ``scan_out[1]``  1426   true
+2      clk_core  ``scan_in[2]``  ``scan_out[2]``  1427   inverts
+3      clk_core  ``scan_in[3]``  ``scan_out[3]``  1426   true
+4      clk_core  ``scan_in[4]``  ``scan_out[4]``  1426   true
+5      clk_core  ``scan_in[5]``  ``scan_out[5]``  1427   inverts
+6      clk_tx    ``scan_in[6]``  ``scan_out[6]``  564    true
 7      hclk      ``scan_in[7]``  ``scan_out[7]``  92     true
 =====  ========  ==============  ===============  =====  =======
 
@@ -385,11 +385,11 @@ copies draw eight times the power.
 ==============================  ===============
 Figure                          Value
 ==============================  ===============
-total power, workload           106.9 mW
-of which macros                 97.7 mW
-of which clock network          4.3 mW
-leakage                         3.1 mW
-worst static drop, either rail  1.68% (10.6 mV)
+total power, workload           109.0 mW
+of which macros                 97.8 mW
+of which clock network          5.0 mW
+leakage                         3.2 mW
+worst static drop, either rail  2.20% (13.9 mV)
 ==============================  ===============
 
 The macro power and the drop rest on the macros' typical-only Liberty and on
@@ -449,9 +449,10 @@ the chip's shift-mode timing needs the same.
 The timing models are written without the block's derates. The chip applies
 its own OCV to them, and paths through the macros inside a model carry none
 of the block's 10% macro margin. The models' clock tree arcs are not the
-figures to balance to. At SS the rising max_clock_tree_path of clk_core
-reads 370 ps, where the latest register is reached at 272 ps without
-derates, so the chip balances to the arrivals of section 3.2.
+figures to balance to. In the four-lane views of run r06, the rising
+max_clock_tree_path of clk_core read 370 ps at SS, where the latest register
+was reached at 272 ps without derates (not measured again at five lanes), so
+the chip balances to the arrivals of section 3.2.
 
 8.3 Timing of the views
 -----------------------
@@ -466,24 +467,24 @@ view in the tool that consumes it.
 =======  ======  =====  ======  ========  ==========  ======  =======
 Mode     Corner  Check  Views   Sign-off  Difference  Limit   Verdict
 =======  ======  =====  ======  ========  ==========  ======  =======
-func     SS      setup  22.97   22.97     0.00        20.00   ok
-func     SS      hold   13.86   13.86     0.00        20.00   ok
-func     TT      setup  199.89  199.89    0.00        20.00   ok
-func     TT      hold   13.11   13.12     0.00        20.00   ok
-func     FF      setup  283.53  283.53    0.00        20.00   ok
-func     FF      hold   5.66    5.66      0.00        20.00   ok
-shift    SS      setup  875.85  875.85    0.00        200.00  ok
-shift    SS      hold   10.45   10.45     0.00        200.00  ok
-shift    TT      setup  907.98  907.98    0.00        200.00  ok
-shift    TT      hold   12.16   12.16     0.00        200.00  ok
-shift    FF      setup  922.15  922.15    0.00        200.00  ok
-shift    FF      hold   5.33    5.33      0.00        200.00  ok
-capture  SS      setup  22.97   22.97     0.00        20.00   ok
-capture  SS      hold   13.01   13.01     0.00        20.00   ok
-capture  TT      setup  199.16  199.16    0.00        20.00   ok
-capture  TT      hold   12.39   12.39     0.00        20.00   ok
-capture  FF      setup  282.77  282.77    0.00        20.00   ok
-capture  FF      hold   5.66    5.66      0.00        20.00   ok
+func     SS      setup  15.17   15.17     0.00        20.00   ok
+func     SS      hold   27.75   27.75     0.00        20.00   ok
+func     TT      setup  209.11  209.11    0.00        20.00   ok
+func     TT      hold   17.68   17.68     0.00        20.00   ok
+func     FF      setup  292.47  292.47    0.00        20.00   ok
+func     FF      hold   6.46    6.46      0.00        20.00   ok
+shift    SS      setup  831.01  831.01    0.00        200.00  ok
+shift    SS      hold   22.47   22.47     0.00        200.00  ok
+shift    TT      setup  875.97  875.97    0.00        200.00  ok
+shift    TT      hold   17.94   17.94     0.00        200.00  ok
+shift    FF      setup  898.22  898.22    0.00        200.00  ok
+shift    FF      hold   6.46    6.46      0.00        200.00  ok
+capture  SS      setup  15.17   15.17     0.00        20.00   ok
+capture  SS      hold   27.75   27.75     0.00        20.00   ok
+capture  TT      setup  208.34  208.34    0.00        20.00   ok
+capture  TT      hold   17.68   17.68     0.00        20.00   ok
+capture  FF      setup  291.65  291.65    0.00        20.00   ok
+capture  FF      hold   6.46    6.46      0.00        20.00   ok
 =======  ======  =====  ======  ========  ==========  ======  =======
 
 The timing models are not compared with the netlist, and no chip-level run

@@ -165,7 +165,7 @@ Edge        Pins   Span                                            Pitch
 West        159    middle band, 46 to 111 um from the south edge   about 0.4 um
 East        130    49 to 91 um from the south edge                 about 0.3 um
 North       100    east half, over FB5 to FB7 and HP0              about 0.6 um
-South       22     ``scan_clk`` at the centre, test pins east      about 6 um
+South       20     ``scan_clk`` at the centre, test pins east      about 2 um
 ==========  =====  ==============================================  ============
 
 The AHB pins are reached over the north row on M5 and M7, about 42 um of wire
