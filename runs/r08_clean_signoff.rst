@@ -48,7 +48,7 @@ the interface document (section 5) gives plan contents as undefined after
 power-up, so the check was wrong and the design right. The sweep now writes
 those entries whole before it starts, and the check is unchanged (commit
 "Bench: the plan sweep writes its shadow entries whole before writing them in
-part"). Section 5 gives the gate simulation of the corrected bench on this
+part"). Section 6 gives the gate simulation of the corrected bench on this
 run's netlists. A clean run of that commit was not made, so the block is not
 signed off by an uninterrupted clean run.
 
@@ -81,7 +81,7 @@ The cell counts of each stage are 31,629 after synthesis, 32,293 after
 placement, 39,766 after the tree and hold repair, 40,891 after routing and
 41,625 after the ECO stage. The project's own checks passed: constraints 8
 of 8, SLVT share, insertion and skew in every mode (0 domains over), the
-scan shift and the four-state reset simulation (section 4).
+scan shift and the four-state reset simulation (section 5).
 
 3 ECO stage
 ===========
@@ -98,7 +98,42 @@ routed nets before they were routed again, and the root nets' new routes
 were not timed until extraction of the final database, which is the likely
 cause. It was not confirmed.
 
-4 Own checks
+4 Worst paths
+=============
+
+The worst path of each mode, corner and check in sign-off's timing reports
+of r08 is given below, slack in ps.
+
+=======  ======  =====  =====  ==========================================  ==========================================================
+Mode     Corner  Check  Slack  Startpoint                                  Endpoint
+=======  ======  =====  =====  ==========================================  ==========================================================
+func     SS      setup  15.2   ``u_packer.placed_pops_q[2]``               ``u_prefetch.adv_select_q[35]``
+func     SS      hold   27.7   ``u_desc_queue.entry_end[22][10]``          ``u_desc_queue.entry_end[44][1]``
+func     TT      setup  209.1  ``desc_valid``                              ``u_desc_queue.live_count[5]``
+func     TT      hold   17.7   ``u_occ_core.occ_sync_stage1[1]``           ``u_occ_core.occ_sync_stage2[1]``
+func     FF      setup  292.5  ``sym_tvalid``                              ``u_ingress.alloc_next_q[9]``
+func     FF      hold   6.5    ``u_fbuf.write_line[75]``                   ``u_fbuf.g_bank[1].u_ram.u_macro``
+shift    SS      setup  831.0  ``rst_core_n``                              ``u_rst_core_ahb.u_sync.sync_stage1``
+shift    SS      hold   22.5   ``scan_in[7]``                              ``u_ahb.settle_count[0]``
+shift    TT      setup  876.0  ``rst_core_n``                              ``u_rst_core_ahb.u_sync.sync_stage1``
+shift    TT      hold   17.9   ``u_hopplan.page_addr[0][2]``               ``u_codejump.step[13]``
+shift    FF      setup  898.2  ``rst_core_n``                              ``u_rst_core_ahb.u_sync.sync_stage1``
+shift    FF      hold   6.5    ``u_fbuf.write_line[75]``                   ``u_fbuf.g_bank[1].u_ram.u_macro``
+capture  SS      setup  15.2   ``u_packer.placed_pops_q[2]``               ``u_prefetch.adv_select_q[35]``
+capture  SS      hold   27.7   ``u_desc_queue.entry_end[22][10]``          ``u_desc_queue.entry_end[44][1]``
+capture  TT      setup  208.3  ``desc_valid``                              ``u_desc_queue.live_count[5]``
+capture  TT      hold   17.7   ``u_occ_core.occ_sync_stage1[1]``           ``u_occ_core.occ_sync_stage2[1]``
+capture  FF      setup  291.7  ``sym_tvalid``                              ``u_ingress.alloc_next_q[9]``
+capture  FF      hold   6.5    ``u_fbuf.write_line[75]``                   ``u_fbuf.g_bank[1].u_ram.u_macro``
+=======  ======  =====  =====  ==========================================  ==========================================================
+
+Units under ``u_framer`` are named without that prefix. The worst setup path
+runs from the packer's placed pop count into the prefetch's advanced row
+select, one stage ahead of the windows of finding L3. The worst hold path at
+FF ends at a frame buffer macro's data pin, whose Liberty hold is a typical
+figure (an estimate).
+
+5 Own checks
 ============
 
 The results of the project's final checks are given below.
@@ -113,7 +148,7 @@ scan shift             8 chains (6 x 1,426 or 1,427, 564, 92 flops), 0 wrong, 0 
 reset simulation       16 checks, no control output unknown after the resets
 =====================  ===================================================================
 
-5 After the run
+6 After the run
 ===============
 
 The clone was then brought to commit "Bench: the plan sweep writes its shadow
@@ -132,7 +167,7 @@ SPEF and the standalone SDC in a fresh OpenSTA session for each mode and
 corner, gave the same worst setup and hold slack as sign-off in all 18 pairs
 (0.00 ps apart, limit 2% of the period).
 
-6 What failed or went unchecked
+7 What failed or went unchecked
 ===============================
 
 The gate simulation failed in the clean run, for the testbench fault above,

@@ -28,7 +28,7 @@ plan-page bytes that it had never written with zero, while the specification
 leaves plan contents undefined after power-up, and the gate simulation starts
 the macros at random. The bench was corrected in commit 4369690, and with it
 the gate simulation passes 24 of 24 runs on r08's netlists (run r08,
-section 5). No clean run of
+section 6). No clean run of
 the corrected commit has been made, so **the block is not signed off**, and
 `signoff/pending` lists what is open.
 
