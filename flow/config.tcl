@@ -284,10 +284,17 @@ set fill_cells        {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t
 # Repair on the extracted routes, which sign-off extracts alike, so the
 # margins of the repair above are what sign-off keeps. Hold is repaired a
 # further 1 ps, since the new buffers' routes and the rerouted tree roots
-# take a few tenths of a ps back from their estimates.
+# take a few tenths of a ps back from their estimates. A round after the
+# first mends what the routing of the one before left under the hold margin.
 set eco_hold_guard    1
 set eco_buffer_percent 5
 set eco_padding       1
+set eco_rounds        3
+
+# A round after the first buffers each endpoint under the hold margin at
+# its pin, where setup at SS keeps room for the buffer's delay.
+set eco_hold_buffer   BUFx2_ASAP7_75t_R
+set eco_hold_setup_room 100
 
 # Routing attempts, each with the nets whose pins lacked an access point in
 # the one before

@@ -5,7 +5,11 @@
 source flow/config.tcl
 source flow/lib/common.tcl
 
-load_stage route
+set stage route
+if {[info exists ::env(FLOW_EXTRACT_STAGE)]} {
+  set stage $::env(FLOW_EXTRACT_STAGE)
+}
+load_stage $stage
 define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $rcx_rules
-write_spef $build_dir/route.spef
+write_spef $build_dir/$stage.spef
