@@ -24,6 +24,8 @@ r05    final        +16.7 ps      0              +4.9 ps     0             0    
 r06    final        +23.0 ps      0              +5.3 ps     0             0           56.0%  30,944       4,967.1 um2   r06_signoff.rst
 r07    final        +18.9 ps      0              +5.1 ps     0             0           56.1%  40,057       6,595.9 um2   r07_five_lane_trial.rst
 r08    final        +15.2 ps      0              +6.5 ps     0             0           56.5%  41,625       6,727.6 um2   r08_clean_signoff.rst
+r09    final        +15.2 ps      0              +6.5 ps     0             0           56.5%  41,625       6,727.6 um2   r09_clean_signoff_pass.rst
+r10    final        +15.2 ps      0              +10.9 ps    0             0           56.5%  41,629       6,727.9 um2   r10_eco_hold_rounds.rst
 =====  ===========  ============  =============  ==========  ============  ==========  =====  ===========  ============  ==============================
 
 Hold is the worst over all clocks, before any hold repair at placement and
