@@ -50,6 +50,10 @@ sign-off figures in ``runs/signoff.csv`` did not change. The figures of
 r08's record (sections 2 to 5) therefore stand for this run, among them
 setup +15.2 ps at SS and hold +6.5 ps at FF.
 
+``signoff run signoff/sfrm.toml --release`` on the same build, with its own
+output folder, then passed as well: ``SIGNOFF PASS sfrm: 29 passed``, the
+recorded figures compared equal (18 of 18) and nothing open.
+
 3 What failed or went unchecked
 ===============================
 
