@@ -26,7 +26,7 @@ or hangs a port, and moderate when it costs margin or data in a bounded way.
 The findings are listed below with the run or check that covers each. Testbench
 runs are those of the top-level testbench ``tb/sfrm_tb.sv``, selected by
 ``+test=NAME``. The status gives the last result of the run or check and
-where it ran: r06 is the four-lane whole sign-off run and r08 the five-lane
+where it ran: r06 is the four-lane whole sign-off run and r11 the five-lane
 one (the bench check of each runs every testbench run on the RTL), and CI runs
 the controller simulation and the floorplan check. A failing run stays in the table as failing.
 
@@ -276,7 +276,7 @@ the controller simulation and the floorplan check. A failing run stays in the ta
        boundary inside a beat at every lane and two line writes in the last
        beat of frames in both groups, and ``+test=buffer``, where the beat
        that needs a fifth free line stalls, all checked against the model
-     - passes, r08
+     - passes, r11
    * - L2
      - A 32-symbol prefetch FIFO takes one row from each bank, which needs a
        length that is a multiple of the lane count. At position 30 a
@@ -290,7 +290,7 @@ the controller simulation and the floorplan check. A failing run stays in the ta
        and of 1 to 4 symbols at the 16 positions each that the ports can
        reach, and ``+test=pause``, with wholly buffered frames packed at one
        beat per clk_core cycle and no zero fill
-     - passes, r08
+     - passes, r11
    * - L3
      - The worst clk_core path at four lanes, ``u_packer.stall_q`` to
        ``u_prefetch.window[69]``, had +23 ps at SS. At five lanes the lane
@@ -300,7 +300,7 @@ the controller simulation and the floorplan check. A failing run stays in the ta
        and chosen by duplicated stall registers at a final 2:1 level.
      - placed timing at SS at the first five-lane placement (the stall to
        window path at +459 ps), and sign-off setup on the routed block
-     - passes, r07, and r08 at +15.2 ps
+     - passes, r07, and r11 at +15.2 ps
    * - L4
      - A 32,400-symbol QPSK frame starts from a full buffer and a 3,000 ns
        input pause begins at symbol 15,000. At 3.0 Gbaud about 8,600 symbols
@@ -310,4 +310,4 @@ the controller simulation and the floorplan check. A failing run stays in the ta
      - The tolerated pause is restated as 2,700 ns at five lanes.
      - ``+test=pause``, with pauses of 2,600 ns (no fill) and 4,000 ns (one
        fill counted in FILL_COUNT and IRQ_STATUS.FILL) at symbol 15,000
-     - passes, r08
+     - passes, r11

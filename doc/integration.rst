@@ -26,7 +26,7 @@ collects eight ``ahb_irq`` lines.
 The tables of sections 2 to 8 are printed from a build by
 ``scripts/views_tables.py`` (``make views-tables``), which reads the checked
 views, the sign-off report and the clock tree report of one run. The
-figures below are from run r08, the clean five-lane run.
+figures below are from run r11, the release run.
 
 2 Placement and supply
 ======================
@@ -134,7 +134,7 @@ from its M9 pins to every cell and macro pin, computed with 2.0 mW for each
 ``fakeram_256x64``, 1.0 mW for each ``fakeregfile_64x64`` and the logic power
 of the sustained workload. The chip holds its own drop, from the bumps to the
 M9 pins of each copy, within its total budget less that 3%. The block's
-measured drop in run r08 is given in section 7.
+measured drop in run r11 is given in section 7.
 
 3 Clocks
 ========
@@ -179,7 +179,7 @@ clk_tx    func     152.4  117.0  98.7
 hclk      func     125.0  94.2   77.6
 scan_clk  shift    244.9  191.1  163.1
 clk_core  capture  247.3  195.8  169.6
-clk_tx    capture  152.1  116.7  98.4
+clk_tx    capture  152.0  116.7  98.4
 scan_clk  capture  246.5  190.6  160.8
 ========  =======  =====  =====  =====
 
@@ -237,33 +237,33 @@ Mode     Ports                          Dir     Setup SS  Hold SS  Hold FF
 =======  =============================  ======  ========  =======  =======
 func     ``ahb_*``                      input   1054.3    87.0     36.2
 func     ``ahb_*``                      output  1392.2    127.4    60.9
-func     ``desc_data``, ``desc_valid``  input   52.7      37.0     15.2
-func     ``desc_ready``                 output  330.6     190.0    92.4
-func     ``hop_strobe``                 input   634.1     52.0     16.4
+func     ``desc_data``, ``desc_valid``  input   53.3      37.5     15.2
+func     ``desc_ready``                 output  330.0     189.4    92.4
+func     ``hop_strobe``                 input   633.8     51.7     16.4
 func     ``rst_core_n``, ``rst_tx_n``   input   831.0     -        -
-func     ``sym_*``                      input   57.7      39.6     15.4
-func     ``sym_tready``                 output  355.7     167.1    82.3
-func     ``tx_*``                       output  668.6     100.4    46.2
-shift    ``ahb_*``                      input   4238.2    60.5     22.7
-shift    ``ahb_*``                      output  4592.1    137.7    64.0
-shift    ``desc_data``, ``desc_valid``  input   4383.8    36.3     15.3
-shift    ``desc_ready``                 output  4659.1    190.2    92.9
-shift    ``hop_strobe``                 input   4713.2    58.3     22.3
+func     ``sym_*``                      input   58.3      40.2     15.4
+func     ``sym_tready``                 output  355.1     166.5    82.3
+func     ``tx_*``                       output  668.8     100.6    46.1
+shift    ``ahb_*``                      input   4238.0    60.4     22.6
+shift    ``ahb_*``                      output  4592.2    137.8    64.1
+shift    ``desc_data``, ``desc_valid``  input   4383.7    36.2     15.3
+shift    ``desc_ready``                 output  4659.3    190.4    93.0
+shift    ``hop_strobe``                 input   4713.0    58.2     22.2
 shift    ``rst_core_n``, ``rst_tx_n``   input   831.0     -        -
-shift    ``scan_en``, ``scan_in``       input   4664.9    22.5     14.2
-shift    ``scan_out``                   output  4564.0    126.4    57.1
-shift    ``sym_*``                      input   4388.8    39.0     15.5
-shift    ``sym_tready``                 output  4684.2    167.4    82.8
-shift    ``tx_*``                       output  4726.2    84.2     33.7
+shift    ``scan_en``, ``scan_in``       input   4664.7    22.3     14.2
+shift    ``scan_out``                   output  4564.1    126.6    57.1
+shift    ``sym_*``                      input   4388.7    38.8     15.4
+shift    ``sym_tready``                 output  4684.3    167.5    82.8
+shift    ``tx_*``                       output  4726.4    84.3     33.7
 capture  ``ahb_*``                      input   4240.8    68.9     24.3
 capture  ``ahb_*``                      output  4589.5    129.3    62.4
-capture  ``desc_data``, ``desc_valid``  input   51.8      36.0     14.4
-capture  ``desc_ready``                 output  330.6     190.0    92.4
-capture  ``hop_strobe``                 input   633.1     51.1     15.5
+capture  ``desc_data``, ``desc_valid``  input   52.4      36.6     14.4
+capture  ``desc_ready``                 output  330.0     189.4    92.4
+capture  ``hop_strobe``                 input   633.1     51.0     15.7
 capture  ``rst_core_n``, ``rst_tx_n``   input   831.0     -        -
-capture  ``sym_*``                      input   56.8      38.7     14.5
-capture  ``sym_tready``                 output  355.7     167.1    82.3
-capture  ``tx_*``                       output  668.8     100.6    46.4
+capture  ``sym_*``                      input   57.4      39.3     14.5
+capture  ``sym_tready``                 output  355.1     166.5    82.3
+capture  ``tx_*``                       output  668.8     100.6    46.1
 =======  =============================  ======  ========  =======  =======
 
 The resets have no hold check, since they are asynchronous. The scan and
@@ -469,22 +469,22 @@ Mode     Corner  Check  Views   Sign-off  Difference  Limit   Verdict
 =======  ======  =====  ======  ========  ==========  ======  =======
 func     SS      setup  15.17   15.17     0.00        20.00   ok
 func     SS      hold   27.75   27.75     0.00        20.00   ok
-func     TT      setup  209.11  209.11    0.00        20.00   ok
+func     TT      setup  208.73  208.73    0.00        20.00   ok
 func     TT      hold   17.68   17.68     0.00        20.00   ok
 func     FF      setup  292.47  292.47    0.00        20.00   ok
-func     FF      hold   6.46    6.46      0.00        20.00   ok
+func     FF      hold   10.89   10.89     0.00        20.00   ok
 shift    SS      setup  831.01  831.01    0.00        200.00  ok
-shift    SS      hold   22.47   22.47     0.00        200.00  ok
+shift    SS      hold   22.32   22.32     0.00        200.00  ok
 shift    TT      setup  875.97  875.97    0.00        200.00  ok
 shift    TT      hold   17.94   17.94     0.00        200.00  ok
 shift    FF      setup  898.22  898.22    0.00        200.00  ok
-shift    FF      hold   6.46    6.46      0.00        200.00  ok
+shift    FF      hold   10.89   10.89     0.00        200.00  ok
 capture  SS      setup  15.17   15.17     0.00        20.00   ok
 capture  SS      hold   27.75   27.75     0.00        20.00   ok
-capture  TT      setup  208.34  208.34    0.00        20.00   ok
+capture  TT      setup  207.96  207.96    0.00        20.00   ok
 capture  TT      hold   17.68   17.68     0.00        20.00   ok
 capture  FF      setup  291.65  291.65    0.00        20.00   ok
-capture  FF      hold   6.46    6.46      0.00        20.00   ok
+capture  FF      hold   10.89   10.89     0.00        20.00   ok
 =======  ======  =====  ======  ========  ==========  ======  =======
 
 The timing models are not compared with the netlist, and no chip-level run

@@ -52,12 +52,12 @@ Stage                       Four lanes   Five lanes   Source
 synthesis                   24,012       31,574       r06, r07
 placement                   24,507       32,084       r06, r07
 clock tree and hold repair  30,469       39,362       r06, r07
-routing                     30,917       40,891       r06, r08   
-final layout                30,944       41,625       r06, r08   
+routing                     30,917       40,891       r06, r11   
+final layout                30,944       41,629       r06, r11   
 ==========================  ===========  ===========  ==================
 
 The planned size is therefore corrected from 48,000 to the five-lane final
-figure, about 41,600 placed cells (run r08). The design is neither padded nor
+figure, about 41,600 placed cells (run r11). The design is neither padded nor
 cut to reach the earlier figure.
 Six lanes would need a 150-bit entry and is excluded, and the count of 48,000
 was an estimate made before any unit was written (section 6).
@@ -353,16 +353,16 @@ gave them, from the run table.
 =============================  ============================================  ================  ========
 Figure                         Formula or source                             Estimate          Measured
 =============================  ============================================  ================  ========
-A_cells                        synthesis area + 0.0729 um2 per register      5,500 um2         5,701 um2, r08
-W x H                          section 2.1                                   230.69 x 153.36   230.74 x 153.36, r08
-cells placed                   synthesis + macro hold + scan hold + tree     41,600 (1.1)      41,625, r08
+A_cells                        synthesis area + 0.0729 um2 per register      5,500 um2         5,701 um2, r11
+W x H                          section 2.1                                   230.69 x 153.36   230.74 x 153.36, r11
+cells placed                   synthesis + macro hold + scan hold + tree     41,600 (1.1)      41,629, r11
                                + repair
-SLVT share of cells            final layout, limit 28%                       below 28%         5.0%, r08
-N_core, N_tx, N_hclk           synthesis, registers by domain                3,456, 250, 150   8,558, 564, 92, r08
-longest chain                  ceil(N_core / 6)                              576               1,427, r08
-power, workload                sustained workload on the final netlist       about 108 mW      109.0 mW, r08
+SLVT share of cells            final layout, limit 28%                       below 28%         5.0%, r11
+N_core, N_tx, N_hclk           synthesis, registers by domain                3,456, 250, 150   8,558, 564, 92, r11
+longest chain                  ceil(N_core / 6)                              576               1,427, r11
+power, workload                sustained workload on the final netlist       about 108 mW      109.0 mW, r11
 strap drop, M6 to M8           section 4.2                                   3.8 mV            not measured
-static IR drop                 sign-off IR check, limit 3%                   below 3%          2.20%, r08
-clk_core insertion             insertion script, limit 350 ps                325 ps            314 ps, r08
-skew per domain                insertion script, limit 80 ps                 below 80 ps       73.2 ps, r08
+static IR drop                 sign-off IR check, limit 3%                   below 3%          2.20%, r11
+clk_core insertion             insertion script, limit 350 ps                325 ps            314 ps, r11
+skew per domain                insertion script, limit 80 ps                 below 80 ps       73.2 ps, r11
 =============================  ============================================  ================  ========

@@ -26,6 +26,7 @@ r07    final        +18.9 ps      0              +5.1 ps     0             0    
 r08    final        +15.2 ps      0              +6.5 ps     0             0           56.5%  41,625       6,727.6 um2   r08_clean_signoff.rst
 r09    final        +15.2 ps      0              +6.5 ps     0             0           56.5%  41,625       6,727.6 um2   r09_clean_signoff_pass.rst
 r10    final        +15.2 ps      0              +10.9 ps    0             0           56.5%  41,629       6,727.9 um2   r10_eco_hold_rounds.rst
+r11    final        +15.2 ps      0              +10.9 ps    0             0           56.5%  41,629       6,727.9 um2   r11_release_signoff.rst
 =====  ===========  ============  =============  ==========  ============  ==========  =====  ===========  ============  ==============================
 
 Hold is the worst over all clocks, before any hold repair at placement and

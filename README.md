@@ -10,27 +10,21 @@ hopping plan with its beam's Gold code, and hands five symbols per cycle to a
 block has three functional clocks plus scan_clk, full scan, and two on-chip
 clock controllers, and is placed eight times on the chip.
 
-![Routed sfrm, run r08](doc/images/sfrm_final.png)
+![Routed sfrm, run r11](doc/images/sfrm_final.png)
 
-The routed five-lane block of run r08 is shown above. Frame buffer macros fill
+The routed five-lane block of run r11 is shown above. Frame buffer macros fill
 the north and south rows with their pins in the channels, the output FIFO's two
 register files stand at the east edge, and the logic sits in the middle band.
 
 ## Status
 
-The block is laid out at five lanes and every check of the sign-off command
-except the gate simulation passed in one uninterrupted `make signoff` from a
-fresh clone with an empty build folder (run r08, commit f90b40f, "ECO: route
-the repair under the tree's rule, in a session per attempt; hold repaired to
-the flow's margin"). That run ended `SIGNOFF FAIL sfrm: 27 passed; failed:
-gatesim`. The failing gate-simulation run was a testbench fault: it compared
-plan-page bytes that it had never written with zero, while the specification
-leaves plan contents undefined after power-up, and the gate simulation starts
-the macros at random. The bench was corrected in commit 4369690, and with it
-the gate simulation passes 24 of 24 runs on r08's netlists (run r08,
-section 6). No clean run of
-the corrected commit has been made, so **the block is not signed off**, and
-`signoff/pending` lists what is open.
+The block is signed off. One uninterrupted `make signoff` in a fresh clone
+with an empty build folder ran every stage from synthesis to GDS, the ECO
+stage included, and ended with `SIGNOFF PASS sfrm: 28 passed`, and the
+project's own checks passed. That was run r11, on commit c6affb2 ("ECO:
+rounds after the first extract the ECO's result and buffer each hold
+endpoint under the margin at its pin"), and that commit is release 1.0
+(section below).
 
 The RTL was frozen at four lanes and reopened for the change to five lanes
 alone (Implementation Plan, section 1.1). It is frozen again at commit
@@ -41,65 +35,89 @@ its commit message.
 
 ## Targets and results
 
-The table gives each target against the figure measured, from run r08 of
-commit f90b40f unless the run column says otherwise. Timing is at the slow
-corner (SS, 0.63 V, 100 C) with 5% OCV, hold also at the typical and fast
-corners, on parasitics extracted from the layout. Figures that rest on the
-SRAM macros' typical-only view (paths through the macros, IR drop and power)
-are estimates.
+The table gives each target against the figure measured in run r11 of
+commit c6affb2. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV,
+hold also at the typical and fast corners, on parasitics extracted from the
+layout. Figures that rest on the SRAM macros' typical-only view (paths
+through the macros, IR drop and power) are estimates.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| clk_core setup | WNS at least 0 | +15.2 ps | r08 |
-| clk_tx setup | WNS at least 0 | +595.0 ps | r08 |
-| Hold, every mode, SS, TT and FF | at least 0 | +6.5 ps (FF, every mode), +17.7 ps at TT | r08 |
-| Insertion delay, each clock and mode | at most 350 ps | clk_core 314 ps, shift 312 ps; clk_tx 181 ps, shift 258 ps; hclk 137 ps, shift 270 ps | r08 |
-| Skew within a domain | at most 80 ps | clk_core 73.2 ps; clk_tx 19.6 ps; hclk 5.3 ps | r08 |
-| Clock-pin slew, TT | at most 60 ps | 44.0 ps | r08 |
-| SLVT share of cells | at most 28% | 5.0% | r08 |
-| Utilization | 53% at the floorplan | 53.1% planned, 56.5% after routing | r08 |
-| Outline | 1.5:1, long side west-east | 230.74 x 153.36 um core, 1.505 | r08 |
-| Placed cells | about 41,600 at five lanes (Implementation Plan, section 1.1) | 41,625 | r08 |
-| Routing | signals on M1 to M7 | M2 to M7, 0 overflow, 0 router violations | r08 |
-| DRC and LVS | clean | clean | r08 |
-| Static IR drop | at most 3% per rail | 2.20% (estimate) | r08 |
-| Input throughput | 1.0 beat per clk_core cycle | 1.0 | r08, workload run |
-| Output throughput | 1.0 beat per clk_tx cycle | 1.0 | r08, workload run |
-| Hop latency | at most 8 clk_tx cycles | 3 | r08, every run |
-| Line and branch coverage | at least 90% | 97.7% and 96.8% | r08 |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | r08 |
-| Gate simulation | every bench run on both netlists | 22 of 24 in r08 (testbench fault); 24 of 24 with the corrected bench on r08's netlists | r08 |
+| clk_core setup | WNS at least 0 | +15.2 ps | r11 |
+| clk_tx setup | WNS at least 0 | +595.0 ps | r11 |
+| Hold, every mode, SS, TT and FF | at least 0 | +10.9 ps (FF, every mode), +17.7 ps at TT | r11 |
+| Insertion delay, each clock and mode | at most 350 ps | clk_core 314 ps, shift 312 ps; clk_tx 181 ps, shift 258 ps; hclk 137 ps, shift 270 ps | r11 |
+| Skew within a domain | at most 80 ps | clk_core 73.2 ps; clk_tx 19.6 ps; hclk 5.3 ps | r11 |
+| Clock-pin slew, TT | at most 60 ps | 44.0 ps | r11 |
+| SLVT share of cells | at most 28% | 5.0% | r11 |
+| Utilization | 53% at the floorplan | 53.1% planned, 56.5% after routing | r11 |
+| Outline | 1.5:1, long side west-east | 230.74 x 153.36 um core, 1.505 | r11 |
+| Placed cells | about 41,600 at five lanes (Implementation Plan, section 1.1) | 41,629 | r11 |
+| Routing | signals on M1 to M7 | M2 to M7, 0 overflow, 0 router violations | r11 |
+| DRC and LVS | clean | clean | r11 |
+| Static IR drop | at most 3% per rail | 2.20% (estimate) | r11 |
+| Input throughput | 1.0 beat per clk_core cycle | 1.0 | r11, workload run |
+| Output throughput | 1.0 beat per clk_tx cycle | 1.0 | r11, workload run |
+| Hop latency | at most 8 clk_tx cycles | 3 | r11, every run |
+| Line and branch coverage | at least 90% | 97.7% and 96.8% | r11 |
+| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | r11 |
+| Gate simulation | every bench run on both netlists | 24 of 24 | r11 |
 | Capture pulses per trigger | exactly 2 full periods | 2, at 1.000 and 1.667 ns | `make occ-sim` |
-| Scan shift through every chain | no wrong bit | 8 chains, 0 wrong bits | r08 |
-| Control outputs after reset | never unknown | none unknown | r08 |
-| Hand-off views against sign-off | within 2% of the period | setup and hold equal to sign-off's in all 18 mode, corner and check pairs (0.00 ps apart); LEF, GDS and Liberty read back | r08 |
+| Scan shift through every chain | no wrong bit | 8 chains, 0 wrong bits | r11 |
+| Control outputs after reset | never unknown | none unknown | r11 |
+| Hand-off views against sign-off | within 2% of the period | setup and hold equal to sign-off's in all 18 mode, corner and check pairs (0.00 ps apart); LEF, GDS and Liberty read back | r11 |
 
-Three points are open:
+Nothing is open against a limit. The points that need watching are listed
+with the release below.
 
-* The uninterrupted clean run with `SIGNOFF PASS` (gate simulation, above).
-* Hold keeps 6.5 ps at FF, under the flow's own 10 ps repair margin. The ECO
-  stage repairs to 11 ps on the routed nets, then routes 1,470 nets again,
-  and the margin is lost there (run r08, section 3).
-* DRT-1231 stops the ECO stage's detailed routing on pins of nets that the
-  repair did not touch. Each attempt then routes those nets again in a new
-  session; r08 needed three of the four attempts, and the trigger is not
-  known.
-
-Two control mutants survive. Each is argued unreachable under the
-specification in the verification summary, section 4.
-
-Run records are in `runs/` (r08 is the release run, r07 the first five-lane
-layout), and the documents in `doc/`: the specification, the interface, the
-implementation plan, the design review, the verification summary and the
-integration notes.
+Run records are in `runs/` (r11 is the release run, r09 the first clean run
+to pass, r07 the first five-lane layout), and the documents in `doc/`: the
+specification, the interface, the implementation plan, the design review,
+the verification summary and the integration notes.
 
 ## Release 1.0
 
-Release 1.0 is not made. It needs a commit whose clean `make signoff` ends
-with `SIGNOFF PASS`, whose `signoff run signoff/sfrm.toml --release` then
-passes, and whose CI passes. The best result so far is run r08 above, and the
-hand-off views of `make views` were written and checked from its final
-database (integration notes, section 8).
+Release 1.0 is commit c6affb2. Its clean `make signoff` ran to the end with
+`SIGNOFF PASS` (run r11), `signoff run signoff/sfrm.toml --release` on that
+build then passed (`SIGNOFF PASS sfrm: 29 passed`, nothing open), and
+`.ci/run` passed on it with an empty `HOME` in 1,168 s. Later commits change
+the records and documents only. Among them, `runs/signoff.csv` holds the
+figures that the run's `--record` wrote, against which the release run
+compared (18 of 18 equal).
+
+The release holds the RTL and its testbench, the constraints of the three
+modes, the flow scripts from synthesis to the ECO rounds, the sign-off
+configuration and the documents. `make views` builds the hand-off views from
+the final database (GDS, abstract LEF, Liberty at SS, TT and FF, the
+scan-inserted netlist, SPEF per corner and a standalone SDC per mode and
+corner). They are generated, not kept, and the integration notes give their
+figures from run r11.
+
+Nothing failed in the release run, and every check of the sign-off command
+ran except those that have nothing to judge here (frozen design, antenna
+rules, committed views, hardened levels and planted faults). Some things
+went unchecked. The macros have no layout, so DRC and LVS take them as their
+LEF pins, and the kit has no LVS deck, so LVS traced the GDS's metal and vias
+to the cells' pins without extracting devices. The clock tree arcs of the
+Liberty views were last compared with the register arrivals at four lanes
+(integration notes, section 8.2). The known weaknesses are these:
+
+* Paths through the macros, the IR drop and the power rest on the macros'
+  typical-only views and are estimates. The worst hold path at FF ends at a
+  frame buffer macro's data pin.
+* clk_core skew is 73.2 ps of the 80 ps limit, and setup keeps 15.2 ps at SS
+  on the path from the packer's placed pop count into the prefetch's row
+  select.
+* DRT-1231 stops the ECO stage's detailed routing on pins of nets that the
+  repair did not touch. Each attempt routes those nets again in a new
+  session; r11 needed three of the four attempts of its first round, and the
+  trigger is not known.
+* The ECO repair times the nets that it changes on their global routes, which
+  read more load than the extraction. Rounds after the first extract again
+  and buffer what fell under the margin (run r10), and each round costs a
+  full detailed routing pass of about 15 minutes.
+* Two control mutants survive. Each is argued unreachable under the
+  specification in the verification summary, section 4.
 
 ## Tools
 
