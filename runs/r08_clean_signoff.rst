@@ -96,7 +96,9 @@ repair the extracted hold at FF was -4.1 ps. After it the final database
 keeps +6.5 ps, 3.5 ps under the flow's margin. The repair's session timed the
 routed nets before they were routed again, and the root nets' new routes
 were not timed until extraction of the final database, which is the likely
-cause. It was not confirmed.
+cause. It was not confirmed. Run r10 later found the cause: the repair times
+the nets that it changes on their global routes, which read more load than
+the extraction.
 
 4 Worst paths
 =============

@@ -35,7 +35,7 @@ Endpoint (under ``u_framer.u_fbuf``)          Before ECO    r08 final
 At ``wd_in[27]`` the repair put ``hold13069`` between ``write_line[75]/QN``
 and the inverter ahead of the macro pin. The flop's load fell from 9.1 fF to
 4.8 fF, its delay from 47.7 ps to 39.7 ps, and the sharper slew took 13.7 ps
-off the inverter, so the buffer's 24.5 ps gained only 2.6 ps. The flop's
+off the inverter, so the buffer's 24.5 ps gained only 2.6 ps of slack. The flop's
 other load, ``landing_q[13]/SI``, lost its margin with it.
 
 The repair's own view was read by running its hold pass again on r08's ECO
