@@ -5,8 +5,9 @@
 kind = "block"
 kit  = "asap7"
 
-# Planned size is about 48,000 placed cells; this is the ceiling, twice that.
-cells = 96000
+# Planned size is about 41,600 placed cells at five lanes; this is the
+# ceiling, twice that.
+cells = 83200
 
 [limits]
 ir_drop_pct = 3
@@ -104,3 +105,12 @@ min    = 1.0
 [[goal]]
 figure = "bench_max_hop_latency_cycles"
 max    = 8
+
+# ------------------------------------------------------------------------------
+#  Outline
+# ------------------------------------------------------------------------------
+# Core sized for 53% utilization by the scan-replaced cells and the 20 macros
+# at five lanes, 1.5:1, with its margin: 235.06 x 157.68 um die in run r11.
+[[goal]]
+figure = "die_area_um2"
+max    = 37100
