@@ -18,6 +18,10 @@ of the symbol stream (grid, headers, scrambling, packing and drop rules) is
 given in the Specification, sections 3 to 5, and the port list in its
 section 2.1.
 
+This document describes release 1.1. Its only change from release 1.0 is the
+SWAP_DONE interrupt bit (sections 5.2, 6 and 7), and text that changed is
+marked (1.1). Ports and their timing are those of 1.0.
+
 Ports are sampled or driven on the rising edge of their clock, except the
 clocks and the two asynchronous resets. Each output is driven from a register
 in the output's domain, and no output depends combinationally on an input.
@@ -211,7 +215,8 @@ any core-side access while the core is in reset        hclk
 4.2 Interrupt
 -------------
 
-``ahb_irq`` is a level, high while any bit of IRQ_STATUS AND IRQ_ENABLE is 1.
+``ahb_irq`` is a level, high while any of bits 0 to 5 of IRQ_STATUS AND
+IRQ_ENABLE is 1 (bits 0 to 4 in 1.0).
 It follows a change of either register within 4 hclk cycles, so it can stay
 high for that time after the OKAY response of the write that clears the last
 bit.
@@ -249,8 +254,8 @@ Offset   Name         Access  Reset  Fields
 =======  ===========  ======  =====  ===============================================
 0x0010   CTRL         RW      0x00   0 ENABLE, 1 SWAP
 0x0014   STATUS       RO      0x00   0 RUNNING, 1 SWAP_PENDING, 2 ACTIVE_PAGE, 3 ARMED
-0x0018   IRQ_STATUS   W1C     0x04   0 DROP, 1 FILL, 2 RESTART, 3 UNDERRUN, 4 EARLY
-0x001C   IRQ_ENABLE   RW      0x04   bits as IRQ_STATUS
+0x0018   IRQ_STATUS   W1C     0x04   0 DROP, 1 FILL, 2 RESTART, 3 UNDERRUN, 4 EARLY, 5 SWAP_DONE (1.1)
+0x001C   IRQ_ENABLE   RW      0x04   bits as IRQ_STATUS, 5 SWAP_DONE (1.1)
 0x0020   DROP_COUNT   RO      0      15:0 frames dropped, saturating
 0x0024   FILL_COUNT   RO      0      15:0 frames zero-filled, saturating
 0x0028   UNDER_COUNT  RO      0      15:0 underruns and late starts, saturating
@@ -276,6 +281,14 @@ The fields behave as follows.
 * IRQ_STATUS bits are set by their events and cleared by writing 1. DROP,
   FILL and UNDERRUN go with their counters. RESTART is set by a restart and by
   a core reset. EARLY is set by a strobe inside a dwell and has no counter.
+* IRQ_STATUS.SWAP_DONE (1.1) is set in the clk_core cycle in which a swap
+  takes effect, the cycle in which STATUS.ACTIVE_PAGE changes and
+  SWAP_PENDING falls. A swap requested while the packer is stopped sets it
+  before the OKAY response of the CTRL write. SWAP_DONE and its enable reset
+  to 0, so the reset values of both registers stay 0x04. To change the plan
+  the host writes the shadow page, sets CTRL.SWAP and waits for ``ahb_irq``
+  with IRQ_ENABLE.SWAP_DONE set. It then clears SWAP_DONE before it writes the
+  next page. Polling SWAP_PENDING, as in 1.0, still works.
 * The counters change only with their events and clear only with a core
   reset. A saturated counter stays at 0xFFFF while its events still set their
   IRQ bit.
@@ -334,8 +347,9 @@ After a core reset the host proceeds as follows.
 
 1. Wait until HSTATUS bit 0 reads 0.
 2. Write the plan into the shadow page, then SF_CONFIG and IRQ_ENABLE.
-3. Request a swap, which takes effect at once because the packer is stopped.
-4. Clear IRQ_STATUS.RESTART.
+3. Request a swap, which takes effect at once because the packer is stopped
+   and sets IRQ_STATUS.SWAP_DONE (1.1).
+4. Clear IRQ_STATUS.RESTART and SWAP_DONE.
 5. Have the mapper flushed, stop the strobes, set ENABLE and read it back.
 6. Start the strobes once STATUS.ARMED reads 1, and restart the mapper with
    frames for dwell 0 onwards.
@@ -394,6 +408,15 @@ reach the shadow page only. The cases are below.
    * - Swap request while the packer is stopped
      - The swap takes effect at once, before the OKAY response, and the first
        dwell after ENABLE comes from the new page.
+   * - Second swap request while one is pending (1.1)
+     - A CTRL write that reaches the core before the clk_core cycle in which
+       the pending swap takes effect adds nothing. The swap takes effect once,
+       ACTIVE_PAGE changes once and SWAP_DONE is set once. A write that
+       reaches the core in that cycle or later requests a new swap, although
+       SWAP_PENDING can still read 1 in that cycle. The new swap is taken at
+       the next fetch of entry 0, a plan round later, exchanges the pages
+       again and sets SWAP_DONE again, so each swap is reported. This is the
+       behaviour of 1.0, which 1.0's text did not state to the cycle.
 
 7.2 Registers and counters
 --------------------------
@@ -409,6 +432,11 @@ core registers. The cases are below.
      - Outcome
    * - W1C of an IRQ bit in the clk_core cycle of a new event for it
      - The event wins and the bit stays 1. Counters count the event.
+   * - W1C of SWAP_DONE in the clk_core cycle in which a swap takes effect
+       (1.1)
+     - The set wins and SWAP_DONE stays 1, so no swap goes unreported. A W1C
+       that reaches the core in a later cycle clears it, and one in an earlier
+       cycle has nothing to clear.
    * - Read of a counter in the cycle that it counts
      - The read returns the count before the event, and the next read
        returns it after. Successive reads of DROP_COUNT, FILL_COUNT and
@@ -516,6 +544,17 @@ UNDERRUN and EARLY events (clk_tx to clk_core). The outcomes are below.
        raised before the reset counts if it reached the core before the
        reset did, and is lost otherwise. Nothing of the old dwell leaves the
        port after the restart.
+   * - Swap that takes effect in the cycle of a restart after ``rst_tx_n``
+       (1.1)
+     - The swap takes effect exactly once and SWAP_DONE is set with RESTART.
+       A swap still pending when the restart comes takes effect as soon as
+       the packer has stopped, within 4 clk_core cycles of the restart, so
+       the first dwell after ENABLE is entry 0 of the new active page.
+   * - ``rst_core_n`` while a swap is pending (1.1)
+     - The swap is discarded and SWAP_DONE is not set. ACTIVE_PAGE reads 0,
+       IRQ_STATUS and IRQ_ENABLE read 0x04, and the plan contents are kept.
+       The host requests the swap again as part of the start-up of section
+       6.
    * - ``rst_core_n`` while a dwell starts, beats cross or an event crosses
      - The core registers clear, and no event raised before or during the
        reset shows afterwards: IRQ_STATUS reads 0x04 and every counter 0.

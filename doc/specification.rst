@@ -22,6 +22,11 @@ implementation. The core moves L symbols per clk_core cycle (5.0 Gsym/s at
 1.0 GHz) and the output emits L symbols per clk_tx cycle (3.0 Gbaud at
 600 MHz), so the core can fill the output 1.67 times faster than it drains.
 
+This specification describes release 1.1. It differs from release 1.0 only in
+the SWAP_DONE interrupt (IRQ_STATUS and IRQ_ENABLE bit 5, sections 7.3 and
+7.4), which tells the host that a page swap has taken effect, so that it no
+longer polls STATUS.SWAP_PENDING. Text that changed from 1.0 is marked (1.1).
+
 A symbol is 24 bits, with I in bits 11:0 and Q in bits 23:12, both two's
 complement. Lane 0 of a beat holds the earliest symbol and sits in the low bits
 of a bus. Generated symbols (headers and pilots) use the amplitude A = 1448,
@@ -392,8 +397,8 @@ Offset   Name          Access  Reset      Fields
 =======  ============  ======  =========  =================================================
 0x0010   CTRL          RW      0          0 ENABLE; 1 SWAP (write 1 to request, reads 1 while pending)
 0x0014   STATUS        RO      0          0 RUNNING; 1 SWAP_PENDING; 2 ACTIVE_PAGE; 3 ARMED
-0x0018   IRQ_STATUS    W1C     0x04       0 DROP; 1 FILL; 2 RESTART; 3 UNDERRUN; 4 EARLY
-0x001C   IRQ_ENABLE    RW      0x04       same bits as IRQ_STATUS
+0x0018   IRQ_STATUS    W1C     0x04       0 DROP; 1 FILL; 2 RESTART; 3 UNDERRUN; 4 EARLY; 5 SWAP_DONE (1.1)
+0x001C   IRQ_ENABLE    RW      0x04       same bits as IRQ_STATUS, bit 5 (1.1)
 0x0020   DROP_COUNT    RO      0          15:0 frames dropped, saturating
 0x0024   FILL_COUNT    RO      0          15:0 frames zero-filled, saturating
 0x0028   UNDER_COUNT   RO      0          15:0 underruns and late starts, saturating
@@ -402,7 +407,8 @@ Offset   Name          Access  Reset      Fields
 0x0034   DWELL_SEQ     RO      0          7:0 sequence number of the dwell being packed
 =======  ============  ======  =========  =================================================
 
-``ahb_irq`` is high while any bit of IRQ_STATUS AND IRQ_ENABLE is set. Setting
+``ahb_irq`` is high while any of bits 0 to 5 of IRQ_STATUS AND IRQ_ENABLE is
+set. SWAP_DONE and its enable reset to 0 (1.1). Setting
 ENABLE starts the packer at the plan's first dwell if it is not running, opens
 the west port, and arms the output. Clearing it closes the west port only.
 SWAP_PENDING, ACTIVE_PAGE and RUNNING are core state. ARMED is the output's
@@ -434,6 +440,13 @@ not running takes effect at once. Otherwise it takes effect when the packer
 fetches entry 0, so the new page's first dwell follows the old page's last
 one. The packer fetches each dwell one dwell ahead of its start.
 
+IRQ_STATUS.SWAP_DONE is set in the clk_core cycle in which a swap takes
+effect, which is the cycle in which ACTIVE_PAGE changes (1.1). In 1.0 the host
+polls STATUS.SWAP_PENDING until it reads 0 before it writes the next shadow
+page. In 1.1 it can wait for ``ahb_irq`` with IRQ_ENABLE.SWAP_DONE set, clear
+SWAP_DONE and then write the page. A swap discarded by a core reset sets no
+bit.
+
 8 Resets
 ========
 
@@ -463,13 +476,14 @@ The outcome of each reset alone is given below.
 Reset              Outcome
 =================  =========================================================================
 ``rst_core_n``     The descriptor queue, frame buffer, packer and core registers clear. The
-                   active page returns to page 0, and plan contents are kept. The output side
-                   restarts (section 8.3). Core-side AHB accesses get ERROR until the reset
-                   has ended. ENABLE is 0, so the west port stays closed until the host sets
-                   it.
+                   active page returns to page 0, and plan contents are kept. A pending swap
+                   is discarded without SWAP_DONE (1.1). The output side restarts (section
+                   8.3). Core-side AHB accesses get ERROR until the reset has ended. ENABLE
+                   is 0, so the west port stays closed until the host sets it.
 ``rst_tx_n``       The output side clears its FIFO pointers and disarms. The core restarts
                    (section 8.3): the frame being packed is dropped, queued frames are kept,
-                   ENABLE is cleared and IRQ_STATUS.RESTART is set.
+                   ENABLE is cleared and IRQ_STATUS.RESTART is set. A pending swap takes
+                   effect once the packer has stopped and sets SWAP_DONE (1.1).
 ``ahb_hresetn``    The AHB slave returns to idle. A core-side access that had already
                    crossed into clk_core completes there, but its response is lost. The core
                    and output sides run on.
