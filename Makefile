@@ -201,15 +201,17 @@ clock-tree: $(BUILD)/final.gds
 final-checks: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory -k PLACED=$(FINAL) check-constraints slvt-share clock-tree scan-sim reset-sim
 
-# The whole sign-off on the final layout, then the project's own checks.
-# Both run to the end, and the target fails if either failed. The run's
-# figures are written to runs/signoff.csv.
+# The whole sign-off on the final layout, then the project's own checks,
+# then the same for the ECO of release 1.1 on that layout. Each part runs to
+# the end, and the target fails if one failed. The runs' figures are written
+# to runs/signoff.csv.
 SIGNOFF_FULL_JOBS ?= 8
 
 signoff: $(BUILD)/final.gds
 	@status=0; \
 	$(SIGNOFF) -j $(SIGNOFF_FULL_JOBS) --record 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
+	$(MAKE) --no-print-directory eco11-signoff || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
@@ -327,4 +329,9 @@ reset-sim:
 # Continuous integration
 # ----------------------------------------------------------------------------
 ci:
-	$(MAKE) --no-print-directory -k bench model-test occ-sim reset-sim ci-flow scan-sim early
+	$(MAKE) --no-print-directory -k bench model-test occ-sim reset-sim ci-flow scan-sim early eco11-bench
+
+# ----------------------------------------------------------------------------
+# Release 1.1: an ECO on the routed 1.0 layout
+# ----------------------------------------------------------------------------
+include eco/eco.mk
