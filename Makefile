@@ -217,62 +217,67 @@ signoff: $(BUILD)/final.gds
 # ----------------------------------------------------------------------------
 # Hand-off views: GDS, abstract, timing models, netlist, SPEF and SDC
 # ----------------------------------------------------------------------------
+# The views are those of the current release, 1.1, from the ECO's layout.
+# VIEW_BUILD=build/sfrm SIGNOFF_REPORT=build/signoff/sfrm/report.json gives
+# those of 1.0.
+VIEW_BUILD     ?= build/eco11
+VIEW_LOGS       = $(VIEW_BUILD)/logs
 VIEW_NAME      := sfrm
 VIEW_CORNERS   ?= SS TT FF
 VIEW_MODES     ?= func shift capture
 VIEW_JOBS      ?= 3
-SIGNOFF_REPORT ?= build/signoff/sfrm/report.json
+SIGNOFF_REPORT ?= build/signoff/sfrm-eco11/report.json
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 STA            := sta -no_init -no_splash -exit
 
 # The checks read the views from VIEW_DIR and work in VIEW_WORK, so that
 # they can be pointed at another copy of the views.
-export VIEW_DIR  ?= $(BUILD)/views
-export VIEW_WORK ?= $(BUILD)/views_work
+export VIEW_DIR  ?= $(VIEW_BUILD)/views
+export VIEW_WORK ?= $(VIEW_BUILD)/views_work
 
 .PHONY: views views-write views-check views-tables
 
-views: $(BUILD)/final.gds
+views: $(VIEW_BUILD)/final.gds
 	@$(MAKE) --no-print-directory views-write
 	@$(MAKE) --no-print-directory views-check
 
 # Every session runs on one thread, VIEW_JOBS of them at a time.
-views-write: $(BUILD)/final.gds
+views-write: $(VIEW_BUILD)/final.gds
 	@rm -rf $(VIEW_DIR) $(VIEW_WORK)
-	@mkdir -p $(VIEW_DIR) $(VIEW_WORK) $(LOGS)
+	@mkdir -p $(VIEW_DIR) $(VIEW_WORK) $(VIEW_LOGS)
 	@for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do echo $$mode $$corner; done; done | \
-	  xargs -P $(VIEW_JOBS) -n 2 sh -c 'VIEW_MODE=$$0 VIEW_CORNER=$$1 $(OPENROAD) flow/views_sdc.tcl \
-	    > $(LOGS)/views_sdc_$$0_$$1.log 2>&1 || { tail -n 5 $(LOGS)/views_sdc_$$0_$$1.log; \
+	  FLOW_BUILD=$(VIEW_BUILD) xargs -P $(VIEW_JOBS) -n 2 sh -c 'VIEW_MODE=$$0 VIEW_CORNER=$$1 $(OPENROAD) flow/views_sdc.tcl \
+	    > $(VIEW_LOGS)/views_sdc_$$0_$$1.log 2>&1 || { tail -n 5 $(VIEW_LOGS)/views_sdc_$$0_$$1.log; \
 	    echo "views: SDC of $$0 at $$1 FAILED"; exit 1; }'
 	@printf '%s\n' $(VIEW_CORNERS) | \
-	  xargs -P $(VIEW_JOBS) -n 1 sh -c 'VIEW_CORNER=$$0 $(OPENROAD) flow/views.tcl \
-	    > $(LOGS)/views_$$0.log 2>&1 || { tail -n 5 $(LOGS)/views_$$0.log; \
+	  FLOW_BUILD=$(VIEW_BUILD) xargs -P $(VIEW_JOBS) -n 1 sh -c 'VIEW_CORNER=$$0 $(OPENROAD) flow/views.tcl \
+	    > $(VIEW_LOGS)/views_$$0.log 2>&1 || { tail -n 5 $(VIEW_LOGS)/views_$$0.log; \
 	    echo "views: model at $$0 FAILED"; exit 1; }'
-	cp $(BUILD)/final.gds $(VIEW_DIR)/$(VIEW_NAME).gds
-	for corner in $(VIEW_CORNERS); do cp $(BUILD)/final.spef $(VIEW_DIR)/$(VIEW_NAME)_$$corner.spef; done
-	cp $(BUILD)/scan_chains.txt $(VIEW_DIR)/$(VIEW_NAME)_scan_chains.txt
-	cp $(BUILD)/scan_chains_order.txt $(VIEW_DIR)/$(VIEW_NAME)_scan_order.txt
+	cp $(VIEW_BUILD)/final.gds $(VIEW_DIR)/$(VIEW_NAME).gds
+	for corner in $(VIEW_CORNERS); do cp $(VIEW_BUILD)/final.spef $(VIEW_DIR)/$(VIEW_NAME)_$$corner.spef; done
+	cp $(VIEW_BUILD)/scan_chains.txt $(VIEW_DIR)/$(VIEW_NAME)_scan_chains.txt
+	cp $(VIEW_BUILD)/scan_chains_order.txt $(VIEW_DIR)/$(VIEW_NAME)_scan_order.txt
 
 # Each view is read by the tool that consumes it, and the netlist is timed
 # with its SPEF and SDC in every mode and corner against sign-off. Every
 # check runs, and the target fails if one failed.
 views-check:
-	@mkdir -p $(VIEW_WORK)/timing $(LOGS)
+	@mkdir -p $(VIEW_WORK)/timing $(VIEW_LOGS)
 	@status=0; \
-	$(OPENROAD) scripts/views_abstract.tcl > $(LOGS)/views_abstract.log 2>&1 \
-	  || { tail -n 5 $(LOGS)/views_abstract.log; status=1; }; \
+	FLOW_BUILD=$(VIEW_BUILD) $(OPENROAD) scripts/views_abstract.tcl > $(VIEW_LOGS)/views_abstract.log 2>&1 \
+	  || { tail -n 5 $(VIEW_LOGS)/views_abstract.log; status=1; }; \
 	$(KLAYOUT_PYTHON) scripts/views_layout.py --pins $(VIEW_WORK)/pins.txt --gds $(VIEW_DIR)/$(VIEW_NAME).gds \
 	  --lyt $(FLOW_HOME)/platforms/asap7/KLayout/asap7.lyt --top $(VIEW_NAME) 2>&1 \
 	  | tee $(VIEW_WORK)/layout.txt || status=1; \
-	VIEW_CORNERS="$(VIEW_CORNERS)" $(STA) scripts/views_liberty.tcl > $(LOGS)/views_liberty.log 2>&1 \
+	FLOW_BUILD=$(VIEW_BUILD) VIEW_CORNERS="$(VIEW_CORNERS)" $(STA) scripts/views_liberty.tcl > $(VIEW_LOGS)/views_liberty.log 2>&1 \
 	  || status=1; \
-	grep '^\(Error\|views\):' $(LOGS)/views_liberty.log | tee $(VIEW_WORK)/liberty.txt; \
+	grep '^\(Error\|views\):' $(VIEW_LOGS)/views_liberty.log | tee $(VIEW_WORK)/liberty.txt; \
 	rm -f $(VIEW_WORK)/timing/*.txt; \
 	for mode in $(VIEW_MODES); do for corner in $(VIEW_CORNERS); do echo $$mode $$corner; done; done | \
-	  xargs -P $(VIEW_JOBS) -n 2 sh -c 'VIEW_MODE=$$0 VIEW_CORNER=$$1 VIEW_RESULT=$(VIEW_WORK)/timing/$$0_$$1.txt \
-	    $(STA) scripts/views_timing.tcl > $(LOGS)/views_timing_$$0_$$1.log 2>&1 \
-	    || { grep "^Error" $(LOGS)/views_timing_$$0_$$1.log; exit 1; }' || status=1; \
-	$(PYTHON) scripts/views_compare.py --report $(SIGNOFF_REPORT) --odb $(FINAL) --results $(VIEW_WORK)/timing \
+	  FLOW_BUILD=$(VIEW_BUILD) xargs -P $(VIEW_JOBS) -n 2 sh -c 'VIEW_MODE=$$0 VIEW_CORNER=$$1 VIEW_RESULT=$(VIEW_WORK)/timing/$$0_$$1.txt \
+	    $(STA) scripts/views_timing.tcl > $(VIEW_LOGS)/views_timing_$$0_$$1.log 2>&1 \
+	    || { grep "^Error" $(VIEW_LOGS)/views_timing_$$0_$$1.log; exit 1; }' || status=1; \
+	$(PYTHON) scripts/views_compare.py --report $(SIGNOFF_REPORT) --odb $(VIEW_BUILD)/final.odb --results $(VIEW_WORK)/timing \
 	  --sdc $(VIEW_DIR)/$(VIEW_NAME)_MODE_CORNER.sdc --modes "$(VIEW_MODES)" --corners "$(VIEW_CORNERS)" \
 	  --table $(VIEW_DIR)/timing_compare.txt || status=1; \
 	if [ $$status -ne 0 ]; then echo "views-check: FAILED"; else echo "views-check: passed"; fi; \
@@ -284,7 +289,7 @@ VIEW_RUN ?= this build
 
 views-tables:
 	$(PYTHON) scripts/views_tables.py --run "$(VIEW_RUN)" --pins $(VIEW_WORK)/pins.txt \
-	  --report $(SIGNOFF_REPORT) --clock-tree $(REPORTS)/clock_tree.txt --timing $(VIEW_WORK)/timing \
+	  --report $(SIGNOFF_REPORT) --clock-tree $(VIEW_BUILD)/reports/clock_tree.txt --timing $(VIEW_WORK)/timing \
 	  --compare $(VIEW_DIR)/timing_compare.txt --chains $(VIEW_DIR)/$(VIEW_NAME)_scan_chains.txt \
 	  --modes "$(VIEW_MODES)" --corners "$(VIEW_CORNERS)" > $(VIEW_DIR)/integration_tables.rst
 	@cat $(VIEW_DIR)/integration_tables.rst

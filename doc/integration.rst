@@ -498,3 +498,33 @@ derate of 10% on their delays and setup times. The following figures rest on
 that view and are estimates: timing through the macros, including their
 share of the slacks of sections 4 and 8, the macro power and the total power
 of section 7, and the static drop of sections 2.4 and 7.
+
+10 Release 1.1
+==============
+
+Release 1.1 changes the block as an ECO on the routed layout of 1.0, so the
+outline, pins, pin order, supply grid, clock tree and every 1.0 cell stay
+where they were. The chip needs the new views of the table below, and no
+floorplan, bus or clock change.
+
+==========================  =============================================================
+View                        Change from 1.0
+==========================  =============================================================
+GDS                         46 cells added and 8 removed in the middle band's north-east
+                            part, near the core registers, and their wires
+LEF                         none: outline, pins and obstructions are those of 1.0
+Liberty                     arcs and checks within the spread of section 8.3
+netlist and SPEF            the added cells and their nets
+SDC                         none
+scan chains                 chain 5 holds 1,429 flops (1,427 in 1.0), so test patterns
+                            are generated again from the new chain files
+==========================  =============================================================
+
+The function gains one interrupt source. IRQ_STATUS bit 5, SWAP_DONE, is set
+when a page swap takes effect, and IRQ_ENABLE bit 5 enables it onto
+``ahb_irq``. Both reset to 0, so software written for 1.0 sees the same
+register values and the same interrupt line. Software for 1.1 can wait for
+``ahb_irq`` after it sets CTRL.SWAP, instead of polling STATUS.SWAP_PENDING,
+then clear SWAP_DONE and write the next shadow page. The outcomes where a
+swap meets a clear, a second request or a reset are given in the Interface,
+section 7.

@@ -251,3 +251,65 @@ next field loaded. The ports show which outcome a request met, but not the
 clk_core cycle in which it met the other, so the cycle of a swap request
 against the fetch and of a counter read against its event rests on the sweeps
 and the internal monitors of section 2.2.
+
+6 Release 1.1
+=============
+
+Release 1.1 adds SWAP_DONE (Specification, section 7.4) as an ECO on the
+1.0 layout. The testbench and the model of 1.1 are those of 1.0 with the
+patch ``eco/bench.patch``, applied after the RTL patch to a copy of the
+sources, and they keep the twelve runs of section 2. The model follows every
+access to IRQ_STATUS and IRQ_ENABLE, sets its own SWAP_DONE when its swap
+bookkeeping takes a swap, and checks ``ahb_irq`` at every hclk edge where
+bit 5 decides it. Every run reads SWAP_DONE as 1 after the swap of its
+start-up. The cases of the Interface, section 7, that 1.1 adds are covered
+as below.
+
+=============================================  ===========  ====================================================
+Case                                           Run          How it is reached and checked
+=============================================  ===========  ====================================================
+swap while stopped, at fetch, with DROP        all, drops   SWAP_DONE 1 before the OKAY of a stopped swap; 0
+                                               swap         while a swap is pending and 1 once the new page
+                                                            reaches the port; ``ahb_irq`` until both bits clear
+IRQ_ENABLE bit 5 and the interrupt OR          buffer,      each bit alone, all ones reading 0x3F, random
+                                               swap,        values against resets
+                                               minresets
+W1C of SWAP_DONE in the swap cycle             swap         read and W1C pairs swept in 1/3 ns steps over the
+                                                            three strobe phases; the W1C leaves the bit set
+                                                            exactly when its paired read saw it clear, and
+                                                            ``ahb_irq`` rises once per swap not cleared
+second SWAP request while one is pending       swap         merged when it reaches the core before the swap
+                                                            cycle; from that cycle on a second swap at the
+                                                            next fetch of entry 0 with its own SWAP_DONE, the
+                                                            old page back at the port and two ``ahb_irq`` rises
+swap in the cycle of a restart                 resets       ``rst_tx_n`` stepped in 1 ns steps from 34 to
+                                                            57 ns after the strobe, across the fetch; one swap,
+                                                            RESTART and SWAP_DONE set, dwell 0 from the new page
+``rst_core_n`` with a swap pending             resets       IRQ_STATUS and IRQ_ENABLE 0x04, STATUS 0, and no
+                                                            SWAP_DONE or swap after two fetches of entry 0
+=============================================  ===========  ====================================================
+
+Monitors on internal signals of a copy of the RTL, outside the testbench,
+showed that the W1C and second-request sweeps reach the core in exactly the
+swap cycle at one offset per strobe phase (93, 94 and 95 thirds of a ns),
+and that the restart sweep takes the swap at once for its first twelve
+steps and at the fetch for the rest. The restart cannot meet a fetch in its
+own cycle, since the fetch waits while the output reset is seen.
+
+The bench was first written to an interface text that merged a second
+request reaching the core in the swap cycle. It failed there, and the text
+was corrected to the behaviour of 1.0, which the ECO leaves unchanged (run
+r12, section 6). Each of twelve faults planted by hand in copies of the 1.1
+RTL fails at least one run: the clear winning over the set, for every bit
+and for bit 5 alone, no set at the fetch or at once, a set one cycle early,
+enable bit 5 lost, bit 5 read as 0, the interrupt without bit 5, the W1C of
+bit 5 lost, bit 5 set by reset, a pending swap kept through a core reset,
+and a request merged in the swap cycle. A model that takes the second swap a plan round late fails the swap
+run at the port.
+
+On the patched RTL all twelve runs pass in 10.0 s together, coverage is
+97.7% of lines and 96.8% of branches, and the mutants give 30 of 30 and 18
+of 20 control, the same survivors as in section 4. The draw of mutants
+touches little of the new logic, so the planted faults above stand in for
+it. The sign-off of the ECO runs every bench run on the resynthesized and
+the ECO's final netlists (24 of 24 in run r12).

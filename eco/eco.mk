@@ -253,3 +253,10 @@ eco11-signoff: eco11 $(ECO11)/design.json
 .PHONY: clean-eco11
 clean-eco11:
 	rm -rf $(ECO11)
+
+# Pictures of the added cells, highlighted on the whole die and around them
+.PHONY: eco11-image
+eco11-image: $(eco11_finish_output)
+	export $(ECO11_ENV); QT_QPA_PLATFORM=offscreen openroad -gui -exit -no_init -no_splash eco/image.tcl \
+	  < /dev/null > $(ECO11_LOGS)/image.log 2>&1 || { tail -n 5 $(ECO11_LOGS)/image.log; exit 1; }
+	@grep '^image:' $(ECO11_LOGS)/image.log
