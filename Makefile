@@ -302,8 +302,10 @@ SIGNOFF_JOBS ?= 6
 
 .PHONY: bench model-test occ-sim early ci
 
+# The locked goals include the die area, which only a layout gives, so they
+# are judged by the whole sign-off.
 bench:
-	$(SIGNOFF) --only lock,design,bench,goals,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
+	$(SIGNOFF) --only lock,design,bench,coverage,mutants -j $(SIGNOFF_JOBS) --out build/signoff/function
 
 model-test:
 	bash tests/model/run.sh
