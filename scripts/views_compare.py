@@ -37,10 +37,17 @@ digest = hashlib.sha256()
 with open(arguments.odb, "rb") as handle:
     for block in iter(lambda: handle.read(1 << 20), b""):
         digest.update(block)
-signed = [value for key, value in report.get("inputs", {}).items() if os.path.basename(key) == "final.odb"]
+# An ECO's report also names the database it started from. The signed one
+# is the database beside the signed GDS.
+inputs = report.get("inputs", {})
+layout_dirs = {os.path.dirname(key) for key in inputs if key.endswith(".gds")}
+signed = [(key, value) for key, value in inputs.items()
+          if key.endswith(".odb") and os.path.dirname(key) in layout_dirs]
 if len(signed) != 1:
-    faults.append(f"the sign-off report names {len(signed)} final databases among its inputs")
-elif signed[0] != digest.hexdigest():
+    faults.append(f"the sign-off report names {len(signed)} databases beside its GDS among its inputs")
+elif os.path.normpath(signed[0][0]) != os.path.normpath(arguments.odb):
+    faults.append(f"the sign-off report is of {signed[0][0]}, not of {arguments.odb}")
+elif signed[0][1] != digest.hexdigest():
     faults.append(f"the sign-off report is of another database than {arguments.odb}")
 
 # ----------------------------------------------------------------------------
