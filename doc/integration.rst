@@ -26,7 +26,8 @@ collects eight ``ahb_irq`` lines.
 The tables of sections 2 to 8 are printed from a build by
 ``scripts/views_tables.py`` (``make views-tables``), which reads the checked
 views, the sign-off report and the clock tree report of one run. The
-figures below are from run r11, the release run.
+figures below are those of release 1.1, from run r12, the ECO on the routed
+layout of 1.0's release run r11.
 
 2 Placement and supply
 ======================
@@ -134,7 +135,7 @@ from its M9 pins to every cell and macro pin, computed with 2.0 mW for each
 ``fakeram_256x64``, 1.0 mW for each ``fakeregfile_64x64`` and the logic power
 of the sustained workload. The chip holds its own drop, from the bumps to the
 M9 pins of each copy, within its total budget less that 3%. The block's
-measured drop in run r11 is given in section 7.
+measured drop in run r12 is given in section 7.
 
 3 Clocks
 ========
@@ -180,7 +181,7 @@ hclk      func     125.0  94.2   77.6
 scan_clk  shift    244.9  191.1  163.1
 clk_core  capture  247.3  195.8  169.6
 clk_tx    capture  152.0  116.7  98.4
-scan_clk  capture  246.5  190.6  160.8
+scan_clk  capture  246.6  190.7  160.8
 ========  =======  =====  =====  =====
 
 The spread of the insertion in each domain at the slow corner is given
@@ -191,13 +192,13 @@ mode scan_clk reaches the hclk domain only.
 ========  =======  ========  =====  ==============  ====
 Clock     Mode     Domain    Sinks  Insertion       Skew
 ========  =======  ========  =====  ==============  ====
-clk_core  func     clk_core  8593   240.6 to 313.8  73.2
+clk_core  func     clk_core  8595   240.6 to 313.7  73.1
 clk_tx    func     clk_tx    576    161.1 to 180.7  19.6
 hclk      func     hclk      95     131.4 to 136.7  5.3
-scan_clk  shift    clk_core  8593   238.8 to 312.0  73.2
+scan_clk  shift    clk_core  8595   238.8 to 311.9  73.1
 scan_clk  shift    clk_tx    576    238.3 to 257.8  19.6
 scan_clk  shift    hclk      95     264.6 to 269.9  5.3
-clk_core  capture  clk_core  8593   240.6 to 313.8  73.2
+clk_core  capture  clk_core  8595   240.6 to 313.7  73.1
 clk_tx    capture  clk_tx    576    161.1 to 180.7  19.6
 scan_clk  capture  hclk      95     264.6 to 269.9  5.3
 ========  =======  ========  =====  ==============  ====
@@ -237,32 +238,32 @@ Mode     Ports                          Dir     Setup SS  Hold SS  Hold FF
 =======  =============================  ======  ========  =======  =======
 func     ``ahb_*``                      input   1054.3    87.0     36.2
 func     ``ahb_*``                      output  1392.2    127.4    60.9
-func     ``desc_data``, ``desc_valid``  input   53.3      37.5     15.2
-func     ``desc_ready``                 output  330.0     189.4    92.4
+func     ``desc_data``, ``desc_valid``  input   53.5      37.8     15.4
+func     ``desc_ready``                 output  329.7     189.1    92.2
 func     ``hop_strobe``                 input   633.8     51.7     16.4
-func     ``rst_core_n``, ``rst_tx_n``   input   831.0     -        -
-func     ``sym_*``                      input   58.3      40.2     15.4
-func     ``sym_tready``                 output  355.1     166.5    82.3
+func     ``rst_core_n``, ``rst_tx_n``   input   830.8     -        -
+func     ``sym_*``                      input   58.6      40.5     15.6
+func     ``sym_tready``                 output  354.8     166.3    82.0
 func     ``tx_*``                       output  668.8     100.6    46.1
-shift    ``ahb_*``                      input   4238.0    60.4     22.6
-shift    ``ahb_*``                      output  4592.2    137.8    64.1
-shift    ``desc_data``, ``desc_valid``  input   4383.7    36.2     15.3
-shift    ``desc_ready``                 output  4659.3    190.4    93.0
-shift    ``hop_strobe``                 input   4713.0    58.2     22.2
-shift    ``rst_core_n``, ``rst_tx_n``   input   831.0     -        -
-shift    ``scan_en``, ``scan_in``       input   4664.7    22.3     14.2
-shift    ``scan_out``                   output  4564.1    126.6    57.1
-shift    ``sym_*``                      input   4388.7    38.8     15.4
-shift    ``sym_tready``                 output  4684.3    167.5    82.8
-shift    ``tx_*``                       output  4726.4    84.3     33.7
+shift    ``ahb_*``                      input   4238.1    60.3     22.5
+shift    ``ahb_*``                      output  4592.2    137.9    64.3
+shift    ``desc_data``, ``desc_valid``  input   4383.7    36.2     15.1
+shift    ``desc_ready``                 output  4659.3    190.4    93.1
+shift    ``hop_strobe``                 input   4713.0    58.2     22.0
+shift    ``rst_core_n``, ``rst_tx_n``   input   830.8     -        -
+shift    ``scan_en``, ``scan_in``       input   4664.7    22.3     14.1
+shift    ``scan_out``                   output  4564.1    126.6    57.3
+shift    ``sym_*``                      input   4388.7    38.8     15.3
+shift    ``sym_tready``                 output  4684.3    167.5    83.0
+shift    ``tx_*``                       output  4726.4    84.3     33.8
 capture  ``ahb_*``                      input   4240.8    68.9     24.3
 capture  ``ahb_*``                      output  4589.5    129.3    62.4
-capture  ``desc_data``, ``desc_valid``  input   52.4      36.6     14.4
-capture  ``desc_ready``                 output  330.0     189.4    92.4
+capture  ``desc_data``, ``desc_valid``  input   52.6      36.9     14.6
+capture  ``desc_ready``                 output  329.7     189.1    92.2
 capture  ``hop_strobe``                 input   633.1     51.0     15.7
-capture  ``rst_core_n``, ``rst_tx_n``   input   831.0     -        -
-capture  ``sym_*``                      input   57.4      39.3     14.5
-capture  ``sym_tready``                 output  355.1     166.5    82.3
+capture  ``rst_core_n``, ``rst_tx_n``   input   830.8     -        -
+capture  ``sym_*``                      input   57.7      39.6     14.8
+capture  ``sym_tready``                 output  354.8     166.3    82.0
 capture  ``tx_*``                       output  668.8     100.6    46.1
 =======  =============================  ======  ========  =======  =======
 
@@ -365,7 +366,7 @@ Chain  Domain    In              Out              Flops  Data
 2      clk_core  ``scan_in[2]``  ``scan_out[2]``  1427   inverts
 3      clk_core  ``scan_in[3]``  ``scan_out[3]``  1426   true
 4      clk_core  ``scan_in[4]``  ``scan_out[4]``  1426   true
-5      clk_core  ``scan_in[5]``  ``scan_out[5]``  1427   inverts
+5      clk_core  ``scan_in[5]``  ``scan_out[5]``  1429   inverts
 6      clk_tx    ``scan_in[6]``  ``scan_out[6]``  564    true
 7      hclk      ``scan_in[7]``  ``scan_out[7]``  92     true
 =====  ========  ==============  ===============  =====  =======
@@ -385,7 +386,7 @@ copies draw eight times the power.
 ==============================  ===============
 Figure                          Value
 ==============================  ===============
-total power, workload           109.0 mW
+total power, workload           109.1 mW
 of which macros                 97.8 mW
 of which clock network          5.0 mW
 leakage                         3.2 mW
@@ -469,21 +470,21 @@ Mode     Corner  Check  Views   Sign-off  Difference  Limit   Verdict
 =======  ======  =====  ======  ========  ==========  ======  =======
 func     SS      setup  15.17   15.17     0.00        20.00   ok
 func     SS      hold   27.75   27.75     0.00        20.00   ok
-func     TT      setup  208.73  208.73    0.00        20.00   ok
+func     TT      setup  208.74  208.74    0.00        20.00   ok
 func     TT      hold   17.68   17.68     0.00        20.00   ok
-func     FF      setup  292.47  292.47    0.00        20.00   ok
+func     FF      setup  292.68  292.68    0.00        20.00   ok
 func     FF      hold   10.89   10.89     0.00        20.00   ok
-shift    SS      setup  831.01  831.01    0.00        200.00  ok
-shift    SS      hold   22.32   22.32     0.00        200.00  ok
-shift    TT      setup  875.97  875.97    0.00        200.00  ok
-shift    TT      hold   17.94   17.94     0.00        200.00  ok
-shift    FF      setup  898.22  898.22    0.00        200.00  ok
+shift    SS      setup  830.77  830.77    0.00        200.00  ok
+shift    SS      hold   22.31   22.31     0.00        200.00  ok
+shift    TT      setup  875.79  875.79    0.00        200.00  ok
+shift    TT      hold   17.88   17.88     0.00        200.00  ok
+shift    FF      setup  898.07  898.07    0.00        200.00  ok
 shift    FF      hold   10.89   10.89     0.00        200.00  ok
 capture  SS      setup  15.17   15.17     0.00        20.00   ok
 capture  SS      hold   27.75   27.75     0.00        20.00   ok
-capture  TT      setup  207.96  207.96    0.00        20.00   ok
+capture  TT      setup  207.97  207.97    0.00        20.00   ok
 capture  TT      hold   17.68   17.68     0.00        20.00   ok
-capture  FF      setup  291.65  291.65    0.00        20.00   ok
+capture  FF      setup  291.86  291.86    0.00        20.00   ok
 capture  FF      hold   10.89   10.89     0.00        20.00   ok
 =======  ======  =====  ======  ========  ==========  ======  =======
 
@@ -513,7 +514,7 @@ View                        Change from 1.0
 GDS                         46 cells added and 8 removed in the middle band's north-east
                             part, near the core registers, and their wires
 LEF                         none: outline, pins and obstructions are those of 1.0
-Liberty                     arcs and checks within the spread of section 8.3
+Liberty                     the same 411 ports and 1,182 arcs, timed as in section 8.3
 netlist and SPEF            the added cells and their nets
 SDC                         none
 scan chains                 chain 5 holds 1,429 flops (1,427 in 1.0), so test patterns
