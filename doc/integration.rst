@@ -26,8 +26,8 @@ collects eight ``ahb_irq`` lines.
 The tables of sections 2 to 8 are printed from a build by
 ``scripts/views_tables.py`` (``make views-tables``), which reads the checked
 views, the sign-off report and the clock tree report of one run. The
-figures below are those of release 1.1, from run r12, the ECO on the routed
-layout of 1.0's release run r11.
+figures below are those of release 1.1, from run r13, its release run, in
+which the ECO was made on the routed layout of 1.0 rebuilt in the same run.
 
 2 Placement and supply
 ======================
@@ -135,7 +135,7 @@ from its M9 pins to every cell and macro pin, computed with 2.0 mW for each
 ``fakeram_256x64``, 1.0 mW for each ``fakeregfile_64x64`` and the logic power
 of the sustained workload. The chip holds its own drop, from the bumps to the
 M9 pins of each copy, within its total budget less that 3%. The block's
-measured drop in run r12 is given in section 7.
+measured drop in run r13 is given in section 7.
 
 3 Clocks
 ========

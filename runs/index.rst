@@ -28,6 +28,8 @@ r09    final        +15.2 ps      0              +6.5 ps     0             0    
 r10    final        +15.2 ps      0              +10.9 ps    0             0           56.5%  41,629       6,727.9 um2   r10_eco_hold_rounds.rst
 r11    final        +15.2 ps      0              +10.9 ps    0             0           56.5%  41,629       6,727.9 um2   r11_release_signoff.rst
 r12    ECO 1.1      +15.2 ps      0              +10.9 ps    0             0           56.5%  41,667       6,731.6 um2   r12_eco11_trial.rst
+r13    final        +15.2 ps      0              +10.9 ps    0             0           56.5%  41,629       6,727.9 um2   r13_release11_signoff.rst
+r13    ECO 1.1      +15.2 ps      0              +10.9 ps    0             0           56.5%  41,667       6,731.6 um2   r13_release11_signoff.rst
 =====  ===========  ============  =============  ==========  ============  ==========  =====  ===========  ============  ==============================
 
 Rows marked ECO 1.1 give the release 1.1 ECO on the routed 1.0 layout of
