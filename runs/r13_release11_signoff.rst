@@ -35,7 +35,7 @@ ECO 1.1, all steps         1,474 s   synth 48, registers 91, import 11, place 14
                                      threads), finish 260, timing 173 s
 sign-off of 1.1            1,676 s   eight jobs
 own checks of 1.1          651 s     one
-release sign-off of 1.1    T_REL     eight jobs
+release sign-off of 1.1    1,659 s   eight jobs
 =========================  ========  ==========================================================
 
 2 Release 1.0
@@ -122,7 +122,12 @@ scan shift             8 chains, chain 5 of 1,429 flops (inverting), 0 wrong, 0 
 reset simulation       16 of 16 checks in each of four orders on the patched RTL
 =====================  ===================================================================
 
-RELEASE11
+``make signoff`` ended with exit 0 after 12,832 s. The release run of the
+ECO's configuration on the same build then passed in 1,659 s, comparing
+its figures with those that the run had just recorded::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS sfrm-eco11: 30 passed; not applicable: antenna, rebuilt, levels, faults
 
 4 Worst paths of 1.1
 ====================

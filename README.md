@@ -12,9 +12,10 @@ clock controllers, and is placed eight times on the chip.
 
 ![Routed sfrm, release 1.1, run r13](doc/images/sfrm_final.png)
 
-The routed five-lane block of release 1.1 (run r13) is shown above. Frame buffer macros fill
-the north and south rows with their pins in the channels, the output FIFO's two
-register files stand at the east edge, and the logic sits in the middle band.
+The routed five-lane block of release 1.1 (run r13) is shown above. Frame
+buffer macros fill the north and south rows with their pins in the channels,
+the output FIFO's two register files stand at the east edge, and the logic
+sits in the middle band.
 
 ## Status
 
@@ -24,7 +25,9 @@ signoff` in a fresh clone with an empty build folder (run r13, commit
 bec195c) rebuilt 1.0 from synthesis to GDS and signed it off under the
 current locked limits (`SIGNOFF PASS sfrm: 28 passed`), applied the ECO to
 that final database and ended with `SIGNOFF PASS sfrm-eco11: 29 passed`,
-with the project's own checks passing on both layouts. RELEASE_LINE
+with the project's own checks passing on both layouts. `signoff run
+signoff/sfrm-eco11.toml --release` on that build then passed
+(`SIGNOFF PASS sfrm-eco11: 30 passed`, record 18 of 18, nothing open).
 
 Release 1.0 is signed off. One uninterrupted `make signoff` in a fresh clone
 with an empty build folder ran every stage from synthesis to GDS, the ECO
@@ -138,7 +141,17 @@ Release 1.1 is release 1.0 with one change of function. IRQ_STATUS bit 5,
 SWAP_DONE, is set in the clk_core cycle in which a page swap takes effect,
 and IRQ_ENABLE bit 5 lets it raise `ahb_irq`, so the host no longer polls
 STATUS.SWAP_PENDING (Specification, section 7.4, and Interface, section 7).
-No other register, port or timing changes. RELEASE11_RECORD
+No other register, port or timing changes.
+
+Release 1.1 is commit bec195c, "ECO 1.1 stage on the routed 1.0 database",
+signed off by run r13: `make signoff` ended with exit 0 after 12,832 s and
+the release run passed in 1,659 s. The commits after it change no input of
+either sign-off. They take the goals out of CI's `make bench` (the locked
+outline goal needs a layout, and CI failed on it at bec195c), let the views'
+check find the signed database in an ECO's report, add the picture target,
+and write the records and documents. `runs/signoff.csv` holds the figures
+that r13's `--record` wrote for both configurations, against which the
+release run compared.
 
 ![ECO cells of 1.1 highlighted, run r13](doc/images/eco11_cells.png)
 
@@ -161,7 +174,7 @@ extracts. Its sign-off configuration is `signoff/sfrm-eco11.toml`, which
 includes the locked limits unchanged and adds a frozen table against 1.0's
 final database and the ECO's own goals.
 
-What is still open for 1.1 is that of 1.0 (section above and below), and
+What is still open for 1.1 is that of 1.0 (section Release 1.0), and
 these points of the ECO:
 
 * The cones are copied whole, so the address decode and the swap condition
@@ -172,7 +185,7 @@ these points of the ECO:
   outputs as free inputs, so a re-encoded state machine would show as many
   changed registers and stop the stage.
 * The ECO's detailed routing searches the whole die for about a hundred
-  nets, about 17 minutes.
+  nets, about 15 minutes.
 * The rule for a second swap request in the very cycle in which a pending
   swap takes effect was stated to the cycle only in 1.1 (Interface, section
   7.1); the behaviour is 1.0's.
