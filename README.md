@@ -151,7 +151,8 @@ outline goal needs a layout, and CI failed on it at bec195c), let the views'
 check find the signed database in an ECO's report, add the picture target,
 and write the records and documents. `runs/signoff.csv` holds the figures
 that r13's `--record` wrote for both configurations, against which the
-release run compared.
+release run compared. `.ci/run` passed with an empty `HOME` on c753f88, the
+commit of r13's records, in 1,375 s.
 
 ![ECO cells of 1.1 highlighted, run r13](doc/images/eco11_cells.png)
 
