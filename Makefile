@@ -201,9 +201,8 @@ clock-tree: $(BUILD)/final.gds
 final-checks: $(BUILD)/final.gds
 	$(MAKE) --no-print-directory -k PLACED=$(FINAL) check-constraints slvt-share clock-tree scan-sim reset-sim
 
-# The whole sign-off on the final layout, then the project's own checks,
-# then the same for the ECO of release 1.1 on that layout. Each part runs to
-# the end, and the target fails if one failed. The runs' figures are written
+# The whole sign-off on the final layout, then the project's own checks.
+# Each part runs to the end, and the target fails if one failed. The runs' figures are written
 # to runs/signoff.csv.
 SIGNOFF_FULL_JOBS ?= 8
 
@@ -211,22 +210,18 @@ signoff: $(BUILD)/final.gds
 	@status=0; \
 	$(SIGNOFF) -j $(SIGNOFF_FULL_JOBS) --record 2>&1 | tee $(LOGS)/signoff.log || status=1; \
 	$(MAKE) --no-print-directory final-checks || status=1; \
-	$(MAKE) --no-print-directory eco11-signoff || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
 # Hand-off views: GDS, abstract, timing models, netlist, SPEF and SDC
 # ----------------------------------------------------------------------------
-# The views are those of the current release, 1.1, from the ECO's layout.
-# VIEW_BUILD=build/sfrm SIGNOFF_REPORT=build/signoff/sfrm/report.json gives
-# those of 1.0.
-VIEW_BUILD     ?= build/eco11
+VIEW_BUILD     ?= $(BUILD)
 VIEW_LOGS       = $(VIEW_BUILD)/logs
 VIEW_NAME      := sfrm
 VIEW_CORNERS   ?= SS TT FF
 VIEW_MODES     ?= func shift capture
 VIEW_JOBS      ?= 3
-SIGNOFF_REPORT ?= build/signoff/sfrm-eco11/report.json
+SIGNOFF_REPORT ?= build/signoff/sfrm/report.json
 KLAYOUT_PYTHON ?= $(PYTHON_EXE)
 STA            := sta -no_init -no_splash -exit
 
@@ -336,9 +331,5 @@ reset-sim:
 # Continuous integration
 # ----------------------------------------------------------------------------
 ci:
-	$(MAKE) --no-print-directory -k bench model-test occ-sim reset-sim ci-flow scan-sim early eco11-bench
+	$(MAKE) --no-print-directory -k bench model-test occ-sim reset-sim ci-flow scan-sim early
 
-# ----------------------------------------------------------------------------
-# Release 1.1: an ECO on the routed 1.0 layout
-# ----------------------------------------------------------------------------
-include eco/eco.mk

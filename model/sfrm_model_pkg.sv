@@ -371,6 +371,21 @@ package sfrm_model_pkg;
     plan_page_t swap_page;
     bit         swap_waiting;
     longint     swap_from_dwell;
+    bit         swap_again;
+    plan_page_t swap_again_page;
+
+    // Interrupt registers; nothing is known before the first core reset
+    logic [5:0] irq_enable;
+    bit         irq_enable_known;
+    bit         swap_done;
+    bit         swap_done_known;
+    bit         swap_done_open;
+    bit         swap_done_cleared;
+    realtime    swap_done_certain_at;
+    realtime    irq_changed_at;
+    longint     swap_done_events;
+    longint     swap_requests_merged;
+    longint     swap_requests_again;
 
     // Superframe header of the epoch, and a new SF_CONFIG for the next one
     logic [SF_HEADER_BITS-1:0] sf_bits;
@@ -454,6 +469,18 @@ package sfrm_model_pkg;
       next_received        = 0;
       swap_waiting         = 1'b0;
       swap_from_dwell      = 0;
+      swap_again           = 1'b0;
+      irq_enable           = '0;
+      irq_enable_known     = 1'b0;
+      swap_done            = 1'b0;
+      swap_done_known      = 1'b0;
+      swap_done_open       = 1'b0;
+      swap_done_cleared    = 1'b0;
+      swap_done_certain_at = 0.0;
+      irq_changed_at       = 0.0;
+      swap_done_events     = 0;
+      swap_requests_merged = 0;
+      swap_requests_again  = 0;
       running              = 1'b0;
       restarting           = 1'b0;
       in_dwell             = 1'b0;
@@ -488,8 +515,9 @@ package sfrm_model_pkg;
       filling              = 1'b0;
       fill_start           = 0;
       for (int index = 0; index < 256; index++) begin
-        active[index]    = '0;
-        swap_page[index] = '0;
+        active[index]          = '0;
+        swap_page[index]       = '0;
+        swap_again_page[index] = '0;
       end
       for (int index = 0; index < 1024; index++) begin
         beat_times[index] = 0.0;
@@ -605,11 +633,13 @@ package sfrm_model_pkg;
     endfunction
 
     // The swap takes the first fetch of entry 0 for a dwell at or after
-    // from_dwell, counted from the start of the epoch.
-    function void schedule_swap(plan_page_t page, longint from_dwell);
+    // from_dwell, counted from the start of the epoch. The request was
+    // answered OKAY at time at.
+    function void schedule_swap(plan_page_t page, longint from_dwell, realtime at);
       swap_page       = page;
       swap_waiting    = 1'b1;
       swap_from_dwell = from_dwell;
+      swap_requested(at);
     endfunction
 
     function void set_sf_config(logic [15:0] config_value);
@@ -632,6 +662,30 @@ package sfrm_model_pkg;
       restarting = 1'b1;
     endfunction
 
+    // The packer has stopped after a restart of the output domain. A swap
+    // still requested has taken effect by now, at a fetch just before the
+    // restart or at once after it, and the result says whether one did.
+    function bit restart_settled(realtime at);
+      bit taken;
+      taken = swap_waiting || swap_done_open;
+      if (swap_waiting) begin
+        active       = swap_page;
+        swap_waiting = 1'b0;
+        swaps_taken++;
+        note("a waiting swap took effect in the restart");
+      end
+      if (swap_again) begin
+        active     = swap_again_page;
+        swap_again = 1'b0;
+        swaps_taken++;
+        note("a second swap took effect in the restart");
+      end
+      if (swap_done_open) begin
+        swap_taken(at);
+      end
+      return taken;
+    endfunction
+
     // The host is about to set ENABLE: the next dwell is dwell 0 at the start
     // of a superframe.
     function void start_epoch(plan_page_t page, logic [15:0] config_value, int resync);
@@ -647,6 +701,7 @@ package sfrm_model_pkg;
       idle_before        = 1'b0;
       active             = page;
       swap_waiting       = 1'b0;
+      swap_again         = 1'b0;
       resync_frames      = resync;
       dwell_count        = 0;
       upcoming_entry     = 0;
@@ -743,6 +798,17 @@ package sfrm_model_pkg;
         swap_waiting = 1'b0;
         swaps_taken++;
         note($sformatf("dwell %0d is entry 0 of the new page", dwell_count));
+        if (swap_done_open && !swap_again) begin
+          swap_taken(now);
+        end
+      end
+
+      // A second swap waits for the next fetch of entry 0
+      if (swap_again && !swap_waiting) begin
+        swap_page       = swap_again_page;
+        swap_waiting    = 1'b1;
+        swap_from_dwell = dwell_count + 1;
+        swap_again      = 1'b0;
       end
       if (offset != 0) begin
         error($sformatf("dwell %0d starts at symbol %0d of a unit", dwell_count, offset));
@@ -760,6 +826,13 @@ package sfrm_model_pkg;
       dwell_first_beat   = beats - 1;
       dwell_dummies      = 0;
       dwell_frames       = 0;
+
+      // The packer took this dwell before its first beat left, and fetched
+      // the next one then, so a swap waiting for that fetch has been taken.
+      if (swap_waiting && swap_done_open && !swap_again && !restarting && upcoming_entry == 0 &&
+          dwell_count + 1 >= swap_from_dwell) begin
+        swap_taken(now);
+      end
       gold.start(code);
       in_dwell = 1'b1;
       dwell_count++;
@@ -1114,6 +1187,153 @@ package sfrm_model_pkg;
         forget(sending);
         sending = null;
       end
+    endfunction
+
+    // ------------------------------------------------------------------------
+    // Interrupt registers
+    // ------------------------------------------------------------------------
+    // SWAP_DONE, bit 5 of IRQ_STATUS, is set in the clk_core cycle in which a
+    // swap takes effect, which the host cannot place. So each swap opens a
+    // window from its request to the first sign that it was taken, a read
+    // started inside it may see either value, and a W1C inside it leaves the
+    // bit unknown until the next W1C. Accesses are reported once answered,
+    // with the time at which they were issued.
+
+    function void irq_core_reset(realtime at);
+      irq_enable           = 6'h04;
+      irq_enable_known     = 1'b1;
+      swap_done            = 1'b0;
+      swap_done_known      = 1'b1;
+      swap_done_open       = 1'b0;
+      swap_done_cleared    = 1'b0;
+      swap_waiting         = 1'b0;
+      swap_again           = 1'b0;
+      swap_done_certain_at = at;
+      irq_changed_at       = at;
+    endfunction
+
+    // A request that reaches the core before the cycle in which the pending
+    // swap takes effect adds nothing.
+    function void swap_requested(realtime at);
+      if (swap_done_open) begin
+        swap_requests_merged++;
+        note("swap request merged into the pending one");
+        return;
+      end
+      swap_done_open    = 1'b1;
+      swap_done_cleared = 1'b0;
+      irq_changed_at    = at;
+    endfunction
+
+    // A request that reached the core in the cycle in which the pending swap
+    // took effect, or later, is a new swap. It exchanges the pages again at
+    // the next fetch of entry 0 after that swap's, and sets SWAP_DONE again.
+    // The first swap must already be known as taken, and pending_at comes
+    // before the issue of a read that still saw the new one pending, so its
+    // SWAP_DONE cannot have been set before then.
+    function void swap_requested_again(realtime pending_at);
+      if (swap_done_open || !swap_waiting || swap_again) begin
+        error("a second swap requested without one taken and waiting for its page");
+        return;
+      end
+      swap_again        = 1'b1;
+      swap_again_page   = active;
+      swap_done_open    = 1'b1;
+      swap_done_cleared = 1'b0;
+      irq_changed_at    = pending_at;
+      swap_requests_again++;
+      note("swap request after the pending one took effect: a second swap");
+    endfunction
+
+    // The swap is known to have taken effect by time at.
+    function void swap_taken(realtime at);
+      if (!swap_done_open) begin
+        error("a swap was taken with none requested");
+        return;
+      end
+      swap_done_open       = 1'b0;
+      swap_done            = 1'b1;
+      swap_done_known      = !swap_done_cleared;
+      swap_done_certain_at = at;
+      irq_changed_at       = at;
+      swap_done_events++;
+    endfunction
+
+    // A swap requested while the packer is stopped, answered OKAY at time at
+    function void swap_at_once(realtime at);
+      swap_requested(at);
+      swap_taken(at);
+    endfunction
+
+    // A write that may or may not have reached the core, as one raced by a
+    // reset
+    function void irq_write_unknown(bit status, logic [31:0] value, realtime at);
+      if (status && value[5]) begin
+        swap_done_known = 1'b0;
+      end
+      if (!status) begin
+        irq_enable_known = 1'b0;
+      end
+      irq_changed_at = at;
+    endfunction
+
+    function void irq_status_written(logic [31:0] value, realtime issued, realtime at);
+      if (!value[5]) begin
+        return;
+      end
+      if (swap_done_open) begin
+        swap_done_cleared = 1'b1;
+        swap_done_known   = 1'b0;
+      end else if (issued < swap_done_certain_at) begin
+        swap_done_known = 1'b0;
+      end else begin
+        swap_done       = 1'b0;
+        swap_done_known = 1'b1;
+      end
+      irq_changed_at = at;
+    endfunction
+
+    function void irq_enable_written(logic [31:0] value, realtime at);
+      irq_enable       = value[5:0];
+      irq_enable_known = 1'b1;
+      irq_changed_at   = at;
+    endfunction
+
+    function void irq_status_read(logic [31:0] value, realtime issued);
+      if (value[31:6] != '0) begin
+        error($sformatf("IRQ_STATUS reads 0x%08h, reserved bits set", value));
+      end
+      if (!swap_done_known || issued < swap_done_certain_at || (swap_done_open && !swap_done)) begin
+        return;
+      end
+      if (value[5] != swap_done) begin
+        error($sformatf("IRQ_STATUS reads 0x%02h, SWAP_DONE %0d expected after %0d swaps", value, swap_done,
+                        swap_done_events));
+      end
+    endfunction
+
+    function void irq_enable_read(logic [31:0] value);
+      if (irq_enable_known && value != {26'h0, irq_enable}) begin
+        error($sformatf("IRQ_ENABLE reads 0x%08h, 0x%02h expected", value, irq_enable));
+      end
+    endfunction
+
+    // ahb_irq where the bits followed here decide it: 1 or 0, or -1 when a
+    // bit of 0 to 4 decides.
+    function int irq_line();
+      if (!irq_enable_known) begin
+        return -1;
+      end
+      if (irq_enable[5] && swap_done_known && swap_done) begin
+        return 1;
+      end
+      if (irq_enable[4:0] != '0) begin
+        return -1;
+      end
+      if (!irq_enable[5] || (swap_done_known && !swap_done && !swap_done_open)) begin
+        return 0;
+      end
+      return -1;
     endfunction
 
     // ------------------------------------------------------------------------

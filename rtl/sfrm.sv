@@ -206,6 +206,7 @@ module sfrm
   logic        code_flush;
   logic        swap_request;
   logic        swap_pending;
+  logic        swap_done;
   logic        active_page;
   logic        page_request;
   logic        page_done;
@@ -232,6 +233,7 @@ module sfrm
     .code_flush   (code_flush),
     .swap_request (swap_request),
     .swap_pending (swap_pending),
+    .swap_done    (swap_done),
     .active_page  (active_page),
     .host_request (page_request),
     .host_addr    (host_addr),
@@ -396,6 +398,7 @@ module sfrm
     .irq_pending        (irq_pending),
     .running            (running),
     .swap_pending       (swap_pending),
+    .swap_done          (swap_done),
     .active_page        (active_page),
     .armed_tx           (armed_tx),
     .dwell_seq          (dwell_seq),

@@ -26,6 +26,7 @@ module sfrm_hopplan
   // Page control
   input  logic        swap_request,
   output logic        swap_pending,
+  output logic        swap_done,
   output logic        active_page,
 
   // Host access, bit 11 of the address selects the active window
@@ -177,6 +178,7 @@ module sfrm_hopplan
     end
   end
 
+  assign swap_done   = swap_at_once || swap_at_fetch;
   assign fetch_reset = restart_hold || swap_at_once;
   assign code_flush  = restart_hold || swap_flush;
 

@@ -34,6 +34,7 @@ module sfrm_regs (
   input  logic        ev_drop,
   input  logic        ev_fill,
   input  logic        ev_sf_start,
+  input  logic        swap_done,
   input  logic [2:0]  underrun_gray_tx,
   input  logic        early_toggle_tx
 );
@@ -56,6 +57,7 @@ module sfrm_regs (
   localparam int IRQ_RESTART  = 2;
   localparam int IRQ_UNDERRUN = 3;
   localparam int IRQ_EARLY    = 4;
+  localparam int IRQ_SWAP     = 5;
 
   // --------------------------------------------------------------------------
   // Crossings from clk_tx
@@ -112,9 +114,9 @@ module sfrm_regs (
   // --------------------------------------------------------------------------
 
   logic        write_strobe;
-  logic [4:0]  irq_status;
-  logic [4:0]  irq_enable;
-  logic [4:0]  irq_events;
+  logic [5:0]  irq_status;
+  logic [5:0]  irq_enable;
+  logic [5:0]  irq_events;
   logic [15:0] drop_count;
   logic [15:0] fill_count;
   logic [15:0] under_count;
@@ -165,21 +167,22 @@ module sfrm_regs (
     irq_events[IRQ_RESTART]  = restart;
     irq_events[IRQ_UNDERRUN] = underrun_new != 3'd0;
     irq_events[IRQ_EARLY]    = ev_early;
+    irq_events[IRQ_SWAP]     = swap_done;
   end
 
   always_ff @(posedge clk) begin
     if (rst) begin
-      irq_status  <= 5'h04;
-      irq_enable  <= 5'h04;
+      irq_status  <= 6'h04;
+      irq_enable  <= 6'h04;
       irq_pending <= 1'b0;
     end else begin
       if (write_strobe && host_addr == IRQ_STATUS) begin
-        irq_status <= (irq_status & ~host_wdata[4:0]) | irq_events;
+        irq_status <= (irq_status & ~host_wdata[5:0]) | irq_events;
       end else begin
         irq_status <= irq_status | irq_events;
       end
       if (write_strobe && host_addr == IRQ_ENABLE) begin
-        irq_enable <= host_wdata[4:0];
+        irq_enable <= host_wdata[5:0];
       end
       irq_pending <= |(irq_status & irq_enable);
     end
@@ -220,8 +223,8 @@ module sfrm_regs (
     case (host_addr)
       CTRL:        read_value[1:0]  = {swap_pending, enable};
       STATUS:      read_value[3:0]  = {armed, active_page, swap_pending, running};
-      IRQ_STATUS:  read_value[4:0]  = irq_status;
-      IRQ_ENABLE:  read_value[4:0]  = irq_enable;
+      IRQ_STATUS:  read_value[5:0]  = irq_status;
+      IRQ_ENABLE:  read_value[5:0]  = irq_enable;
       DROP_COUNT:  read_value[15:0] = drop_count;
       FILL_COUNT:  read_value[15:0] = fill_count;
       UNDER_COUNT: read_value[15:0] = under_count;

@@ -44,6 +44,7 @@ module sfrm_tb;
   localparam int IRQ_RESTART    = 2;
   localparam int IRQ_UNDERRUN   = 3;
   localparam int IRQ_EARLY      = 4;
+  localparam int IRQ_SWAP       = 5;
 
   // Strobe kinds
   localparam int STROBE_START  = 0;
@@ -253,7 +254,9 @@ module sfrm_tb;
   // AHB-Lite master
   // ==========================================================================
 
-  int ahb_worst_waits = 0;
+  int     ahb_worst_waits  = 0;
+  longint core_reset_edges = 0;
+  int     irq_writes_open  = 0;
 
   // Called just after a rising hclk edge, with the address phase to be driven.
   task automatic ahb_transfer_now(input bit write, input logic [15:0] address, input logic [2:0] size,
@@ -359,6 +362,9 @@ module sfrm_tb;
     bit           error_seen;
     int           waits;
     bit           aborted;
+    realtime      issued;
+    longint       resets_before;
+    bit           irq_write;
     forever begin
       while (ahb_posted == ahb_started) begin
         @(ahb_posted_event);
@@ -369,8 +375,16 @@ module sfrm_tb;
         @(posedge hclk);
         #SKEW;
       end
+      issued        = $realtime;
+      resets_before = core_reset_edges;
+      irq_write     = request.write && (request.address == ADDR_IRQ_STATUS || request.address == ADDR_IRQ_ENABLE ||
+                                        request.address == ADDR_CTRL);
+      irq_writes_open += irq_write ? 1 : 0;
       ahb_transfer_now(request.write, request.address, request.size, request.data, read_data, error_seen, waits,
                        aborted);
+      follow_irq_registers(request.write, request.address, request.data, read_data, error_seen, aborted, issued,
+                           resets_before);
+      irq_writes_open -= irq_write ? 1 : 0;
       ahb_result_data    = read_data;
       ahb_result_error   = error_seen;
       ahb_result_waits   = waits;
@@ -404,6 +418,72 @@ module sfrm_tb;
     waits      = ahb_result_waits;
     aborted    = ahb_result_aborted;
   endtask
+
+  // --------------------------------------------------------------------------
+  // Interrupt registers against the model
+  // --------------------------------------------------------------------------
+  // Every answered access to IRQ_STATUS and IRQ_ENABLE goes to the model. A
+  // write raced by a core or AHB reset may or may not have landed, and a
+  // read raced by a core reset is not judged. An ERROR otherwise changes
+  // nothing.
+
+  always @(posedge clk_core) begin
+    if (!rst_core_n) begin
+      core_reset_edges++;
+      chk.irq_core_reset($realtime);
+    end
+  end
+
+  task automatic follow_irq_registers(bit write, logic [15:0] address, logic [31:0] data, logic [31:0] read_data,
+                                      bit error_seen, bit aborted, realtime issued, longint resets_before);
+    bit status;
+    bit raced;
+    if (address != ADDR_IRQ_STATUS && address != ADDR_IRQ_ENABLE) begin
+      return;
+    end
+    status = (address == ADDR_IRQ_STATUS);
+    raced  = aborted || core_reset_edges != resets_before || !rst_core_n;
+    if (write && raced) begin
+      chk.irq_write_unknown(status, data, $realtime);
+    end else if (write && !error_seen && status) begin
+      chk.irq_status_written(data, issued, $realtime);
+    end else if (write && !error_seen) begin
+      chk.irq_enable_written(data, $realtime);
+    end else if (!write && !raced && !error_seen && status) begin
+      chk.irq_status_read(read_data, issued);
+    end else if (!write && !raced && !error_seen) begin
+      chk.irq_enable_read(read_data);
+    end
+  endtask
+
+  // ahb_irq follows the registers within 4 hclk cycles of the core, or
+  // within a few more with the core slowed, and is low through either reset.
+  // The model learns of a write at its OKAY, after the core has taken it, so
+  // the line is not judged while a write that can move it is under way.
+  realtime irq_line_quiet_until = 0.0;
+  int      irq_line_checks      = 0;
+  int      irq_rises            = 0;
+  bit      irq_before           = 1'b0;
+
+  always @(posedge hclk) begin
+    int expected;
+    if (!rst_core_n || !ahb_hresetn || irq_writes_open != 0) begin
+      irq_line_quiet_until = $realtime + 100.0;
+    end
+    expected = chk.irq_line();
+    if (expected >= 0 && $realtime > irq_line_quiet_until && $realtime > chk.irq_changed_at + 100.0) begin
+      irq_line_checks++;
+      if (ahb_irq !== 1'(expected)) begin
+        fail($sformatf("ahb_irq is %b, the model gives %0d (IRQ_ENABLE 0x%02h, SWAP_DONE %0d)", ahb_irq, expected,
+                       chk.irq_enable, chk.swap_done));
+        irq_line_quiet_until = $realtime + 1000.0;
+      end
+    end
+    if (ahb_hresetn && rst_core_n) begin
+      irq_rises += (ahb_irq === 1'b1 && !irq_before) ? 1 : 0;
+      irq_before = (ahb_irq === 1'b1);
+    end
+  end
 
   task automatic ahb_transfer(input bit write, input logic [15:0] address, input logic [2:0] size,
                               input logic [31:0] data, output logic [31:0] read_data, output bit error_seen,
@@ -1316,7 +1396,7 @@ module sfrm_tb;
     reg_read(ADDR_IRQ_STATUS, status);
     reg_read(ADDR_IRQ_ENABLE, enable);
     repeat (2) @(posedge hclk);
-    if (ahb_irq != |(status & enable & 32'h1F)) begin
+    if (ahb_irq != |(status & enable & 32'h3F)) begin
       fail($sformatf("ahb_irq is %b with IRQ_STATUS 0x%02h and IRQ_ENABLE 0x%02h", ahb_irq, status, enable));
     end
   endtask
@@ -1327,20 +1407,24 @@ module sfrm_tb;
     reg_read(ADDR_IRQ_STATUS, status);
     reg_read(ADDR_IRQ_ENABLE, enable);
     repeat (2) @(posedge hclk);
-    if (ahb_irq != |(status & enable & 32'h1F)) begin
+    if (ahb_irq != |(status & enable & 32'h3F)) begin
       fail($sformatf("%s: ahb_irq is %b with IRQ_STATUS 0x%02h and IRQ_ENABLE 0x%02h", what, ahb_irq, status, enable));
     end
   endtask
 
-  // Swap while the packer is not running: at once.
+  // Swap while the packer is not running: at once, and SWAP_DONE is set
+  // before the OKAY.
   task automatic swap_now();
     logic [31:0] status;
     logic [31:0] control;
+    logic [31:0] irq_status;
     reg_read(ADDR_STATUS, status);
     if (status[STATUS_RUNNING]) begin
       fail("swap_now called while the packer runs");
     end
     reg_write(ADDR_CTRL, 32'h2);
+    chk.swap_at_once($realtime);
+    reg_read(ADDR_IRQ_STATUS, irq_status);
     reg_read(ADDR_STATUS, status);
     reg_read(ADDR_CTRL, control);
     if (status[STATUS_PENDING] || control[CTRL_SWAP]) begin
@@ -1348,6 +1432,9 @@ module sfrm_tb;
     end
     if (status[STATUS_PAGE] == active_page[0]) begin
       fail($sformatf("a swap while not running left ACTIVE_PAGE at %0d", status[STATUS_PAGE]));
+    end
+    if (!irq_status[IRQ_SWAP]) begin
+      fail($sformatf("IRQ_STATUS 0x%02h after a swap while not running, SWAP_DONE expected", irq_status));
     end
     active_page = 1 - active_page;
   endtask
@@ -1397,7 +1484,7 @@ module sfrm_tb;
     reg_write(ADDR_SF_CONFIG, {16'h0, sf_config});
     reg_expect(ADDR_SF_CONFIG, 32'h0FFF, {16'h0, sf_config}, "SF_CONFIG");
     reg_write(ADDR_IRQ_ENABLE, irq_enable);
-    clear_irq(32'h1F);
+    clear_irq(32'h3F);
     west_monitor_on = 1'b1;
     east_monitor_on = 1'b1;
   endtask
@@ -1448,7 +1535,7 @@ module sfrm_tb;
     page = workload_plan();
     deadline = 150000.0;
     power_on_reset(100.0, 100.0, 4);
-    bring_up(page, 8, 32'h1F);
+    bring_up(page, 8, 32'h3F);
     traffic_restart(page);
     traffic_normals = 1'b1;
     traffic_gap_percent = 5;
@@ -1488,7 +1575,7 @@ module sfrm_tb;
                      chk.frames_filled, chk.underrun_cycles));
     end
     check_counters(0, 0, 1'b0, "workload");
-    reg_expect(ADDR_IRQ_STATUS, 32'h1F, 32'h0, "workload IRQ_STATUS");
+    reg_expect(ADDR_IRQ_STATUS, 32'h3F, 32'h0, "workload IRQ_STATUS");
     check_irq_pin("workload");
     $display("FIGURE sym_beats_per_cycle %0.4f", (measure_cycles == 0) ? 0.0 : real'(measure_beats) / real'(measure_cycles));
     $display("FIGURE tx_beats_per_cycle %0.4f", chk.tx_beats_per_cycle());
@@ -1509,7 +1596,7 @@ module sfrm_tb;
     page[1] = make_entry(8'd8, 18'd99, 16'd100, 1'b1);
     deadline = 400000.0;
     power_on_reset(100.0, 100.0, 4);
-    bring_up(page, 2, 32'h1F);
+    bring_up(page, 2, 32'h3F);
     for (int frame = 0; frame < 18; frame++) begin
       queue_frame(make_descriptor(5'($urandom_range(1, 11)), 1'b0, 1'b0, 8'd7, 8'd0), 32400, -1, 0.0);
     end
@@ -1602,7 +1689,7 @@ module sfrm_tb;
     next_page[1] = make_entry(8'd21, 18'd888, 16'd40, 1'b1);
     deadline = 200000.0;
     power_on_reset(100.0, 100.0, 4);
-    bring_up(page, 8, 32'h01);
+    bring_up(page, 8, 32'h21);
     plan_write_page(next_page, 2);
 
     // Frame 0 misses dwell 1 by one unit.
@@ -1640,9 +1727,10 @@ module sfrm_tb;
     end
     reg_write(ADDR_CTRL, 32'h3);
     reg_expect(ADDR_DWELL_SEQ, 32'hFF, 32'(seq_value), "DWELL_SEQ across the swap request");
-    chk.schedule_swap(plan_mem[1 - active_page], chk.packer_dwell(seq_value) + 2);
+    chk.schedule_swap(plan_mem[1 - active_page], chk.packer_dwell(seq_value) + 2, $realtime);
     reg_expect(ADDR_CTRL, 32'h3, 32'h3, "CTRL with a swap pending");
     reg_expect(ADDR_STATUS, 32'h7, {29'h0, active_page[0], 2'b11}, "STATUS with a swap pending");
+    reg_expect(ADDR_IRQ_STATUS, 32'h3F, 32'h01, "IRQ_STATUS with a swap pending");
     expect_error(1'b1, ADDR_SHADOW + 16'h0010, 3'b010, "shadow write while a swap is pending");
     strobe_auto = 1'b1;
 
@@ -1670,11 +1758,15 @@ module sfrm_tb;
     if (!irq_seen || !ahb_irq) begin
       fail($sformatf("ahb_irq after the drops: seen %b, now %b", irq_seen, ahb_irq));
     end
-    reg_expect(ADDR_IRQ_STATUS, 32'h1F, 32'h01, "IRQ_STATUS after the drops");
+    reg_expect(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 32'h21, "IRQ_STATUS after the drops and the swap");
     check_counters(6, 0, 1'b0, "drops");
     clear_irq(32'h01);
+    if (!ahb_irq) begin
+      fail("ahb_irq falls with DROP cleared and SWAP_DONE still set and enabled");
+    end
+    clear_irq(32'h20);
     if (ahb_irq) begin
-      fail("ahb_irq stays high after DROP is cleared");
+      fail("ahb_irq stays high after DROP and SWAP_DONE are cleared");
     end
 
     // Drops against new descriptors, with DROP_COUNT read meanwhile
@@ -1811,7 +1903,7 @@ module sfrm_tb;
     plan_page_t  second_page;
     int          seq_value;
     logic [31:0] value;
-    deadline = 100000.0;
+    deadline = 250000.0;
     power_on_reset(100.0, 100.0, 4);
     chk.set_sf_config(sf_config);
     wait_core_out_of_reset("swap");
@@ -1832,10 +1924,13 @@ module sfrm_tb;
       fail("ahb_irq is low after reset with RESTART set and enabled");
     end
 
-    // IRQ_STATUS clears only the bits written as one.
-    reg_write(ADDR_IRQ_STATUS, 32'h1B);
-    reg_expect(ADDR_IRQ_STATUS, 32'h1F, 32'h04, "IRQ_STATUS after writing ones to the clear bits");
-    reg_write(ADDR_IRQ_ENABLE, 32'h1B);
+    // IRQ_STATUS clears only the bits written as one, and IRQ_ENABLE holds
+    // six bits.
+    reg_write(ADDR_IRQ_STATUS, 32'hFFFF_FFFB);
+    reg_expect(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 32'h04, "IRQ_STATUS after writing ones to the clear bits");
+    reg_write(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF);
+    reg_expect(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h3F, "IRQ_ENABLE after writing all ones");
+    reg_write(ADDR_IRQ_ENABLE, 32'h3B);
     repeat (4) @(posedge hclk);
     if (ahb_irq) begin
       fail("ahb_irq is high with RESTART set and masked");
@@ -1846,7 +1941,7 @@ module sfrm_tb;
       fail("ahb_irq is low with RESTART set and enabled");
     end
     reg_write(ADDR_IRQ_STATUS, 32'h04);
-    reg_expect(ADDR_IRQ_STATUS, 32'h1F, 32'h00, "IRQ_STATUS after clearing RESTART");
+    reg_expect(ADDR_IRQ_STATUS, 32'h3F, 32'h00, "IRQ_STATUS after clearing RESTART");
     repeat (4) @(posedge hclk);
     if (ahb_irq) begin
       fail("ahb_irq is high with IRQ_STATUS clear");
@@ -1873,8 +1968,8 @@ module sfrm_tb;
     plan_check(1'b0, 200, 2, "byte-written entries in the active page");
     plan_write_page(second_page, 3);
     reg_write(ADDR_SF_CONFIG, {16'h0, sf_config});
-    reg_write(ADDR_IRQ_ENABLE, 32'h1F);
-    clear_irq(32'h1F);
+    reg_write(ADDR_IRQ_ENABLE, 32'h3F);
+    clear_irq(32'h3F);
     west_monitor_on = 1'b1;
     east_monitor_on = 1'b1;
     queue_frame(make_descriptor(5'd24, 1'b1, 1'b1, 8'd30, 8'd0), 3240, -1, 0.0);
@@ -1892,8 +1987,14 @@ module sfrm_tb;
       fail($sformatf("DWELL_SEQ is %0d with the port waiting for dwell 3", seq_value));
     end
     reg_write(ADDR_CTRL, 32'h3);
-    chk.schedule_swap(plan_mem[1 - active_page], chk.packer_dwell(seq_value) + 2);
+    chk.schedule_swap(plan_mem[1 - active_page], chk.packer_dwell(seq_value) + 2, $realtime);
     reg_expect(ADDR_STATUS, 32'h2, 32'h2, "STATUS.SWAP_PENDING");
+
+    // A second request while the swap is pending adds nothing.
+    reg_write(ADDR_CTRL, 32'h3);
+    chk.swap_requested($realtime);
+    reg_expect(ADDR_STATUS, 32'h6, {29'h0, active_page[0], 2'b10}, "STATUS after a second swap request");
+    reg_expect(ADDR_IRQ_STATUS, 32'h20, 32'h0, "SWAP_DONE with the swap pending");
     expect_error_within(1'b1, ADDR_SHADOW + 16'h0008, 3'b010, WAIT_STATES,
                         "shadow word write while a swap is pending");
     expect_error_within(1'b1, ADDR_SHADOW + 16'h0011, 3'b000, WAIT_STATES,
@@ -1902,6 +2003,11 @@ module sfrm_tb;
     expect_error(1'b1, ADDR_ACTIVE + 16'h0008, 3'b010, "active page write while a swap is pending");
     strobe_auto = 1'b1;
 
+    // SWAP_DONE is cleared in dwell 6, long before the packer fetches entry 0
+    // again for dwell 8, and stays clear: the two requests made one swap.
+    wait_dwell_started(7, 40000.0, "swap taken");
+    reg_expect(ADDR_IRQ_STATUS, 32'h20, 32'h20, "SWAP_DONE once the new page has reached the port");
+    clear_irq(32'h20);
     wait_dwells(9, 40000.0, "swap taken");
     strobe_auto = 1'b0;
     #300.0;
@@ -1911,6 +2017,7 @@ module sfrm_tb;
     end else begin
       active_page = 1 - active_page;
     end
+    reg_expect(ADDR_IRQ_STATUS, 32'h20, 32'h0, "SWAP_DONE a plan round after the swap");
     reg_expect(ADDR_CTRL, 32'h3, 32'h1, "CTRL after the swap");
     plan_check(1'b0, 0, 3, "active page after the swap");
     plan_check(1'b1, 0, 4, "shadow page after the swap");
@@ -1931,6 +2038,7 @@ module sfrm_tb;
     sweep_swap_against_fetch("swap");
     sweep_plan_against_fetch(fetch_meet_point - 24, fetch_meet_point + 2, "swap");
     search_count_against_drop("swap");
+    sweep_swap_access("swap");
   endtask
 
   // ==========================================================================
@@ -1950,7 +2058,7 @@ module sfrm_tb;
     page[7] = make_entry(8'd57, 18'd42, 16'd46, 1'b1);
     deadline = 150000.0;
     power_on_reset(100.0, 100.0, 4);
-    bring_up(page, 8, 32'h1F);
+    bring_up(page, 8, 32'h3F);
     traffic_restart(page);
     traffic_odd_input   = 1'b1;
     traffic_gap_percent = 20;
@@ -1992,7 +2100,7 @@ module sfrm_tb;
     page[0] = make_entry(8'd90, 18'd9000, 16'd5200, 1'b1);
     deadline = 400000.0;
     power_on_reset(100.0, 100.0, 4);
-    bring_up(page, 1, 32'h1F);
+    bring_up(page, 1, 32'h3F);
 
     // 192 frames pass four times through the 48 entries. Frames with an
     // invalid MODCOD and very little input take the even entries in the
@@ -2050,7 +2158,7 @@ module sfrm_tb;
     end
     check_counters(72, 2, 1'b0, "descriptor queue");
     reg_read(ADDR_IRQ_STATUS, value);
-    if (value[4:0] != 5'b00011) begin
+    if (value[5:0] != 6'b000011) begin
       fail($sformatf("IRQ_STATUS 0x%02h after the drops and fills, DROP and FILL alone expected", value));
     end
   endtask
@@ -2076,7 +2184,7 @@ module sfrm_tb;
     page[255] = make_entry(8'd255, 18'd262000, 16'd45, 1'b0);
     deadline = 250000.0;
     power_on_reset(100.0, 100.0, 4);
-    bring_up(page, 256, 32'h1F);
+    bring_up(page, 256, 32'h3F);
     queue_frame(make_descriptor(5'd24, 1'b1, 1'b0, 8'd0, 8'd0), 3240, -1, 0.0);
     enable_output(0);
     start_strobes();
@@ -2128,7 +2236,7 @@ module sfrm_tb;
     page[2] = make_entry(8'd5, 18'd99, 16'd400, 1'b1);
     deadline = 200000.0;
     power_on_reset(100.0, 100.0, 4);
-    bring_up(page, 3, 32'h1F);
+    bring_up(page, 3, 32'h3F);
 
     // Dwell 0: short QPSK and 16APSK frames back to back. Each ends in a
     // partial line (8,100 = 506 x 16 + 4 and 4,050 = 253 x 16 + 2), so each
@@ -2197,7 +2305,7 @@ module sfrm_tb;
     check_line_cover("pause");
     check_counters(0, 1, 1'b1, "pause");
     reg_read(ADDR_IRQ_STATUS, value);
-    if (value[4:0] != 5'b01010) begin
+    if (value[5:0] != 6'b001010) begin
       fail($sformatf("IRQ_STATUS 0x%02h after the zero fill and the slow core, FILL and UNDERRUN expected", value));
     end
   endtask
@@ -2214,33 +2322,33 @@ module sfrm_tb;
   // the enable of a cleared bit passes none of the bits still set.
   task automatic check_irq_bits(string what);
     logic [31:0] value;
-    logic [4:0]  left;
-    left = 5'h1F;
-    for (int index = 0; index < 5; index++) begin
+    logic [5:0]  left;
+    left = 6'h3F;
+    for (int index = 0; index < 6; index++) begin
       reg_write(ADDR_IRQ_ENABLE, 32'(1) << index);
       repeat (4) @(posedge hclk);
       if (!ahb_irq) begin
-        fail($sformatf("%s: ahb_irq low with IRQ_STATUS 0x%02h and IRQ_ENABLE 0x%02h", what, left, 5'(1) << index));
+        fail($sformatf("%s: ahb_irq low with IRQ_STATUS 0x%02h and IRQ_ENABLE 0x%02h", what, left, 6'(1) << index));
       end
-      reg_write(ADDR_IRQ_ENABLE, 32'h1F & ~(32'(1) << index));
+      reg_write(ADDR_IRQ_ENABLE, 32'h3F & ~(32'(1) << index));
       repeat (4) @(posedge hclk);
-      if (ahb_irq != |(left & ~(5'(1) << index))) begin
+      if (ahb_irq != |(left & ~(6'(1) << index))) begin
         fail($sformatf("%s: ahb_irq %b with IRQ_STATUS 0x%02h and IRQ_ENABLE 0x%02h", what, ahb_irq, left,
-                       5'h1F & ~(5'(1) << index)));
+                       6'h3F & ~(6'(1) << index)));
       end
       reg_write(ADDR_IRQ_STATUS, 32'(1) << index);
-      left = left & ~(5'(1) << index);
+      left = left & ~(6'(1) << index);
       reg_expect(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 32'(left), $sformatf("%s: IRQ_STATUS after W1C of bit %0d", what,
                                                                      index));
       reg_write(ADDR_IRQ_ENABLE, 32'(1) << index);
       repeat (4) @(posedge hclk);
       if (ahb_irq) begin
-        fail($sformatf("%s: ahb_irq high with IRQ_STATUS 0x%02h and IRQ_ENABLE 0x%02h", what, left, 5'(1) << index));
+        fail($sformatf("%s: ahb_irq high with IRQ_STATUS 0x%02h and IRQ_ENABLE 0x%02h", what, left, 6'(1) << index));
       end
     end
     reg_read(ADDR_IRQ_ENABLE, value);
-    if (value != 32'h10) begin
-      fail($sformatf("%s: IRQ_ENABLE reads 0x%08h, 0x10 written", what, value));
+    if (value != 32'h20) begin
+      fail($sformatf("%s: IRQ_ENABLE reads 0x%08h, 0x20 written", what, value));
     end
   endtask
 
@@ -2349,13 +2457,16 @@ module sfrm_tb;
       fail("UNDER_COUNT is 0 after the slow core");
     end
 
-    // An output reset between dwells adds RESTART to the four event bits.
+    // An output reset between dwells adds RESTART to the four event bits,
+    // and a swap with the packer stopped adds SWAP_DONE.
     chk.begin_restart();
     rst_tx_n = 1'b0;
     #40.0;
     rst_tx_n = 1'b1;
     #300.0;
     reg_expect(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 32'h1F, "IRQ_STATUS with every event seen");
+    swap_now();
+    reg_expect(ADDR_IRQ_STATUS, 32'hFFFF_FFFF, 32'h3F, "IRQ_STATUS with every event and a swap seen");
     reg_expect(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h0, "IRQ_ENABLE before the interrupt checks");
     if (ahb_irq) begin
       fail("ahb_irq high with IRQ_ENABLE 0");
@@ -2524,7 +2635,7 @@ module sfrm_tb;
                    chk.underrun_cycles, chk.underrun_gaps, under_count[15:0], slow_latency));
 
     // ENABLE against strobes, once armed and while arming
-    clear_irq(32'h1F);
+    clear_irq(32'h3F);
     sweep_enable_against_strobe("events");
     sweep_strobe_against_arming("events");
   endtask
@@ -2543,19 +2654,28 @@ module sfrm_tb;
   endfunction
 
   // Host restart after a restart or a core reset; the strobes are stopped.
+  // A swap still pending at a restart of the output domain has taken effect
+  // once the packer stopped, and SWAP_DONE is set with RESTART.
   task automatic restart_host(int resync, logic [31:0] irq_enable);
     logic [31:0] value;
     int          errors_before;
     longint      dwells_before;
+    bit          swapped;
+    swapped = chk.restart_settled($realtime);
+    if (swapped) begin
+      active_page = 1 - active_page;
+    end
     reg_read(ADDR_STATUS, value);
-    if (value[STATUS_RUNNING] || value[STATUS_ARMED] || value[STATUS_PENDING]) begin
-      fail($sformatf("STATUS 0x%02h after the restart", value));
+    if (value[STATUS_RUNNING] || value[STATUS_ARMED] || value[STATUS_PENDING] ||
+        value[STATUS_PAGE] != active_page[0]) begin
+      fail($sformatf("STATUS 0x%02h after the restart, ACTIVE_PAGE %0d expected", value, active_page));
     end
     reg_expect(ADDR_CTRL, 32'h3, 32'h0, "CTRL after the restart");
     west_closed_expected = 1'b1;
     reg_read(ADDR_IRQ_STATUS, value);
-    if (!value[IRQ_RESTART]) begin
-      fail($sformatf("IRQ_STATUS 0x%02h after the restart, RESTART expected", value));
+    if (!value[IRQ_RESTART] || (swapped && !value[IRQ_SWAP])) begin
+      fail($sformatf("IRQ_STATUS 0x%02h after the restart, RESTART%s expected", value,
+                     swapped ? " and SWAP_DONE" : ""));
     end
 
     // Strobes before the host re-arms are ignored.
@@ -2565,7 +2685,7 @@ module sfrm_tb;
     repeat (30) @(posedge clk_tx);
     reg_write(ADDR_SF_CONFIG, {16'h0, sf_config});
     reg_write(ADDR_IRQ_ENABLE, irq_enable);
-    clear_irq(32'h1F);
+    clear_irq(32'h3F);
     enable_output(resync);
     errors_before = chk.errors;
     dwells_before = chk.dwells_done;
@@ -2596,10 +2716,10 @@ module sfrm_tb;
     second    = empty_page();
     second[0] = make_entry(8'd80, 18'd8000, 16'd44, 1'b0);
     second[1] = make_entry(8'd81, 18'd8100, 16'd57, 1'b1);
-    deadline = 200000.0;
+    deadline = 400000.0;
     scan_clock_on = 1'b1;
     power_on_reset(100.0, 100.0, 4);
-    bring_up(page, 3, 32'h1F);
+    bring_up(page, 3, 32'h3F);
     plan_write_page(second, 2);
     traffic_restart(page);
     traffic_gap_percent = 10;
@@ -2617,12 +2737,12 @@ module sfrm_tb;
     repeat (3) @(posedge hclk);
     #SKEW;
     ahb_hresetn = 1'b1;
-    ahb_request(1'b1, ADDR_IRQ_ENABLE, 3'b010, 32'h1B, 1'b1, value, error_seen, waits, aborted);
+    ahb_request(1'b1, ADDR_IRQ_ENABLE, 3'b010, 32'h3B, 1'b1, value, error_seen, waits, aborted);
     if (error_seen || aborted) begin
       fail("the write in the first cycle after the AHB reset was refused");
     end
-    reg_expect(ADDR_IRQ_ENABLE, 32'h1F, 32'h1B, "IRQ_ENABLE written in the first cycle after the AHB reset");
-    reg_write(ADDR_IRQ_ENABLE, 32'h1F);
+    reg_expect(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h3B, "IRQ_ENABLE written in the first cycle after the AHB reset");
+    reg_write(ADDR_IRQ_ENABLE, 32'h3F);
     done_before = chk.dwells_done;
     wait_dwells(done_before + 2, 20000.0, "traffic across the AHB reset");
 
@@ -2640,7 +2760,7 @@ module sfrm_tb;
     #SKEW;
     rst_tx_n = 1'b1;
     ahb_request(1'b0, ADDR_IRQ_ENABLE, 3'b010, 32'h0, 1'b1, value, error_seen, waits, aborted);
-    if (error_seen || aborted || value[4:0] != 5'h1F) begin
+    if (error_seen || aborted || value != 32'h3F) begin
       fail($sformatf("read in the first cycle after the output reset: 0x%08h, error %b", value, error_seen));
     end
     #300.0;
@@ -2648,7 +2768,7 @@ module sfrm_tb;
     // old one did, so the generator carries on and the kept frames go out
     // when their dwells come round again.
     sent_before = chk.frames_sent;
-    restart_host(2, 32'h1F);
+    restart_host(2, 32'h3F);
     done_before = chk.dwells_done;
     wait_dwells(done_before + 12, 60000.0, "traffic after the output reset");
     if (chk.frames_sent < sent_before + 5) begin
@@ -2656,9 +2776,15 @@ module sfrm_tb;
     end
 
     // Core reset alone, held across a strobe; accesses during it get ERROR.
-    info("core reset in mid-traffic");
-    wait_dwell_started(chk.dwells_started + 1, 20000.0, "core reset");
-    #300.0;
+    // A swap requested as entry 0 starts at the port waits a plan round for
+    // its fetch, so it is pending when the reset comes, and is discarded.
+    info("core reset in mid-traffic, with a swap pending");
+    do begin
+      wait_dwell_started(chk.dwells_started + 1, 20000.0, "core reset");
+    end while (chk.entry != 0);
+    reg_write(ADDR_CTRL, 32'h3);
+    chk.schedule_swap(plan_mem[1 - active_page], chk.dwell_count + 2, $realtime);
+    reg_expect(ADDR_STATUS, 32'h6, {29'h0, active_page[0], 2'b10}, "STATUS before the core reset");
     chk.begin_restart();
     traffic_on = 1'b0;
     west_monitor_on = 1'b0;
@@ -2709,12 +2835,14 @@ module sfrm_tb;
     west_monitor_on = 1'b1;
     traffic_restart(plan_mem[0]);
     traffic_on = 1'b1;
-    restart_host(0, 32'h1F);
+    restart_host(0, 32'h3F);
     done_before = chk.dwells_done;
     wait_dwells(done_before + 5, 40000.0, "traffic after the core reset");
     strobe_auto = 1'b0;
     traffic_on  = 1'b0;
     #300.0;
+    reg_expect(ADDR_STATUS, 32'h6, 32'h0, "STATUS after the core reset and five dwells");
+    reg_expect(ADDR_IRQ_STATUS, 32'h20, 32'h0, "SWAP_DONE after the core reset and five dwells");
     if (chk.frames_sent < 10) begin
       fail($sformatf("only %0d frames went out in the resets run", chk.frames_sent));
     end
@@ -2728,6 +2856,7 @@ module sfrm_tb;
     // an output reset against ENABLE
     sweep_reset_against_crossings("resets");
     sweep_reset_against_enable("resets");
+    sweep_restart_against_swap("resets");
   endtask
 
   // ==========================================================================
@@ -2839,14 +2968,14 @@ module sfrm_tb;
                      waits));
     end
     #50.0;
-    bring_up(page, 3, 32'h1F);
+    bring_up(page, 3, 32'h3F);
     plan_write_page(page, 3);
     enable_output(0);
     start_strobes();
     wait_dwells(2, 20000.0, "after the first reset");
 
     // Length of a core-side write in hclk cycles
-    ahb_transfer(1'b1, ADDR_IRQ_ENABLE, 3'b010, 32'h1F, value, error_seen, write_waits);
+    ahb_transfer(1'b1, ADDR_IRQ_ENABLE, 3'b010, 32'h3F, value, error_seen, write_waits);
     info($sformatf("a core-side write takes %0d wait states", write_waits));
 
     // Odd steps race a plan write instead of a register write; plan contents
@@ -2861,7 +2990,7 @@ module sfrm_tb;
           pattern = $urandom();
           reg_read(ADDR_SHADOW + 16'd800, earlier);
         end else begin
-          pattern = 32'(5'($urandom_range(0, 31)));
+          pattern = 32'(6'($urandom_range(0, 63)));
           reg_read(ADDR_IRQ_ENABLE, earlier);
         end
         if (kind != RESET_AHB) begin
@@ -2894,7 +3023,7 @@ module sfrm_tb;
           reg_read(ADDR_IRQ_ENABLE, value);
           case (kind)
             RESET_AHB: begin
-              if (value[4:0] != earlier[4:0] && value[4:0] != pattern[4:0]) begin
+              if (value != earlier && value != pattern) begin
                 fail($sformatf("IRQ_ENABLE 0x%02h after an AHB reset during its write of 0x%02h", value, pattern));
               end
             end
@@ -2902,7 +3031,7 @@ module sfrm_tb;
               if (!completed || error_seen) begin
                 fail($sformatf("a core-side write got %s at an output reset %0.2f ns into it",
                                completed ? "ERROR" : "no response", delay_ns));
-              end else if (value[4:0] != pattern[4:0]) begin
+              end else if (value != pattern) begin
                 fail($sformatf("IRQ_ENABLE 0x%02h after an OKAY write of 0x%02h across an output reset", value,
                                pattern));
               end
@@ -2911,21 +3040,21 @@ module sfrm_tb;
               if (kind == RESET_CORE && !completed) begin
                 fail($sformatf("a core-side write stalled at a core reset %0.2f ns into it", delay_ns));
               end
-              if (value[4:0] != 5'h04 && !(completed && !error_seen && value[4:0] == pattern[4:0])) begin
+              if (value != 32'h04 && !(completed && !error_seen && value == pattern)) begin
                 fail($sformatf("IRQ_ENABLE 0x%02h after a core reset during a write of 0x%02h", value, pattern));
               end
             end
           endcase
         end
-        reg_write(ADDR_IRQ_ENABLE, 32'h1F);
-        reg_expect(ADDR_IRQ_ENABLE, 32'h1F, 32'h1F, "IRQ_ENABLE after the reset");
+        reg_write(ADDR_IRQ_ENABLE, 32'h3F);
+        reg_expect(ADDR_IRQ_ENABLE, 32'hFFFF_FFFF, 32'h3F, "IRQ_ENABLE after the reset");
 
         // Core or output restart: the host brings the output up again.
         if (kind != RESET_AHB) begin
           if (kind != RESET_TX) begin
             active_page = 0;
           end
-          restart_host(0, 32'h1F);
+          restart_host(0, 32'h3F);
           wait_dwells(chk.dwells_done + 1, 20000.0, "dwell after a minimum reset");
         end
       end
@@ -3065,7 +3194,7 @@ module sfrm_tb;
     reg_write(ADDR_CTRL, 32'h1);
     reg_expect(ADDR_STATUS, 32'h9, 32'h9, {what, ": STATUS after ENABLE writes against strobes"});
     reg_expect(ADDR_UNDER_COUNT, 32'hFFFF, under_before, {what, ": UNDER_COUNT after ENABLE writes against strobes"});
-    reg_expect(ADDR_IRQ_STATUS, 32'h1F, 32'h0, {what, ": IRQ_STATUS after ENABLE writes against strobes"});
+    reg_expect(ADDR_IRQ_STATUS, 32'h3F, 32'h0, {what, ": IRQ_STATUS after ENABLE writes against strobes"});
   endtask
 
   // --------------------------------------------------------------------------
@@ -3106,7 +3235,7 @@ module sfrm_tb;
       rst_tx_n = 1'b1;
       #200.0;
       reg_expect(ADDR_STATUS, 32'h9, 32'h0, {what, ": STATUS after the output reset"});
-      reg_write(ADDR_IRQ_STATUS, 32'h1F);
+      reg_write(ADDR_IRQ_STATUS, 32'h3F);
       reg_read(ADDR_UNDER_COUNT, under_before);
       chk.start_epoch(plan_mem[active_page], sf_config, 0);
       expect_quiet   = 1'b0;
@@ -3191,10 +3320,12 @@ module sfrm_tb;
     wait_between_dwells();
     steady_dwell_seq(seq_value);
     reg_write(ADDR_CTRL, 32'h3);
-    chk.schedule_swap(plan_mem[1 - active_page], chk.packer_dwell(seq_value) + 2);
+    chk.schedule_swap(plan_mem[1 - active_page], chk.packer_dwell(seq_value) + 2, $realtime);
     strobe_auto = 1'b1;
     wait_dwells(chk.dwells_done + 4, 20000.0, {what, ": swap to a plan of one dwell"});
     reg_expect(ADDR_STATUS, 32'h2, 32'h0, {what, ": SWAP_PENDING after the swap"});
+    reg_expect(ADDR_IRQ_STATUS, 32'h20, 32'h20, {what, ": SWAP_DONE after the swap"});
+    clear_irq(32'h20);
     active_page = 1 - active_page;
   endtask
 
@@ -3391,6 +3522,7 @@ module sfrm_tb;
         repeat (access_edge + 1) @(posedge hclk);
         #SKEW;
         ahb_request(1'b1, ADDR_CTRL, 3'b010, 32'h3, 1'b1, value, error_seen, waits, aborted);
+        chk.swap_requested($realtime);
         if (error_seen || aborted) begin
           fail($sformatf("%s: swap request against the fetch got ERROR", what));
         end
@@ -3423,6 +3555,9 @@ module sfrm_tb;
       grid_unit += (dwell >= first_new) ? new_units : old_units;
     end
     reg_expect(ADDR_STATUS, 32'h2, 32'h0, {what, ": SWAP_PENDING after a swap against the fetch"});
+    chk.swap_taken($realtime);
+    reg_expect(ADDR_IRQ_STATUS, 32'h20, 32'h20, {what, ": SWAP_DONE after a swap against the fetch"});
+    reg_write(ADDR_IRQ_STATUS, 32'h20);
     active_page = 1 - active_page;
   endtask
 
@@ -3508,9 +3643,310 @@ module sfrm_tb;
     rst_tx_n = 1'b1;
     #300.0;
     east_monitor_on = 1'b1;
-    restart_host(0, 32'h1F);
+    restart_host(0, 32'h3F);
     plan_check(1'b0, 0, 1, {what, ": active page after the swap sweep"});
     plan_check(1'b1, 0, 1, {what, ": shadow page after the swap sweep"});
+  endtask
+
+  // --------------------------------------------------------------------------
+  // Host accesses in the cycle of a swap
+  // --------------------------------------------------------------------------
+  // Both pages hold one dwell of 4 units. Each trial restarts the output, so
+  // that it starts from empty FIFO pointers and dwell 0, whose timing would
+  // otherwise shift with the FIFO position. A swap is requested while the
+  // packer waits in dwell 0, and the fetch of dwell 2 takes it a fixed time
+  // after the strobe that releases dwell 0. One access is placed on the grid
+  // of the swap search around that time: a read of IRQ_STATUS, a W1C of
+  // SWAP_DONE or a second swap request. The writes start one hclk cycle
+  // before the read, so all three reach the core in the same cycle. A read
+  // in the cycle of the swap still sees SWAP_DONE clear, and a W1C in that
+  // cycle loses to the set. So at each offset the W1C keeps the bit exactly
+  // when the read saw SWAP_DONE clear. Offsets 1 ns apart reach the core one
+  // cycle apart, so each of the three phases of the strobe meets the cycle
+  // of the swap once, at the last offset of the phase whose read saw the bit
+  // clear. A request is merged exactly when it reached the core before that
+  // cycle, at an earlier offset of its phase. From the cycle of the swap on
+  // it is a second swap, taken by the fetch of entry 0 for dwell 3: SWAP_DONE,
+  // cleared in between, is set again, ACTIVE_PAGE changes back and dwell 3
+  // comes from the old page. IRQ_ENABLE holds SWAP_DONE alone, so ahb_irq
+  // rises once for every swap that the access did not clear.
+
+  localparam int SWAP_READ  = 0;
+  localparam int SWAP_CLEAR = 1;
+  localparam int SWAP_AGAIN = 2;
+
+  int swap_cleared_pulses = 0;
+
+  // An output restart with nothing pending, then ENABLE, and the packer
+  // fills the FIFO with dwell 0 while the strobes wait.
+  task automatic restart_waiting(string what);
+    int seq_value;
+    wait_between_dwells();
+    chk.begin_restart();
+    rst_tx_n = 1'b0;
+    #40.0;
+    rst_tx_n = 1'b1;
+    #300.0;
+    if (chk.restart_settled($realtime)) begin
+      fail($sformatf("%s: a swap was pending at a restart before a trial", what));
+    end
+    reg_write(ADDR_IRQ_STATUS, 32'h3F);
+    enable_output(0);
+    steady_dwell_seq(seq_value);
+    if (seq_value != 0) begin
+      fail($sformatf("%s: DWELL_SEQ %0d with the port waiting for dwell 0", what, seq_value));
+    end
+  endtask
+
+  task automatic release_dwell(string what);
+    @(posedge clk_tx);
+    send_strobe(STROBE_START, 1);
+    wait_dwells(chk.dwells_done + 1, 2000.0, what);
+    wait_between_dwells();
+  endtask
+
+  task automatic swap_access_trial(int point, int kind, string what, output bit result);
+    logic [31:0] swept;
+    logic [31:0] value;
+    logic [31:0] status;
+    bit          error_seen;
+    int          waits;
+    bit          aborted;
+    int          old_page;
+    int          rises_before;
+    longint      done_before;
+    bit          again;
+    realtime     pending_at;
+
+    restart_waiting(what);
+    reg_expect(ADDR_IRQ_STATUS, 32'h3F, 32'h0, {what, ": IRQ_STATUS before a swap trial"});
+    old_page = active_page;
+    reg_write(ADDR_CTRL, 32'h3);
+    chk.schedule_swap(plan_mem[1 - old_page], 2, $realtime);
+    rises_before = irq_rises;
+    done_before  = chk.dwells_done;
+
+    wait_pattern_start();
+    fork
+      begin
+        repeat (swap_strobe_edge[point]) @(posedge clk_tx);
+        send_strobe(STROBE_START, 1);
+      end
+      begin
+        repeat (swap_access_edge[point] + ((kind == SWAP_READ) ? 2 : 1)) @(posedge hclk);
+        #SKEW;
+        case (kind)
+          SWAP_READ:  ahb_request(1'b0, ADDR_IRQ_STATUS, 3'b010, 32'h0, 1'b1, swept, error_seen, waits, aborted);
+          SWAP_CLEAR: ahb_request(1'b1, ADDR_IRQ_STATUS, 3'b010, 32'h20, 1'b1, swept, error_seen, waits, aborted);
+          default:    ahb_request(1'b1, ADDR_CTRL, 3'b010, 32'h3, 1'b1, swept, error_seen, waits, aborted);
+        endcase
+        if (error_seen || aborted) begin
+          fail($sformatf("%s: access %0d against a swap got ERROR", what, kind));
+        end
+      end
+    join
+
+    // Dwell 0 has gone, so the packer has taken dwell 1 and fetched the new
+    // page's entry 0 for dwell 2.
+    wait_dwells(done_before + 1, 2000.0, {what, ": dwell 0 of a swap trial"});
+    wait_between_dwells();
+    reg_read(ADDR_STATUS, status);
+    again = status[STATUS_PENDING];
+    if (again && status[STATUS_PAGE] != old_page[0]) begin
+      chk.swap_taken($realtime);
+    end
+    reg_read(ADDR_IRQ_STATUS, value);
+    case (kind)
+      SWAP_READ:  result = swept[IRQ_SWAP];
+      SWAP_CLEAR: result = value[IRQ_SWAP];
+      default:    result = !again;
+    endcase
+    if (status[STATUS_PAGE] == old_page[0]) begin
+      fail($sformatf("%s: STATUS 0x%02h once the swap was fetched", what, status));
+    end
+    if (kind != SWAP_CLEAR && !value[IRQ_SWAP]) begin
+      fail($sformatf("%s: IRQ_STATUS 0x%02h once the swap was fetched", what, value));
+    end
+    if (kind != SWAP_AGAIN && again) begin
+      fail($sformatf("%s: a second swap pending after one request", what));
+    end
+    if (kind == SWAP_AGAIN && !again) begin
+      chk.swap_requested($realtime);
+    end
+
+    // ahb_irq
+    repeat (4) @(posedge hclk);
+    if (ahb_irq != value[IRQ_SWAP] || irq_rises - rises_before > 1 ||
+        (value[IRQ_SWAP] && irq_rises - rises_before != 1)) begin
+      fail($sformatf("%s: ahb_irq %b after %0d rises, with SWAP_DONE %0d enabled alone", what, ahb_irq,
+                     irq_rises - rises_before, value[IRQ_SWAP]));
+    end
+    if (kind == SWAP_CLEAR && !value[IRQ_SWAP]) begin
+      swap_cleared_pulses += irq_rises - rises_before;
+    end
+
+    // Second swap, still pending once SWAP_DONE of the first is cleared
+    if (again) begin
+      reg_write(ADDR_IRQ_STATUS, 32'h20);
+      reg_expect(ADDR_IRQ_STATUS, 32'h20, 32'h0, {what, ": SWAP_DONE cleared with a second swap pending"});
+      pending_at = $realtime;
+      reg_read(ADDR_STATUS, status);
+      if (!status[STATUS_PENDING] || status[STATUS_PAGE] == old_page[0]) begin
+        fail($sformatf("%s: STATUS 0x%02h with a second swap waiting for the next fetch of entry 0", what, status));
+      end
+      chk.swap_requested_again(pending_at);
+      repeat (4) @(posedge hclk);
+      if (ahb_irq) begin
+        fail($sformatf("%s: ahb_irq high with SWAP_DONE cleared and a second swap pending", what));
+      end
+    end
+
+    // The new page's entry 0 reaches the port as dwell 2. A second swap is
+    // taken by the fetch for dwell 3, which the model expects from the old
+    // page.
+    release_dwell({what, ": dwell 1 of a swap trial"});
+    release_dwell({what, ": dwell 2 of a swap trial"});
+    if (again) begin
+      reg_expect(ADDR_IRQ_STATUS, 32'h20, 32'h20, {what, ": SWAP_DONE of the second swap"});
+      reg_read(ADDR_STATUS, status);
+      if (status[STATUS_PENDING] || status[STATUS_PAGE] != old_page[0]) begin
+        fail($sformatf("%s: STATUS 0x%02h once the second swap was fetched", what, status));
+      end
+      repeat (4) @(posedge hclk);
+      if (!ahb_irq || irq_rises - rises_before != 2) begin
+        fail($sformatf("%s: ahb_irq %b after %0d rises, with two swaps and SWAP_DONE cleared between them", what,
+                       ahb_irq, irq_rises - rises_before));
+      end
+      release_dwell({what, ": dwell 3 of a swap trial"});
+    end
+    reg_read(ADDR_STATUS, status);
+    if (status[STATUS_PENDING] || status[STATUS_PAGE] != (again ? old_page[0] : !old_page[0])) begin
+      fail($sformatf("%s: STATUS 0x%02h after %0d swaps", what, status, again ? 2 : 1));
+    end
+    active_page = status[STATUS_PAGE];
+    clear_irq(32'h20);
+  endtask
+
+  task automatic sweep_swap_access(string what);
+    int    low;
+    int    high;
+    int    point;
+    int    first_point;
+    int    last_point;
+    int    offset;
+    bit    seen [$];
+    bit    kept [$];
+    bit    merged [$];
+    bit    result;
+    int    last_clear [3];
+    int    crossings;
+    bit    merge_expected;
+    int    cycle_points [3][2];
+    string arrival;
+    string outcome;
+
+    // One 4-unit dwell in both pages, the new one with its own beam and code
+    plan_write_entry(0, make_entry(8'd35, 18'd5555, 16'(SHORT_UNITS), 1'b1));
+    reg_write(ADDR_IRQ_ENABLE, 32'h20);
+    clear_irq(32'h3F);
+
+    // The read that first sees SWAP_DONE, found on the grid
+    low  = 0;
+    high = swap_access_edge.size() - 1;
+    swap_access_trial(low, SWAP_READ, what, result);
+    if (result) begin
+      fail($sformatf("%s: a read with the strobe saw SWAP_DONE", what));
+      return;
+    end
+    swap_access_trial(high, SWAP_READ, what, result);
+    if (!result) begin
+      fail($sformatf("%s: a read %0d/3 ns after the strobe did not see SWAP_DONE", what, high));
+      return;
+    end
+    while (high - low > 1) begin
+      point = (low + high) / 2;
+      swap_access_trial(point, SWAP_READ, what, result);
+      if (result) begin
+        high = point;
+      end else begin
+        low = point;
+      end
+    end
+
+    first_point = high - 7;
+    last_point  = high + 7;
+    for (point = first_point; point <= last_point; point++) begin
+      swap_access_trial(point, SWAP_READ, what, result);
+      seen.push_back(result);
+      swap_access_trial(point, SWAP_CLEAR, what, result);
+      kept.push_back(result);
+      swap_access_trial(point, SWAP_AGAIN, what, result);
+      merged.push_back(result);
+      offset = 12 * swap_access_edge[point] - 5 * swap_strobe_edge[point];
+      if (kept[$] == seen[$]) begin
+        fail($sformatf("%s: access %0d/3 ns after the strobe: the read saw SWAP_DONE %0d, the W1C left it %0d",
+                       what, offset, seen[$], kept[$]));
+      end
+    end
+
+    // The last offset of each phase at which the read saw SWAP_DONE clear
+    // reached the core in the cycle of the swap. Within a phase the read
+    // sees the bit from one offset on and at every later one.
+    crossings = 0;
+    for (int phase = 0; phase < 3; phase++) begin
+      last_clear[phase] = -1;
+    end
+    for (int index = 0; index + 3 < seen.size(); index++) begin
+      offset = 12 * swap_access_edge[first_point + index] - 5 * swap_strobe_edge[first_point + index];
+      if (12 * swap_access_edge[first_point + index + 3] - 5 * swap_strobe_edge[first_point + index + 3] !=
+          offset + 3) begin
+        fail($sformatf("%s: the swap access grid skips an offset after %0d/3 ns", what, offset));
+      end
+      if (!seen[index] && seen[index + 3]) begin
+        last_clear[offset % 3] = offset;
+        crossings++;
+      end
+      if (seen[index] && !seen[index + 3]) begin
+        fail($sformatf("%s: a read %0d/3 ns after the strobe saw SWAP_DONE and one 1 ns later did not", what,
+                       offset));
+      end
+    end
+    info($sformatf("%s: accesses %0d/3, %0d/3 and %0d/3 ns after the strobe met the cycle of the swap; %0d ahb_irq pulses seen of cleared swaps",
+                   what, last_clear[0], last_clear[1], last_clear[2], swap_cleared_pulses));
+    if (crossings != 3) begin
+      fail($sformatf("%s: the sweep met the cycle of the swap in %0d of the 3 phases", what, crossings));
+    end
+
+    // Second requests: merged before the cycle of the swap, a second swap
+    // from that cycle on. Each phase must try the cycle before and the cycle
+    // of the swap.
+    for (int phase = 0; phase < 3; phase++) begin
+      cycle_points[phase][0] = 0;
+      cycle_points[phase][1] = 0;
+    end
+    for (int index = 0; crossings == 3 && index < merged.size(); index++) begin
+      offset = 12 * swap_access_edge[first_point + index] - 5 * swap_strobe_edge[first_point + index];
+      merge_expected = (offset < last_clear[offset % 3]);
+      if (offset == last_clear[offset % 3] - 3) begin
+        cycle_points[offset % 3][0]++;
+      end
+      if (offset == last_clear[offset % 3]) begin
+        cycle_points[offset % 3][1]++;
+      end
+      if (merged[index] != merge_expected) begin
+        arrival = merge_expected ? "before" : "in or after";
+        outcome = merged[index] ? "merged" : "taken as a second swap";
+        fail($sformatf("%s: a second swap request %0d/3 ns after the strobe reached the core %s the cycle of the swap and was %s",
+                       what, offset, arrival, outcome));
+      end
+    end
+    for (int phase = 0; crossings == 3 && phase < 3; phase++) begin
+      if (cycle_points[phase][0] != 1 || cycle_points[phase][1] != 1) begin
+        fail($sformatf("%s: the second requests of phase %0d did not meet both the cycle before the swap and its cycle",
+                       what, phase));
+      end
+    end
+    reg_write(ADDR_IRQ_ENABLE, 32'h3F);
   endtask
 
   // --------------------------------------------------------------------------
@@ -3703,7 +4139,7 @@ module sfrm_tb;
     for (int trial = 0; trial < 16; trial++) begin
       core = trial >= 12;
       wait_between_dwells();
-      clear_irq(32'h1F);
+      clear_irq(32'h3F);
       reg_read(ADDR_UNDER_COUNT, under_before);
       wait_pattern_start();
       fork
@@ -3729,19 +4165,19 @@ module sfrm_tb;
       #300.0;
       if (core) begin
         wait_core_out_of_reset(what);
-        reg_expect(ADDR_IRQ_STATUS, 32'h1F, 32'h04, {what, ": IRQ_STATUS after a core reset against the crossings"});
+        reg_expect(ADDR_IRQ_STATUS, 32'h3F, 32'h04, {what, ": IRQ_STATUS after a core reset against the crossings"});
         reg_expect(ADDR_UNDER_COUNT, 32'hFFFF, 32'h0, {what, ": UNDER_COUNT after a core reset"});
         chk.flush_input();
         line_tracker_reset();
         active_page = 0;
       end else begin
         reg_read(ADDR_IRQ_STATUS, value);
-        if ((value[4:0] & 5'b01111) != 5'b00100) begin
+        if ((value[5:0] & 6'b101111) != 6'b000100) begin
           fail($sformatf("%s: IRQ_STATUS 0x%02h after an output reset at edge %0d", what, value, trial));
         end
         reg_expect(ADDR_UNDER_COUNT, 32'hFFFF, under_before, {what, ": UNDER_COUNT after an output reset"});
       end
-      restart_host(0, 32'h1F);
+      restart_host(0, 32'h3F);
     end
   endtask
 
@@ -3763,7 +4199,7 @@ module sfrm_tb;
       #40.0;
       rst_tx_n = 1'b1;
       #300.0;
-      clear_irq(32'h1F);
+      clear_irq(32'h3F);
       chk.start_epoch(plan_mem[active_page], sf_config, 0);
       expect_quiet  = 1'b0;
       start_pending = 1'b0;
@@ -3795,12 +4231,55 @@ module sfrm_tb;
         wait_dwells(chk.dwells_done + 1, 5000.0, {what, ": dwell 0 after ENABLE against an output reset"});
         strobe_auto = 1'b0;
       end else begin
-        restart_host(0, 32'h1F);
+        restart_host(0, 32'h3F);
       end
     end
     info($sformatf("%s: ENABLE against an output reset took effect %0d times of 12", what, enabled));
     if (enabled == 0 || enabled == 12) begin
       fail($sformatf("%s: the sweep did not cross the end of the output reset", what));
+    end
+  endtask
+
+  // An output reset falls at 1 ns steps across the time at which the fetch
+  // of dwell 2 takes a swap requested with the packer waiting in dwell 0.
+  // The swap is taken by that fetch before the restart, or at once after
+  // it, and either way exactly once: ACTIVE_PAGE changes once, SWAP_DONE is
+  // set with RESTART, and after ENABLE the first dwell is entry 0 of the new
+  // page. Both pages hold one 4-unit dwell, and each trial starts from a
+  // restart, so the fetch comes at the same time after the strobe.
+  task automatic sweep_restart_against_swap(string what);
+    int old_page;
+    wait_between_dwells();
+    chk.begin_restart();
+    rst_tx_n = 1'b0;
+    #40.0;
+    rst_tx_n = 1'b1;
+    #300.0;
+    plan_write_entry(0, make_entry(8'd85, 18'd8500, 16'(SHORT_UNITS), 1'b1));
+    swap_now();
+    plan_write_entry(0, make_entry(8'd86, 18'd8600, 16'(SHORT_UNITS), 1'b1));
+    restart_host(0, 32'h3F);
+    for (int step = 0; step < 24; step++) begin
+      restart_waiting(what);
+      old_page = active_page;
+      reg_write(ADDR_CTRL, 32'h3);
+      chk.schedule_swap(plan_mem[1 - old_page], 2, $realtime);
+      wait_pattern_start();
+      fork
+        send_strobe(STROBE_START, 1);
+        begin
+          #(SKEW + 34.0 + step);
+          chk.begin_restart();
+          rst_tx_n = 1'b0;
+          #40.0;
+          rst_tx_n = 1'b1;
+        end
+      join
+      #300.0;
+      restart_host(0, 32'h3F);
+      if (active_page == old_page) begin
+        fail($sformatf("%s: an output reset %0d ns after the strobe left the swap untaken", what, 34 + step));
+      end
     end
   endtask
 
@@ -3832,6 +4311,8 @@ module sfrm_tb;
     end
     info($sformatf("worst AHB wait states %0d, strobes ignored %0d, late starts %0d", ahb_worst_waits,
                    strobes_ignored, late_starts));
+    info($sformatf("SWAP_DONE: %0d swaps followed, %0d requests merged, %0d made a second swap, ahb_irq judged at %0d hclk edges",
+                   chk.swap_done_events, chk.swap_requests_merged, chk.swap_requests_again, irq_line_checks));
     total = failures + chk.errors;
     if (total == 0) begin
       $display("BENCH PASS");
