@@ -112,6 +112,10 @@ set fp_utilization    0.53
 set fp_aspect_ratio   1.5
 set fp_core_margin    2.16
 
+# The block replaces release 1.1 in the chip floorplan, so its core keeps
+# the size that 1.1 derived from its area (um). An empty value derives it.
+set fp_core_size      {230.742 153.360}
+
 # Macro instances by master and name
 set fp_bank_pattern   {^u_framer\.u_fbuf\.g_bank\[([0-9]+)\]\.u_ram\.u_macro$}
 set fp_page_pattern   {^u_hopplan\.u_page([01])\.u_macro$}

@@ -64,6 +64,12 @@ set row_length [expr {($fp_banks_per_row + 1) * $ram_width + ($fp_banks_per_row 
 set minimum_height [expr {2 * $ram_height + 2 * $fifo_height + $fp_fifo_gap + 2 * $fp_macro_halo + 2 * $row_height}]
 set core_width [expr {max($core_width, $row_length, $minimum_height * $fp_aspect_ratio)}]
 set core_height [expr {$core_width / $fp_aspect_ratio}]
+if {[llength $fp_core_size] == 2} {
+  lassign $fp_core_size core_width core_height
+  if {$core_width < $row_length || $core_height < $minimum_height} {
+    error "the fixed core $fp_core_size cannot hold the macro rows"
+  }
+}
 
 # Macro pins lie on M4 at the same phase, and must fall on an M4 track. The
 # row grid and the track pitch meet every eight rows, so the north row takes
@@ -84,7 +90,7 @@ proc pin_on_track {master orient y} {
   return [expr {($y + $centre - round($offset * $dbu)) % round($pitch * $dbu) == 0}]
 }
 
-set core_width [expr {ceil($core_width / $site_width) * $site_width}]
+set core_width [expr {ceil($core_width / $site_width - 1e-6) * $site_width}]
 set row [expr {round($row_height * $dbu)}]
 set margin [expr {round($fp_core_margin * $dbu)}]
 set target [expr {round($core_height * $dbu) - [$ram getHeight]}]
@@ -101,6 +107,9 @@ if {$north_rows eq ""} {
   error "no row puts the north macro pins on an M4 track"
 }
 set core_height [expr {ceil(($north_rows * $row + [$ram getHeight]) / double($row)) * $row_height}]
+if {[llength $fp_core_size] == 2 && abs($core_height - [lindex $fp_core_size 1]) > 0.001} {
+  error "the fixed core height [lindex $fp_core_size 1] um puts no north macro pin on a track"
+}
 set die_width [expr {$core_width + 2 * $fp_core_margin}]
 set die_height [expr {$core_height + 2 * $fp_core_margin}]
 
