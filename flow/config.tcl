@@ -101,6 +101,9 @@ set scan_flop_map     {
   DFFLQNx1 SDFLx1  DFFLQNx2 SDFLx2  DFFLQNx3 SDFLx3
 }
 set scan_band_height  8.0
+
+# Band over the leaf drivers' groups when the tree stage reorders the chains
+set scan_leaf_band    25.0
 set scan_parity_file  $build_dir/scan_chains.txt
 
 # ----------------------------------------------------------------------------
@@ -222,6 +225,14 @@ set cts_macro_pins    {clk wclk rclk}
 set cts_macro_buffer  BUFx16f_ASAP7_75t_SL
 set cts_macro_buffer_gap 3.0
 
+# Macro clock pins run ahead of the registers that launch into them, since
+# the macros ask 50 ps of hold and a register's clock-to-output is far
+# less. Each macro buffer takes its input the given number of tree levels
+# above the level that the builder gave it, and the leaf balance then aims
+# it the given offset (ps, slow corner) ahead of the registers' median.
+set cts_macro_levels_up 1
+set cts_macro_offset  30.0
+
 # Leaf drivers: every group of at most 20 registers within 25 um gets its
 # own gate or buffer, sized by the group's count.
 set cts_leaf_group    20
@@ -255,6 +266,11 @@ set repair_setup_margin 0
 set repair_hold_margin 10
 set repair_buffer_percent 60
 set repair_max_utilization 75
+
+# Delay cells that only the hold repair may use. They give two to three
+# buffers' delay in one cell, so a macro input that the clock offset below
+# leaves short of hold takes one cell rather than a chain.
+set repair_hold_cells {HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R}
 
 # ----------------------------------------------------------------------------
 # Routing

@@ -226,6 +226,14 @@ proc sized_master {table count} {
   return [lindex $table end]
 }
 
+proc output_pin {inst} {
+  return [$inst findITerm [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
+}
+
+proc input_pin {inst} {
+  return [$inst findITerm [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? "CLK" : "A"}]]
+}
+
 # Nets that the builder gets: the controllers' outputs and the hclk
 # multiplexer's
 set builder_nets {}
@@ -237,6 +245,7 @@ foreach inst [$block getInsts] {
 lappend builder_nets [[find_iterm $cts_hclk_cell Y] getNet]
 
 set leaf_drivers {}
+set macro_drivers {}
 
 # Macro clock pins
 # A macro's 25 fF pin gets a buffer of its own beside it, on the side that
@@ -260,7 +269,9 @@ foreach inst [$block getInsts] {
     } else {
       set y [expr {$y - $cts_macro_buffer_gap}]
     }
-    lappend leaf_drivers [add_clock_buffer $cts_macro_buffer macro_clock_$index $x $y $net [list $iterm]]
+    set driver [add_clock_buffer $cts_macro_buffer macro_clock_$index $x $y $net [list $iterm]]
+    lappend leaf_drivers $driver
+    lappend macro_drivers $driver
     incr index
   }
 }
@@ -386,6 +397,28 @@ foreach net $builder_nets {
     }
   }
 }
+
+# ----------------------------------------------------------------------------
+# Macro clock offset
+# ----------------------------------------------------------------------------
+
+# Each macro buffer moves up the tree to the input net of the tree buffer
+# that drives it, as many levels as set, stopping below the controller.
+foreach driver $macro_drivers {
+  set net [[input_pin $driver] getNet]
+  for {set level 0} {$level < $cts_macro_levels_up} {incr level} {
+    set above [[net_driver $net] getInst]
+    if {![regexp {^BUF} [[$above getMaster] getName]] || [$above isDoNotTouch]} {
+      break
+    }
+    set net [[$above findITerm A] getNet]
+  }
+  if {$net ne [[input_pin $driver] getNet]} {
+    [input_pin $driver] disconnect
+    [input_pin $driver] connect $net
+  }
+  puts "cts: [plain_name $driver] on [$net getName], [expr {$level}] levels up"
+}
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 
@@ -398,14 +431,6 @@ estimate_parasitics -placement
 # therefore steps one size per pass towards the median arrival at the
 # registers of its clock. A driver whose loads see more than the slew limit
 # steps up instead, and never comes back below that size.
-
-proc output_pin {inst} {
-  return [$inst findITerm [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? "GCLK" : "Y"}]]
-}
-
-proc input_pin {inst} {
-  return [$inst findITerm [expr {[regexp {^ICG} [[$inst getMaster] getName]] ? "CLK" : "A"}]]
-}
 
 # Latest arrival and worst slew at the loads of a driver
 proc leaf_timing {inst clock} {
@@ -444,13 +469,18 @@ foreach inst $leaf_drivers {
 for {set pass 1} {$pass <= $cts_leaf_passes} {incr pass} {
   sta::worst_slack_cmd max
   set arrivals [dict create]
+  set macro_arrivals [dict create]
   foreach leaf $leaves {
     lassign $leaf inst family clock
     set measured($inst) [leaf_timing $inst $clock]
     if {[lindex $measured($inst) 0] eq ""} {
       error "$clock does not reach the loads of [plain_name $inst]"
     }
-    dict lappend arrivals $clock [lindex $measured($inst) 0]
+    if {$inst ni $macro_drivers} {
+      dict lappend arrivals $clock [lindex $measured($inst) 0]
+    } else {
+      dict lappend macro_arrivals $clock [lindex $measured($inst) 0]
+    }
   }
   set medians [dict map {clock times} $arrivals {
     lindex [lsort -real $times] [expr {[llength $times] / 2}]
@@ -459,6 +489,9 @@ for {set pass 1} {$pass <= $cts_leaf_passes} {incr pass} {
   foreach leaf $leaves {
     lassign $leaf inst family clock
     set median [dict get $medians $clock]
+    if {$inst in $macro_drivers} {
+      set median [expr {$median - $cts_macro_offset}]
+    }
     lassign $measured($inst) latest slew
     set size $current($inst)
     if {$slew > $cts_leaf_slew} {
@@ -478,7 +511,11 @@ for {set pass 1} {$pass <= $cts_leaf_passes} {incr pass} {
   set spread [lmap {clock times} $arrivals {
     format "%s %.0f-%.0f" $clock [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
   }]
-  puts "cts: leaf pass $pass resized $resized of [llength $leaves], arrivals [join $spread {, }]"
+  set macro_spread [lmap {clock times} $macro_arrivals {
+    format "%s %.0f-%.0f" $clock [tcl::mathfunc::min {*}$times] [tcl::mathfunc::max {*}$times]
+  }]
+  puts "cts: leaf pass $pass resized $resized of [llength $leaves], arrivals [join $spread {, }],\
+    macros [join $macro_spread {, }]"
   if {$resized == 0} {
     break
   }
@@ -499,6 +536,7 @@ foreach inst [$block getInsts] {
     }
   }
 }
+scan_reorder
 detailed_placement
 
 # ----------------------------------------------------------------------------
@@ -518,7 +556,7 @@ estimate_parasitics -placement
 # Every net is held below the Liberty slew limit by the given margin.
 repair_design -slew_margin $cts_slew_margin
 repair_timing -setup -setup_margin $repair_setup_margin -max_buffer_percent $repair_buffer_percent
-repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_buffer_percent \
+repair_hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_buffer_percent \
   -max_utilization $repair_max_utilization
 detailed_placement
 optimize_mirroring

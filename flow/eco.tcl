@@ -231,7 +231,7 @@ global_route -start_incremental
 if {$round == 1} {
   repair_design
   repair_timing -setup -setup_margin $repair_setup_margin -max_buffer_percent $eco_buffer_percent
-  repair_timing -hold -hold_margin [expr {$repair_hold_margin + $eco_hold_guard}] \
+  repair_hold -hold_margin [expr {$repair_hold_margin + $eco_hold_guard}] \
     -max_buffer_percent $eco_buffer_percent \
     -max_utilization $repair_max_utilization
 } else {

@@ -35,7 +35,7 @@ estimate_parasitics -global_routing
 for {set round 1} {$round <= $route_repair_rounds} {incr round} {
   repair_design -slew_margin $route_slew_margin
   repair_timing -setup -setup_margin $repair_setup_margin -max_buffer_percent $repair_buffer_percent
-  repair_timing -hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_buffer_percent \
+  repair_hold -hold_margin $repair_hold_margin -max_buffer_percent $repair_buffer_percent \
     -max_utilization $repair_max_utilization
   global_route -start_incremental
   detailed_placement

@@ -342,3 +342,161 @@ proc scan_stitch {} {
   close $handle
   puts "scan: [llength $chains] chains stitched"
 }
+
+# ----------------------------------------------------------------------------
+# Reorder on the clock tree
+# ----------------------------------------------------------------------------
+
+# The flop or port that feeds a pin, through the buffers that repair put on
+# the chain since the stitch
+proc scan_source {iterm} {
+  set net [$iterm getNet]
+  while {$net ne "NULL"} {
+    if {[llength [$net getBTerms]] > 0} {
+      return [list port [[lindex [$net getBTerms] 0] getName] $net]
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      break
+    }
+    set inst [$driver getInst]
+    if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
+      return [list flop $inst $net]
+    }
+    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+      break
+    }
+    set net [[$inst findITerm A] getNet]
+  }
+  error "the scan path into [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName] has no flop or port at its start"
+}
+
+# Each chain keeps its flops, its ends and its length, so its parity holds,
+# but runs through one leaf driver's registers after another. Two flops on
+# one leaf share their whole clock path, so a shift from one to the next
+# meets hold without a delay cell, where two flops on different leaves see
+# their skew and the on-chip variation of both clock paths.
+proc scan_reorder {} {
+  global scan_in_port scan_out_port scan_band_height scan_leaf_band scan_parity_file
+  set block [ord::get_db_block]
+  set dbu [expr {double([$block getDbUnitsPerMicron])}]
+
+  # Chains as stitched, read back from the database
+  set following [dict create]
+  set heads [dict create]
+  foreach inst [$block getInsts] {
+    if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lassign [scan_source [$inst findITerm SI]] kind source net
+    if {$kind eq "port"} {
+      dict set heads $source [list $inst [[$inst findITerm SI] getNet]]
+    } else {
+      dict set following $source $inst
+    }
+  }
+
+  set chains {}
+  foreach number [lsort -integer [lmap port [dict keys $heads] {
+      regsub {.*\[([0-9]+)\]$} $port {\1}
+    }]] {
+    lassign [dict get $heads "$scan_in_port\[$number\]"] first head_net
+    set flops [list $first]
+    set inst $first
+    while {[dict exists $following $inst]} {
+      set inst [dict get $following $inst]
+      lappend flops $inst
+    }
+
+    # The scan-out port, or the buffer ahead of it, moves to the new tail.
+    set out_port [$block findBTerm "$scan_out_port\[$number\]"]
+    set net [$out_port getNet]
+    set tail_load $out_port
+    while {1} {
+      set driver ""
+      foreach candidate [$net getITerms] {
+        if {[$candidate isOutputSignal]} {
+          set driver $candidate
+        }
+      }
+      if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+        break
+      }
+      set tail_load [[$driver getInst] findITerm A]
+      set net [$tail_load getNet]
+    }
+    if {$driver eq "" || [$driver getInst] ne [lindex $flops end]} {
+      error "scan_out\[$number\] is not fed by the last flop of chain $number"
+    }
+
+    # Leaves in serpentine order over their centres, and the flops of each
+    # leaf in the same order within it
+    set leaves [dict create]
+    foreach inst $flops {
+      set box [$inst getBBox]
+      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
+      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $inst $x $y]
+    }
+    set centres {}
+    dict for {leaf members} $leaves {
+      set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
+      set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
+      lappend centres [list $leaf $x $y]
+    }
+    set order {}
+    foreach centre [scan_order $centres $scan_leaf_band] {
+      foreach member [scan_order [dict get $leaves [lindex $centre 0]] $scan_band_height] {
+        lappend order [lindex $member 0]
+      }
+    }
+    if {[llength $order] != [llength $flops]} {
+      error "chain $number reordered to [llength $order] of its [llength $flops] flops"
+    }
+
+    # Rewire, each scan input straight from the QN of the flop before it
+    set previous $head_net
+    set stale {}
+    foreach inst $order {
+      set scan_input [$inst findITerm SI]
+      lappend stale [$scan_input getNet]
+      $scan_input disconnect
+      $scan_input connect $previous
+      set previous [[$inst findITerm QN] getNet]
+    }
+    $tail_load disconnect
+    $tail_load connect $previous
+    foreach net [lsort -unique $stale] {
+      if {$net ne $head_net} {
+        remove_dangling $net
+      }
+    }
+
+    set leaf_changes 0
+    set last ""
+    foreach inst $order {
+      set leaf [[$inst findITerm CLK] getNet]
+      if {$leaf ne $last} {
+        incr leaf_changes
+      }
+      set last $leaf
+    }
+    puts [format "scan: chain %d, %d flops over %d leaves, %d leaf changes" $number [llength $order] \
+      [dict size $leaves] $leaf_changes]
+    lappend chains [list $number $order]
+  }
+
+  set handle [open [file rootname $scan_parity_file]_order.txt w]
+  foreach chain $chains {
+    lassign $chain number insts
+    foreach inst $insts {
+      puts $handle "$number [plain_name $inst]"
+    }
+  }
+  close $handle
+}

@@ -94,3 +94,12 @@ proc corner_slack {} {
   }
   return $result
 }
+
+# Hold repair with the delay cells lifted from the excluded cells for its
+# own run only. The setup repair must never pick them as buffers.
+proc repair_hold {args} {
+  global repair_hold_cells dont_use_cells
+  unset_dont_use $repair_hold_cells
+  repair_timing -hold {*}$args
+  set_dont_use $dont_use_cells
+}
