@@ -59,7 +59,7 @@ synth_sections     := Design Platform Synthesis Scan
 
 floorplan_output   := $(BUILD)/floorplan.odb
 floorplan_command  := $(OPENROAD) flow/floorplan.tcl
-floorplan_inputs   := flow/floorplan.tcl flow/scan.tcl $(LIBRARY) $(BUILD)/synth.v
+floorplan_inputs   := flow/floorplan.tcl flow/scan.tcl $(LIBRARY) constraints/pins_release_1.1.txt $(BUILD)/synth.v
 floorplan_sections := Design Platform Scan Floorplan
 
 pdn_output         := $(BUILD)/pdn.odb
@@ -69,7 +69,7 @@ pdn_sections       := Design Platform Floorplan Power
 
 place_output       := $(BUILD)/place.odb
 place_command      := $(OPENROAD) flow/place.tcl
-place_inputs       := flow/place.tcl flow/scan.tcl $(LIBRARY) $(SDC_INPUTS) $(BUILD)/pdn.odb
+place_inputs       := flow/place.tcl flow/scan.tcl $(LIBRARY) constraints/pins_release_1.1.txt $(SDC_INPUTS) $(BUILD)/pdn.odb
 place_sections     := Design Platform Scan Floorplan Placement
 
 cts_output         := $(BUILD)/cts.odb
@@ -134,7 +134,7 @@ FORCE:
 # ----------------------------------------------------------------------------
 PLACED ?= $(BUILD)/place.odb
 
-.PHONY: check-floorplan check-constraints clock-estimate slvt-share image unit-locations ci-flow
+.PHONY: check-floorplan check-constraints check-pins clock-estimate slvt-share image unit-locations ci-flow
 
 check-floorplan: $(PLACED)
 	CHECK_ODB=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan.txt
@@ -160,6 +160,10 @@ clock-estimate: $(TRIAL)
 	done; \
 	cat $(REPORTS)/clock_estimate.txt; exit $$status
 
+check-pins: $(PLACED)
+	CHECK_ODB=$(PLACED) CHECK_REFERENCE=constraints/pins_release_1.1.txt $(OPENROAD) scripts/check_pins.tcl 2>&1 \
+	  | tee $(REPORTS)/check_pins.txt
+
 slvt-share: $(PLACED)
 	CHECK_ODB=$(PLACED) $(OPENROAD) scripts/slvt_share.tcl 2>&1 | tee $(REPORTS)/slvt_share.txt
 
@@ -173,7 +177,7 @@ unit-locations: $(PLACED)
 
 # Every check runs even after one has failed, and the target then fails.
 ci-flow: place
-	$(MAKE) --no-print-directory -k check-constraints check-floorplan slvt-share clock-estimate image
+	$(MAKE) --no-print-directory -k check-constraints check-floorplan check-pins slvt-share clock-estimate image
 
 .PHONY: clean-flow
 clean-flow:
@@ -185,7 +189,7 @@ clean-flow:
 FINAL := $(BUILD)/final.odb
 SPEF  := $(BUILD)/final.spef
 
-.PHONY: clock-tree final-checks signoff
+.PHONY: clock-tree hold-cells final-checks signoff
 
 # Insertion and skew of the real tree on the extracted layout, held to
 # their limits in every mode
@@ -198,8 +202,15 @@ clock-tree: $(BUILD)/final.gds
 	done; \
 	cat $(REPORTS)/clock_tree.txt; exit $$status
 
+# Hold cells of every stage on the final layout, against the release target
+hold-cells: $(BUILD)/final.gds
+	CHECK_ODB=$(FINAL) CHECK_STAGES="$(BUILD)/cts.odb $(BUILD)/route.odb $(BUILD)/eco.odb" \
+	  CHECK_LIMIT=$$(sed -n 's/^set limit_hold_cells *//p' flow/config.tcl) \
+	  $(OPENROAD) scripts/hold_cells.tcl 2>&1 | tee $(REPORTS)/hold_cells.txt
+
 final-checks: $(BUILD)/final.gds
-	$(MAKE) --no-print-directory -k PLACED=$(FINAL) check-constraints slvt-share clock-tree scan-sim reset-sim
+	$(MAKE) --no-print-directory -k PLACED=$(FINAL) check-constraints check-pins slvt-share clock-tree hold-cells \
+	  scan-sim reset-sim
 
 # The whole sign-off on the final layout, then the project's own checks.
 # Each part runs to the end, and the target fails if one failed. The runs' figures are written

@@ -205,11 +205,11 @@ Below each controller every register hangs on a leaf driver placed at the
 centre of a group of at most 20 registers within 25 um. The leaf driver is
 the register's own clock gate, a copy of that gate for a larger group, or a
 leaf buffer for ungated registers. Each macro clock pin gets a buffer 3 um
-from the pin, and that buffer is a leaf of the same register tree, so the
-macros are balanced with the registers and never get a tree of their own.
-The tree builder then joins the leaf drivers to the controller's output,
-so that every path crosses the same number of stages, and each leaf driver
-is resized in steps towards the median arrival of its clock.
+from the pin. The tree builder joins all leaf drivers to the controller's
+output, so that every register path crosses the same number of stages, and
+each register leaf driver is resized in steps towards the median arrival of
+its clock. The macro buffers are then moved one level up the built tree and
+aimed ahead of the registers, as section 3.5 derives.
 
 3.2 clk_core insertion budget
 -----------------------------
@@ -262,7 +262,80 @@ Each domain's tree is balanced from its controller to 80 ps or less by
 the equal stage count and the resizing of the leaf drivers. Skew
 between domains is not constrained, because each crossing has a bounded
 delay that ignores clock latency and no shift path crosses a domain. The
-macro clock pins are balanced with the registers that read and write them.
+macro clock pins run ahead of the registers by a scheduled offset
+(section 3.5). The 80 ps limit applies over every sink of a domain, macro
+clock pins included.
+
+3.5 Macro inputs and hold
+-------------------------
+
+Up to release 1.1 the macro clock pins were balanced with the registers that
+drive them. The macros then asked more hold than a register gives, and the
+repair built chains of about four buffers ahead of most data inputs
+(Run r14, section 2: 8,149 hold cells in 1.1, of which 3,036 at macro inputs
+and 4,216 at scan inputs). The figures that the offset rests on are given
+below, at the fast corner for hold and the slow corner for setup, from the
+Liberty views and run r14.
+
+==========================================  ==============  ==============
+Figure                                      FF              SS
+==========================================  ==============  ==============
+macro hold, Liberty (typical view only)     50 ps           50 ps
+macro setup, Liberty with the 10% derate    55 ps           55 ps
+hold uncertainty and repair margin          10 + 10 ps      10 + 10 ps
+register clock-to-output, median            32 ps           61 to 70 ps
+macro clock-to-output with the derate       196 ps          240 ps
+==========================================  ==============  ==============
+
+A frame buffer data input, launched on the same clock arrival as its macro,
+receives its data 60 ps after the clock edge (32 ps clock-to-output and an
+inverter with its wire) and needs 83 ps (50 ps hold, 10 ps uncertainty,
+10 ps margin and 13 ps of capture-clock lag after pessimism removal), so it
+is about 20 ps short at FF. Every macro input is registered beside its
+macro, so the write and read paths have room at SS. On the trial tree of
+run r15 the worst write path has +490 ps and the worst read path +659 ps.
+
+Each macro clock buffer therefore takes its input one level above the
+builder's last tree level, about 40 ps earlier at SS, and the leaf balance
+aims it 30 ps (SS) ahead of the median arrival of the registers of its
+clock instead of at that median. The offset at FF is about 0.7 of the SS
+figure, about 20 ps, which covers the deficit of a typical data input.
+Inputs that stay short get one HB delay cell, which the hold repair alone
+may use (HB4xp67 gives about 40 ps at FF and 85 ps at SS in 0.102 um2,
+where a BUFx2 gives 15 ps in 0.073 um2). The setup repair never sees these
+cells.
+
+The offset must fit in the skew limit, which counts the macro clock pins
+with the registers. On the trial tree of run r15 the clk_core registers
+arrive between 249 and 305 ps (estimate, SS) and the macro clock pins
+between 249 and 265 ps, so the domain skew is 56 ps with the macros inside
+the register spread. The clk_tx read clocks of the output FIFO arrive at
+139 to 142 ps against registers at 169 to 178 ps, a skew of 40 ps. The
+offset is never taken from the register arrivals, so the insertion limit is
+unaffected.
+
+The offset is the same in every mode, because the macros and their launch
+registers hang on the same tree below the controller, and scan_clk reaches
+that tree through the controller's multiplexer. The controllers' pulses are
+not changed.
+
+3.6 Scan chain order on the tree
+--------------------------------
+
+A scan shift from one register to the next meets hold only when both
+registers see nearly the same clock. Registers on the same leaf driver share
+their whole clock path, so pessimism removal leaves only the leaf wire, and
+the register's clock-to-output (about 32 ps at FF) stays ahead of the scan
+input's hold time (below zero in the Liberty view) and the 10 ps
+uncertainty. Between different leaf drivers the
+shift also sees their skew and the 5% variation on both paths below the
+common point, and one in three such shifts needed a hold cell in 1.1. After
+the tree is built, each chain is therefore reordered to run through one leaf
+driver's registers after another, in serpentine order over the leaf centres.
+A chain keeps its registers, its ends and its length, so its inversion does
+not change. On the trial tree of run r15 the eight chains cross 1,173 leaf
+boundaries, and 284 scan inputs need a hold cell (3,197 at the tree stage
+of 1.1).
 
 4 Power
 =======

@@ -146,6 +146,10 @@ set pin_east_span     60.0
 set pin_south_span    40.0
 set pin_centre_south  scan_clk
 
+# The block replaces release 1.1 in the chip floorplan, so every signal pin
+# keeps the place that 1.1 gave it. An empty value places them anew.
+set pin_positions     constraints/pins_release_1.1.txt
+
 set tap_distance      25
 set tap_rule          30.0
 
@@ -338,3 +342,6 @@ set final_layer_resistance {M8 8.4e-3 M9 8.9e-3}
 set limit_insertion_ps 350
 set limit_skew_ps      80
 set limit_slvt_share   0.28
+
+# Release 1.2 targets, checked on the final layout
+set limit_hold_cells   2000

@@ -134,3 +134,37 @@ reason = "the slave answers every burst beat and protection type alike, and htra
 what   = "unread_input"
 names  = ["desc_data[15]", "desc_data[24]", "desc_data[25]", "desc_data[26]", "desc_data[27]", "desc_data[28]", "desc_data[29]", "desc_data[30]", "desc_data[31]"]
 reason = "reserved descriptor bits, ignored as the specification's descriptor table states"
+
+# ------------------------------------------------------------------------------
+#  Release 1.2 targets against release 1.1 (run r13)
+# ------------------------------------------------------------------------------
+# Cell area of the standard cells, spare cells included; 1.1 had 6,731.6 um2.
+[[goal]]
+figure = "cell_area_um2"
+max    = 6500
+
+# Power of the sustained workload; 1.1 had 109.05 mW.
+[[goal]]
+figure = "power_mw"
+max    = 109.0
+
+# The block replaces 1.1 in the chip floorplan, so die and core keep its size.
+[[goal]]
+figure = "die_width_um"
+min    = 235.062
+max    = 235.062
+
+[[goal]]
+figure = "die_height_um"
+min    = 157.68
+max    = 157.68
+
+[[goal]]
+figure = "core_width_um"
+min    = 230.742
+max    = 230.742
+
+[[goal]]
+figure = "core_height_um"
+min    = 153.36
+max    = 153.36

@@ -102,10 +102,49 @@ proc cell_figures {} {
 
 # Port sides and spans, used by the floorplan and again by the placement after
 # the first global placement
+# Every signal pin at the place and size that a reference layout gave it
+proc place_fixed_ports {file} {
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set dbu [$block getDbUnitsPerMicron]
+  set handle [open $file]
+  set placed 0
+  foreach line [split [read $handle] \n] {
+    if {![regexp {^pin (\S+) \S+ (\S+) (\S+) (\S+) (\S+) (\S+)$} $line -> name layer x0 y0 x1 y1]} {
+      continue
+    }
+    if {[$block findBTerm $name] eq "NULL"} {
+      error "$file places $name, which the design lacks"
+    }
+    set bterm [$block findBTerm $name]
+    foreach bpin [$bterm getBPins] {
+      odb::dbBPin_destroy $bpin
+    }
+    set bpin [odb::dbBPin_create $bterm]
+    odb::dbBox_create $bpin [$tech findLayer $layer] {*}[lmap value [list $x0 $y0 $x1 $y1] {
+      expr {round($value * $dbu)}
+    }]
+    $bpin setPlacementStatus FIRM
+    incr placed
+  }
+  close $handle
+  set signals [llength [lmap bterm [$block getBTerms] {
+    expr {[$bterm getSigType] in {POWER GROUND} ? [continue] : 1}
+  }]]
+  if {$placed != $signals} {
+    error "$file places $placed of the design's $signals signal pins"
+  }
+  puts "pins: $placed pins placed from $file"
+}
+
 proc place_ports {} {
   global pin_hor_layer pin_ver_layer pin_west pin_east pin_north pin_south
-  global pin_east_span pin_south_span pin_centre_south ram_master fp_macro_halo
+  global pin_east_span pin_south_span pin_centre_south ram_master fp_macro_halo pin_positions
   set block [ord::get_db_block]
+  if {$pin_positions ne ""} {
+    place_fixed_ports $pin_positions
+    return
+  }
   set core [$block getCoreArea]
   set die [$block getDieArea]
   set dbu [$block getDbUnitsPerMicron]
