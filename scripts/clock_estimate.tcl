@@ -83,6 +83,7 @@ foreach inst [$block getInsts] {
 }
 
 set groups [dict create]
+set macro_groups [dict create]
 set latest [dict create]
 foreach iterm $sinks {
   set domain [scan_domain $iterm]
@@ -96,6 +97,9 @@ foreach iterm $sinks {
     }
     set key [list $clock $domain]
     dict lappend groups $key $time
+    if {[[[$iterm getInst] getMaster] isBlock]} {
+      dict lappend macro_groups $key $time
+    }
     if {![dict exists $latest $key] || $time > [lindex [dict get $latest $key] 0]} {
       dict set latest $key [list $time [get_full_name $pin]]
     }
@@ -118,6 +122,15 @@ foreach key [lsort [dict keys $groups]] {
   }
   puts [format "%-8s %-10s %-10s %7d %9.1f %9.1f %9.1f %9.1f  %s" $mode $clock $domain [llength $times] \
     $low $mean $high $skew $verdict]
+}
+# Macro clock pins apart, for information: they count in their domain above.
+foreach key [lsort [dict keys $macro_groups]] {
+  lassign $key clock domain
+  set times [dict get $macro_groups $key]
+  set mean [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+  puts [format "%-8s %-10s %-10s %7d %9.1f %9.1f %9.1f %9.1f  macro pins" $mode $clock $domain [llength $times] \
+    [tcl::mathfunc::min {*}$times] $mean [tcl::mathfunc::max {*}$times] \
+    [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]]
 }
 foreach key [lsort [dict keys $latest]] {
   puts [format "latest   %-10s %-10s %s" {*}$key [lindex [dict get $latest $key] 1]]

@@ -137,7 +137,8 @@ with open(arguments.clock_tree) as handle:
     for line in handle:
         words = line.split()
         if len(words) >= 8 and words[0] in arguments.modes.split() and words[2] != "controller":
-            rows.append([words[1], words[0], words[2], words[3], f"{float(words[4]):.1f} to {float(words[6]):.1f}",
+            domain = f"{words[2]}, macro pins" if words[8:] == ["macro", "pins"] else words[2]
+            rows.append([words[1], words[0], domain, words[3], f"{float(words[4]):.1f} to {float(words[6]):.1f}",
                          words[7]])
 if not rows:
     sys.exit(f"views_tables: no domains in {arguments.clock_tree}")
