@@ -75,7 +75,7 @@ place_sections     := Design Platform Scan Floorplan Placement
 cts_output         := $(BUILD)/cts.odb
 cts_command        := $(OPENROAD) flow/cts.tcl
 cts_inputs         := flow/cts.tcl flow/scan.tcl flow/lib/timing.tcl $(LIBRARY) $(SDC_INPUTS) $(BUILD)/place.odb
-cts_sections       := Design Platform Scan Placement Clock Repair
+cts_sections       := Design Platform Scan Placement Clock Repair Estimate
 
 route_output       := $(BUILD)/route.odb
 route_command      := $(OPENROAD) flow/route.tcl
@@ -330,9 +330,12 @@ early: $(PLACED)
 
 # Shift through every chain of the netlist written from PLACED
 # (make scan-sim PLACED=build/sfrm/final.odb on the final layout)
+# The placed database has the chains as stitched, and the tree stage
+# reorders them for every later one.
 scan-sim: $(PLACED)
 	SCAN_ODB=$(PLACED) SCAN_CHAINS=$(BUILD)/scan_chains.txt \
-	  SCAN_ORDER=$(BUILD)/scan_chains_order.txt bash tests/scan/run.sh
+	  SCAN_ORDER=$(if $(filter $(BUILD)/place.odb,$(PLACED)),$(BUILD)/scan_chains_placed.txt,$(BUILD)/scan_chains_order.txt) \
+	  bash tests/scan/run.sh
 
 # No control output unknown after the resets, from an all-X start
 reset-sim:

@@ -298,7 +298,8 @@ run r15 the worst write path has +490 ps and the worst read path +659 ps.
 Each macro clock buffer therefore takes its input one level above the
 builder's last tree level, about 40 ps earlier at SS, and the leaf balance
 aims it 30 ps (SS) ahead of the median arrival of the registers of its
-clock instead of at that median. The offset at FF is about 0.7 of the SS
+clock instead of at that median, but never ahead of the earliest register
+leaf of that clock, so the offset never widens the domain's spread. The offset at FF is about 0.7 of the SS
 figure, about 20 ps, which covers the deficit of a typical data input.
 Inputs that stay short get one HB delay cell, which the hold repair alone
 may use (HB4xp67 gives about 40 ps at FF and 85 ps at SS in 0.102 um2,
@@ -306,13 +307,10 @@ where a BUFx2 gives 15 ps in 0.073 um2). The setup repair never sees these
 cells.
 
 The offset must fit in the skew limit, which counts the macro clock pins
-with the registers. On the trial tree of run r15 the clk_core registers
-arrive between 249 and 305 ps (estimate, SS) and the macro clock pins
-between 249 and 265 ps, so the domain skew is 56 ps with the macros inside
-the register spread. The clk_tx read clocks of the output FIFO arrive at
-139 to 142 ps against registers at 169 to 178 ps, a skew of 40 ps. The
-offset is never taken from the register arrivals, so the insertion limit is
-unaffected.
+with the registers. The offset is never taken from the register arrivals,
+so the insertion limit is unaffected, and the tree stage stops when a
+domain's leaves and macro pins spread over more than 80 ps on its
+placement estimate. Run r15 gives the measured spread.
 
 The offset is the same in every mode, because the macros and their launch
 registers hang on the same tree below the controller, and scan_clk reaches
@@ -331,11 +329,15 @@ uncertainty. Between different leaf drivers the
 shift also sees their skew and the 5% variation on both paths below the
 common point, and one in three such shifts needed a hold cell in 1.1. After
 the tree is built, each chain is therefore reordered to run through one leaf
-driver's registers after another, in serpentine order over the leaf centres.
-A chain keeps its registers, its ends and its length, so its inversion does
-not change. On the trial tree of run r15 the eight chains cross 1,173 leaf
-boundaries, and 284 scan inputs need a hold cell (3,197 at the tree stage
-of 1.1).
+driver's registers after another. The leaves follow the mean place of their
+registers along the chain as stitched, and each leaf's registers keep their
+stitched order, so the chain still runs through its stripe in the stitched
+serpentine. A chain keeps its registers, its ends and its length, so its
+inversion does not change. The placement stage writes the stitched order
+and the tree stage the reordered one, which every later stage keeps and
+the hand-off views carry. The scan shift simulation walks the chains of the
+database from each ``scan_in`` port and fails when they differ from the
+order file.
 
 4 Power
 =======

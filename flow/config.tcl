@@ -101,10 +101,12 @@ set scan_flop_map     {
   DFFLQNx1 SDFLx1  DFFLQNx2 SDFLx2  DFFLQNx3 SDFLx3
 }
 set scan_band_height  8.0
-
-# Band over the leaf drivers' groups when the tree stage reorders the chains
-set scan_leaf_band    25.0
 set scan_parity_file  $build_dir/scan_chains.txt
+
+# Chain order as stitched at placement, and as reordered on the clock tree,
+# which the later stages keep
+set scan_placed_order_file $build_dir/scan_chains_placed.txt
+set scan_order_file   $build_dir/scan_chains_order.txt
 
 # ----------------------------------------------------------------------------
 # Floorplan
@@ -233,7 +235,8 @@ set cts_macro_buffer_gap 3.0
 # the macros ask 50 ps of hold and a register's clock-to-output is far
 # less. Each macro buffer takes its input the given number of tree levels
 # above the level that the builder gave it, and the leaf balance then aims
-# it the given offset (ps, slow corner) ahead of the registers' median.
+# it the given offset (ps, slow corner) ahead of the registers' median, no
+# earlier than the earliest register leaf.
 set cts_macro_levels_up 1
 set cts_macro_offset  30.0
 

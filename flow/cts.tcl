@@ -403,21 +403,17 @@ foreach net $builder_nets {
 # ----------------------------------------------------------------------------
 
 # Each macro buffer moves up the tree to the input net of the tree buffer
-# that drives it, as many levels as set, stopping below the controller.
+# that drives it, as many levels as set, and stops below the controller.
 foreach driver $macro_drivers {
-  set net [[input_pin $driver] getNet]
   for {set level 0} {$level < $cts_macro_levels_up} {incr level} {
+    set net [[input_pin $driver] getNet]
     set above [[net_driver $net] getInst]
     if {![regexp {^BUF} [[$above getMaster] getName]] || [$above isDoNotTouch]} {
       break
     }
-    set net [[$above findITerm A] getNet]
-  }
-  if {$net ne [[input_pin $driver] getNet]} {
     [input_pin $driver] disconnect
-    [input_pin $driver] connect $net
+    [input_pin $driver] connect [[$above findITerm A] getNet]
   }
-  puts "cts: [plain_name $driver] on [$net getName], [expr {$level}] levels up"
 }
 set_propagated_clock [all_clocks]
 estimate_parasitics -placement
@@ -485,15 +481,21 @@ for {set pass 1} {$pass <= $cts_leaf_passes} {incr pass} {
   set medians [dict map {clock times} $arrivals {
     lindex [lsort -real $times] [expr {[llength $times] / 2}]
   }]
+  set earliest [dict map {clock times} $arrivals {
+    tcl::mathfunc::min {*}$times
+  }]
   set resized 0
   foreach leaf $leaves {
     lassign $leaf inst family clock
     set median [dict get $medians $clock]
-    if {$inst in $macro_drivers} {
-      set median [expr {$median - $cts_macro_offset}]
-    }
     lassign $measured($inst) latest slew
     set size $current($inst)
+
+    # A macro buffer aims the offset ahead of the median, but never ahead
+    # of the earliest register leaf, so that the offset costs no skew.
+    if {$inst in $macro_drivers} {
+      set median [expr {max($median - $cts_macro_offset, [dict get $earliest $clock] + $cts_leaf_tolerance)}]
+    }
     if {$slew > $cts_leaf_slew} {
       set smallest($inst) [expr {min($size + 1, [llength $family] - 1)}]
       set size $smallest($inst)
@@ -518,6 +520,19 @@ for {set pass 1} {$pass <= $cts_leaf_passes} {incr pass} {
     macros [join $macro_spread {, }]"
   if {$resized == 0} {
     break
+  }
+}
+
+# Skew of each domain over its leaves, macro buffers included, estimated on
+# placement. The stage stops here rather than route a tree over the limit.
+dict for {clock times} $arrivals {
+  if {[dict exists $macro_arrivals $clock]} {
+    lappend times {*}[dict get $macro_arrivals $clock]
+  }
+  set skew [expr {[tcl::mathfunc::max {*}$times] - [tcl::mathfunc::min {*}$times]}]
+  puts [format "cts: %s leaves and macro pins within %.1f ps" $clock $skew]
+  if {$skew > $limit_skew_ps} {
+    error [format "%s skew %.1f ps over the limit of %d ps" $clock $skew $limit_skew_ps]
   }
 }
 protect_clock_cells

@@ -244,7 +244,7 @@ proc scan_order {flops band} {
 }
 
 proc scan_stitch {} {
-  global scan_chains scan_in_port scan_out_port scan_band_height scan_parity_file
+  global scan_chains scan_in_port scan_out_port scan_band_height scan_parity_file scan_placed_order_file
   set block [ord::get_db_block]
   set dbu [expr {double([$block getDbUnitsPerMicron])}]
 
@@ -332,14 +332,12 @@ proc scan_stitch {} {
   }
   close $handle
 
-  set handle [open [file rootname $scan_parity_file]_order.txt w]
+  set order [dict create]
   foreach chain [lsort -integer -index 0 $chains] {
     lassign $chain number domain insts
-    foreach inst $insts {
-      puts $handle "$number [plain_name $inst]"
-    }
+    dict set order $number $insts
   }
-  close $handle
+  scan_write_order $order $scan_placed_order_file
   puts "scan: [llength $chains] chains stitched"
 }
 
@@ -376,17 +374,11 @@ proc scan_source {iterm} {
   error "the scan path into [plain_name [$iterm getInst]]/[[$iterm getMTerm] getName] has no flop or port at its start"
 }
 
-# Each chain keeps its flops, its ends and its length, so its parity holds,
-# but runs through one leaf driver's registers after another. Two flops on
-# one leaf share their whole clock path, so a shift from one to the next
-# meets hold without a delay cell, where two flops on different leaves see
-# their skew and the on-chip variation of both clock paths.
-proc scan_reorder {} {
-  global scan_in_port scan_out_port scan_band_height scan_leaf_band scan_parity_file
+# Chains as stitched, read back from the database: each chain number with
+# its flops in shift order, from the scan_in port onwards
+proc scan_walk {} {
+  global scan_in_port
   set block [ord::get_db_block]
-  set dbu [expr {double([$block getDbUnitsPerMicron])}]
-
-  # Chains as stitched, read back from the database
   set following [dict create]
   set heads [dict create]
   foreach inst [$block getInsts] {
@@ -395,23 +387,52 @@ proc scan_reorder {} {
     }
     lassign [scan_source [$inst findITerm SI]] kind source net
     if {$kind eq "port"} {
-      dict set heads $source [list $inst [[$inst findITerm SI] getNet]]
+      if {![string match "$scan_in_port\\\[*" $source] || ![regexp {\[([0-9]+)\]$} $source -> number]} {
+        error "scan flop [plain_name $inst] starts at port $source"
+      }
+      dict set heads $number $inst
     } else {
       dict set following $source $inst
     }
   }
-
-  set chains {}
-  foreach number [lsort -integer [lmap port [dict keys $heads] {
-      regsub {.*\[([0-9]+)\]$} $port {\1}
-    }]] {
-    lassign [dict get $heads "$scan_in_port\[$number\]"] first head_net
-    set flops [list $first]
-    set inst $first
+  set chains [dict create]
+  foreach number [lsort -integer [dict keys $heads]] {
+    set inst [dict get $heads $number]
+    set flops [list $inst]
     while {[dict exists $following $inst]} {
       set inst [dict get $following $inst]
       lappend flops $inst
     }
+    dict set chains $number $flops
+  }
+  return $chains
+}
+
+proc scan_write_order {chains file} {
+  set handle [open $file w]
+  dict for {number insts} $chains {
+    foreach inst $insts {
+      puts $handle "$number [plain_name $inst]"
+    }
+  }
+  close $handle
+}
+
+# Each chain keeps its flops, its ends and its length, so its parity holds,
+# but runs through one leaf driver's registers after another, the leaves in
+# the order of their flops along the stitched chain. Two flops on one leaf
+# share their whole clock path, so a shift from one to the next meets hold
+# without a delay cell, where two flops on different leaves see their skew
+# and the on-chip variation of both clock paths.
+proc scan_reorder {} {
+  global scan_out_port scan_order_file
+  set block [ord::get_db_block]
+
+  set chains [scan_walk]
+  set reordered [dict create]
+  dict for {number flops} $chains {
+    set first [lindex $flops 0]
+    set head_net [[$first findITerm SI] getNet]
 
     # The scan-out port, or the buffer ahead of it, moves to the new tail.
     set out_port [$block findBTerm "$scan_out_port\[$number\]"]
@@ -434,24 +455,22 @@ proc scan_reorder {} {
       error "scan_out\[$number\] is not fed by the last flop of chain $number"
     }
 
-    # Leaves in serpentine order over their centres, and the flops of each
-    # leaf in the same order within it
+    # Leaves ranked by the mean place of their flops in the chain, and the
+    # flops of each leaf kept in their chain order
     set leaves [dict create]
+    set index 0
     foreach inst $flops {
-      set box [$inst getBBox]
-      set x [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}]
-      set y [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
-      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $inst $x $y]
+      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $inst $index]
+      incr index
     }
-    set centres {}
+    set ranks {}
     dict for {leaf members} $leaves {
-      set x [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / [llength $members]}]
-      set y [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 2}]] / [llength $members]}]
-      lappend centres [list $leaf $x $y]
+      set mean [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members])}]
+      lappend ranks [list $leaf $mean]
     }
     set order {}
-    foreach centre [scan_order $centres $scan_leaf_band] {
-      foreach member [scan_order [dict get $leaves [lindex $centre 0]] $scan_band_height] {
+    foreach rank [lsort -real -index 1 $ranks] {
+      foreach member [dict get $leaves [lindex $rank 0]] {
         lappend order [lindex $member 0]
       }
     }
@@ -488,15 +507,7 @@ proc scan_reorder {} {
     }
     puts [format "scan: chain %d, %d flops over %d leaves, %d leaf changes" $number [llength $order] \
       [dict size $leaves] $leaf_changes]
-    lappend chains [list $number $order]
+    dict set reordered $number $order
   }
-
-  set handle [open [file rootname $scan_parity_file]_order.txt w]
-  foreach chain $chains {
-    lassign $chain number insts
-    foreach inst $insts {
-      puts $handle "$number [plain_name $inst]"
-    }
-  }
-  close $handle
+  scan_write_order $reordered $scan_order_file
 }

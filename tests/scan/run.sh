@@ -27,7 +27,7 @@ cd "$root"
 build=${SCAN_BUILD:-$root/build/ownchecks/scan}
 odb=${SCAN_ODB:-$root/build/sfrm/place.odb}
 chains=${SCAN_CHAINS:-$root/build/sfrm/scan_chains.txt}
-order=${SCAN_ORDER:-$root/build/sfrm/scan_chains_order.txt}
+order=${SCAN_ORDER:-$root/build/sfrm/scan_chains_placed.txt}
 time_limit=${SCAN_TIME_LIMIT:-1800}
 
 # ============================================================================
@@ -52,10 +52,12 @@ if [ -z "$netlist" ]; then
   [ -f "$odb" ] || fail "$odb not found, run make place first"
   netlist=$build/$(basename "$odb" .odb).v
   rm -f "$netlist"
-  FLOW_BUILD=build/sfrm FLOW_RTL="" FLOW_SDC="" SCAN_ODB=$odb SCAN_NETLIST=$netlist \
+  FLOW_BUILD=build/sfrm FLOW_RTL="" FLOW_SDC="" SCAN_ODB=$odb SCAN_NETLIST=$netlist SCAN_ORDER=$order \
     openroad -exit -no_init -no_splash tests/scan/write_netlist.tcl > "$build/write_netlist.log" 2>&1 \
     || { tail -n 20 "$build/write_netlist.log"; fail "netlist could not be written"; }
   grep -qxF "netlist: $netlist" "$build/write_netlist.log" || fail "write_netlist.tcl did not finish"
+  grep -qxF "netlist: chains follow $order" "$build/write_netlist.log" \
+    || { grep "chain" "$build/write_netlist.log" | tail -n 5; fail "the database's chains differ from $order"; }
   [ -s "$netlist" ] || fail "$netlist was not written"
 fi
 
