@@ -69,13 +69,14 @@ pdn_sections       := Design Platform Floorplan Power
 
 place_output       := $(BUILD)/place.odb
 place_command      := $(OPENROAD) flow/place.tcl
-place_inputs       := flow/place.tcl flow/scan.tcl $(LIBRARY) constraints/pins_release_1.1.txt $(SDC_INPUTS) $(BUILD)/pdn.odb
-place_sections     := Design Platform Scan Floorplan Placement
+place_inputs       := flow/place.tcl flow/scan.tcl flow/spares.tcl $(LIBRARY) constraints/pins_release_1.1.txt \
+                      $(SDC_INPUTS) $(BUILD)/pdn.odb
+place_sections     := Design Platform Scan Floorplan Placement Spares
 
 cts_output         := $(BUILD)/cts.odb
 cts_command        := $(OPENROAD) flow/cts.tcl
 cts_inputs         := flow/cts.tcl flow/scan.tcl flow/lib/timing.tcl $(LIBRARY) $(SDC_INPUTS) $(BUILD)/place.odb
-cts_sections       := Design Platform Scan Placement Clock Repair Estimate
+cts_sections       := Design Platform Scan Placement Spares Clock Repair Estimate
 
 route_output       := $(BUILD)/route.odb
 route_command      := $(OPENROAD) flow/route.tcl
@@ -134,13 +135,18 @@ FORCE:
 # ----------------------------------------------------------------------------
 PLACED ?= $(BUILD)/place.odb
 
-.PHONY: check-floorplan check-constraints check-pins clock-estimate slvt-share image unit-locations ci-flow
+.PHONY: check-floorplan check-constraints check-pins check-spares clock-estimate slvt-share image unit-locations \
+  ci-flow
 
 check-floorplan: $(PLACED)
 	CHECK_ODB=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan.txt
 
 check-constraints: $(PLACED)
 	CHECK_ODB=$(PLACED) $(OPENROAD) scripts/check_constraints.tcl 2>&1 | tee $(REPORTS)/check_constraints.txt
+
+# Spare clusters: reach from every logic cell, contents, ties, open outputs
+check-spares: $(PLACED)
+	CHECK_ODB=$(PLACED) $(OPENROAD) scripts/check_spares.tcl 2>&1 | tee $(REPORTS)/check_spares.txt
 
 # At placement the tree is a trial one, thrown away afterwards, so insertion
 # and skew are reported and not held to their limits (CLOCK_GATE=1 holds them).
@@ -177,7 +183,8 @@ unit-locations: $(PLACED)
 
 # Every check runs even after one has failed, and the target then fails.
 ci-flow: place
-	$(MAKE) --no-print-directory -k check-constraints check-floorplan check-pins slvt-share clock-estimate image
+	$(MAKE) --no-print-directory -k check-constraints check-floorplan check-pins check-spares slvt-share \
+	  clock-estimate image
 
 .PHONY: clean-flow
 clean-flow:
@@ -209,8 +216,8 @@ hold-cells: $(BUILD)/final.gds
 	  $(OPENROAD) scripts/hold_cells.tcl 2>&1 | tee $(REPORTS)/hold_cells.txt
 
 final-checks: $(BUILD)/final.gds
-	$(MAKE) --no-print-directory -k PLACED=$(FINAL) check-constraints check-pins slvt-share clock-tree hold-cells \
-	  scan-sim reset-sim
+	$(MAKE) --no-print-directory -k PLACED=$(FINAL) check-constraints check-pins check-spares slvt-share \
+	  clock-tree hold-cells scan-sim reset-sim
 
 # The whole sign-off on the final layout, then the project's own checks.
 # Each part runs to the end, and the target fails if one failed. The runs' figures are written

@@ -15,7 +15,9 @@ the specification were changed to remove it. No target was relaxed. Cases C1
 to C5 were found by a second reading of the plan, and the specification now
 handles each of them. Findings L1 to L4 come from a review of the change to
 five lanes (Architecture Plan, section 11) by a reviewer who had no part in
-it.
+it. Findings K1 to K4 come from a review of the change to the clock tree of
+release 1.2 (Implementation Plan, sections 3.5 and 3.6), made in the same
+way on the plan and on the trial tree of run r15 (trial T2).
 
 A finding is serious when the failing case stops the function, loses a target
 or hangs a port, and moderate when it costs margin or data in a bounded way.
@@ -311,3 +313,56 @@ the controller simulation and the floorplan check. A failing run stays in the ta
      - ``+test=pause``, with pauses of 2,600 ns (no fill) and 4,000 ns (one
        fill counted in FILL_COUNT and IRQ_STATUS.FILL) at symbol 15,000
      - passes, r11
+   * - K1
+     - The macro clock buffers were aimed 30 ps ahead of the register median
+       with no floor. Fewer than 30 ps of registers sat below the median
+       (27.6 ps on clk_core, 4.2 ps on clk_tx), so bank 7's clock pin became
+       the earliest clk_core sink (248.8 ps against 254.7 ps) and the output
+       FIFO's read clocks took 30.9 ps of the 39.8 ps clk_tx skew. Nothing
+       checked the skew before the final layout, where 1.1's routed spread
+       would have left 1.5 ps to the limit.
+     - moderate
+     - A macro buffer is aimed no earlier than the earliest register leaf of
+       its clock, and the tree stage stops when a domain's leaves and macro
+       pins spread over 80 ps on its placement estimate.
+     - run r15 (T3: clk_core 49.4 ps with the macro pins at the early end,
+       clk_tx 19.7 ps), the tree stage's stop seen failing at a 40 ps limit,
+       and the clock tree check of the final layout
+     - passes, r15
+   * - K2
+     - The offset reached 17.5 to 35.0 ps at SS and 6.2 to 23.1 ps at FF,
+       not the 30 ps and about 20 ps that the plan derived. The far macros
+       (output FIFO, HP0, bank 0) hang 53 to 71 um from the tree level they
+       take, on buffers already at their largest size.
+     - minor
+     - The plan gives the measured spread (section 3.5 and run r15). Inputs
+       that the offset leaves short take one delay cell each. A second level
+       up for the late buffers was tried and made the leaf balance swing
+       (clk_core leaves 220 to 266 ps, 358 resized in the sixth pass), so it
+       was taken out.
+     - run r15, hold cells at macro inputs by class
+     - passes, r15
+   * - K3
+     - The placement and tree stages both wrote the chain order file, and
+       nothing checked the file against the netlist. After a placement rerun
+       all eight chains of the tree database differed from the file, while
+       the scan check, which counts flops per chain, would still pass.
+     - minor
+     - The placement stage writes the stitched order and the tree stage the
+       reordered one. The scan shift simulation walks each chain of the
+       database from its ``scan_in`` port and fails when it differs from the
+       order file.
+     - ``make scan-sim``, seen failing with the stitched order against the
+       tree database (chains 0 to 7 differ) and passing with the tree order
+     - passes, r15
+   * - K4
+     - The chain order over leaf centres lengthened the scan wiring from
+       25.1 mm to 42.1 mm on the same placement, about 4.6% of the block's
+       wire length.
+     - minor
+     - Each chain takes the registers of a leaf in nearest-neighbour order and
+       then the nearest register of a leaf not yet visited, 26.0 mm against
+       23.7 mm as stitched.
+     - run r15, scan wire length of both orders on the T3 placement
+     - passes, r15
+

@@ -181,6 +181,85 @@ every 25 um in each row, which meets the 30 um rule with margin, with end caps
 at the rows beside the macros. Signals route on M1 to M7, and M8 and M9 carry
 supply only.
 
+2.6 Spare cells
+---------------
+
+The block carries 40 clusters of spare cells, so that a later change of
+function can be made in the metal layers alone. Every cluster holds the
+cells below. The library has no 2:1 multiplexer, so an AO22 stands in for
+one, with its select taken through one of the cluster's inverters. The
+cells are of the flavours that the design's registers and logic use, and
+none is an SLVT cell.
+
+==========  =======================  =====  ==========================================
+Kind        Cell                     Count  Use in a change
+==========  =======================  =====  ==========================================
+flop        ``SDFHx1_ASAP7_75t_L``   2      register, the design's scan register
+nand        ``NAND2x1_ASAP7_75t_R``  1      two-input NAND
+nor         ``NOR2x1_ASAP7_75t_R``   1      two-input NOR, or an inverter with one
+                                            input left on the tie
+inv         ``INVx1_ASAP7_75t_R``    2      inverter, or a constant one as it stands
+aoi         ``AOI22x1_ASAP7_75t_R``  1      AND-OR-invert
+oai         ``OAI22x1_ASAP7_75t_R``  1      OR-AND-invert
+mux         ``AO22x1_ASAP7_75t_R``   1      2:1 multiplexer with an inverter
+buf         ``BUFx2_ASAP7_75t_R``    1      buffer
+tie         ``TIELOx1_ASAP7_75t_L``  1      holds every input of the cluster low
+==========  =======================  =====  ==========================================
+
+The 400 spare cells and 40 ties are 1.0% of the 39,480 cells placed after
+the clock tree stage, and they add 61 um2 of cell area. Every input of a
+spare cell is on its cluster's tie, and every output is left open. The
+flops have their clock, data, scan input and scan enable tied low, so they
+are on no clock net and in no scan chain.
+
+The clusters are placed after the timing-driven global placement and before
+the port buffers, the electrical repair and legalization. Their sites come
+from the placed design. The cell centres, the macro signal pins and the
+ports are taken as points, each moved out of the macro halos to where
+legalization will put its cell. A site lies on a 3 um grid at least 1.5 um
+outside the halos, and covers the points within 18.5 um of it. A first
+cover takes each time the site that covers most of the points left, and
+1,000 rounds of a search with a fixed seed then take out three neighbouring
+clusters at a time and cover their points again wherever that needs no more
+clusters. The pin channels take about two clusters each, one deep in the
+channel beside the macro pins and one at its inner end, and the middle band
+takes the rest. The cells of a cluster are set down in three rows at its
+site and legalized with the rest of the design, which keeps each within
+1.6 um of the cluster's centre.
+
+Every logic cell must lie within 20 um of a cluster centre. The distance is
+Euclidean, from the centre of the cell to the mean of the centres of the
+cluster's cells. The 1.5 um between the planned and the required distance
+is kept for legalization and for the cells that the later stages add. The
+farthest logic cell at each stage is given below.
+
+=================  ===========  ================  =======
+Stage              Logic cells  Farthest cluster  Limit
+=================  ===========  ================  =======
+placement          32,165       17.84 um          20 um
+clock tree         39,040       17.81 um          20 um
+=================  ===========  ================  =======
+
+The cells are named ``spare_cNN_KIND_N`` and the tie nets
+``spare_cNN_low``, with the clusters numbered from south to north in bands
+of 20 um and from west to east within a band. The pattern ``spare_*`` names
+all of them, in a frozen table's exceptions too. Every spare cell, tie and
+tie net is dont_touch, so the electrical and timing repairs, the clock tree
+stage and the routing and ECO stages keep them as they are. They remain
+PLACED, and legalization may move them.
+
+A metal-only change takes its new gates from the cluster nearest the logic
+that it changes, and from the next cluster where that one runs short. For
+each spare taken, dont_touch is lifted from the cell and from its tie net,
+the inputs are cut from the tie and joined to the new nets, and the output
+is joined to its loads. The cells keep their places, and only the changed
+nets are routed again, so the base layers stay as they are. A spare flop
+joins the leaf clock driver of its domain nearest its cluster (section 3.1),
+which adds one sink to that leaf. Where the change needs the
+flop in scan, its scan enable goes to ``scan_en`` and it is stitched into
+its domain's chain beside its nearest chained register, and the chain's
+recorded length and inversion are updated for the shift simulation.
+
 3 Clocking
 ==========
 
@@ -329,11 +408,11 @@ uncertainty. Between different leaf drivers the
 shift also sees their skew and the 5% variation on both paths below the
 common point, and one in three such shifts needed a hold cell in 1.1. After
 the tree is built, each chain is therefore reordered to run through one leaf
-driver's registers after another. The leaves follow the mean place of their
-registers along the chain as stitched, and each leaf's registers keep their
-stitched order, so the chain still runs through its stripe in the stitched
-serpentine. A chain keeps its registers, its ends and its length, so its
-inversion does not change. The placement stage writes the stitched order
+driver's registers after another. Each leaf's registers keep their
+stitched order, and from the end of one leaf the chain goes on to the leaf
+whose first or last register is nearest. A chain keeps its registers, its
+first register and its length, so its inversion does not change. Run r15
+compares this order with others on the same tree. The placement stage writes the stitched order
 and the tree stage the reordered one, which every later stage keeps and
 the hand-off views carry. The scan shift simulation walks the chains of the
 database from each ``scan_in`` port and fails when they differ from the
@@ -441,3 +520,79 @@ static IR drop                 sign-off IR check, limit 3%                   bel
 clk_core insertion             insertion script, limit 350 ps                325 ps            314 ps, r11
 skew per domain                insertion script, limit 80 ps                 below 80 ps       73.2 ps, r11
 =============================  ============================================  ================  ========
+
+7 Engineering changes
+=====================
+
+A change of function after release 1.2 is made as an ECO on the routed
+database of 1.2, in the way that release 1.1 was made on that of 1.0. The
+RTL, constraints and flow scripts of 1.2 stay as they are, so its database
+is always rebuilt and signed off first.
+
+7.1 Inputs
+----------
+
+Each ECO has a name and a folder of that name under ``eco/``. The folder
+holds the RTL change as a patch, an optional patch of the model and
+testbench, and the settings of the ECO. The patches are applied to a copy
+of the sources from which 1.2 was built. The settings are listed below
+with the values that release 1.1 used.
+
+============================  ===============================================  ========================
+Setting                       Meaning                                          Release 1.1
+============================  ===============================================  ========================
+``eco_expected_new``          registers that the change adds                   2, bit 5 of IRQ_STATUS
+                                                                               and IRQ_ENABLE
+``eco_expected_changed``      registers whose next state changes               2
+``eco_register_spare``        further registers found, at most                 4
+``eco_cell_limit``            fan-in cells carried over, at most               80
+``eco_siblings``              for each new register, the register whose        bit 4 of the same field
+                              clock, scan enable and chain place it takes
+``eco_displacement_limit``    distance of a new cell from its seed, at most    10 um
+============================  ===============================================  ========================
+
+7.2 Steps
+---------
+
+The ECO is built by ``make eco-layout ECO_NAME=NAME``. The patched RTL is
+synthesized, and the new netlist is compared with that of 1.2 register by
+register. A register counts as changed when its next-state function
+differs, and the build stops when the registers found are not those
+expected. The fan-in cones of these registers are copied into the final
+database of 1.2, each new scan register enters the chain of its sibling,
+and the gates that the change leaves without a load are removed. The new
+cells are placed in free sites beside their fan-in with every cell of 1.2
+locked. The changed nets are routed incrementally under the rules of the
+route stage, and the layout is filled, extracted and timed in every mode at
+both corners. A cell of 1.2 that moved stops the build.
+
+In release 1.1 this gave 2 new and 2 changed registers, 46 cells added and
+8 removed, and no cell moved or resized.
+
+7.3 Sign-off
+------------
+
+Each ECO has a sign-off configuration of its own, which includes the locked
+limits unchanged. Its frozen table holds the layout of the ECO to the final
+database of 1.2 in the items below.
+
+===============  ====================================================
+Item             Unchanged from the final database of 1.2
+===============  ====================================================
+ports            every port of the block
+pins             the shape of every pin
+pin order        the edge and order of the pins
+outline          die and core
+placement        no cell of 1.2 moved or removed
+clock tree       its cells, their places and the sinks of each net
+===============  ====================================================
+
+The except list of the table names, with a reason, the new registers, which
+become sinks of existing clock leaf nets, and the gates of 1.2 that the
+change removes. The goals of the ECO bound the cells added and removed and
+the nets routed again, and allow no cell to move or change size.
+
+A change that must keep the base layers uses the spare cells of section
+2.6 instead of new cells, and its frozen table then also keeps the base
+layers. The steps of section 7.2 place new cells, and the mapping onto
+spares is not yet one of them.

@@ -56,7 +56,7 @@ foreach {register kind} $registers {
 # ----------------------------------------------------------------------------
 
 # Each net back from a D pin is driven by a cell of the cone, or by a
-# register, macro or port, which the 1.0 layout has under the same name.
+# register, macro or port, which the base layout has under the same name.
 set net_ids [dict create]
 set net_table {}
 set cells {}
@@ -108,7 +108,7 @@ if {[llength $cells] > $eco_cell_limit} {
 # ----------------------------------------------------------------------------
 
 # Cells take new names, since the numbered names of the new netlist repeat
-# those of 1.0. Nets go by number.
+# those of the base. Nets go by number.
 set handle [open $build_dir/eco_cone.tcl.tmp w]
 puts $handle "# Fan-in cones of the ECO registers, written by eco/cone.tcl"
 puts $handle "# net: id kind (cell, pin instance pin, port name)"

@@ -48,7 +48,7 @@ set area [list [expr {[tcl::mathfunc::min {*}$xs] / double($units) - $margin}] \
                [expr {[tcl::mathfunc::max {*}$xs] / double($units) + $margin}] \
                [expr {[tcl::mathfunc::max {*}$ys] / double($units) + $margin}]]
 
-# Wires and the 1.0 cells' fill are left out, so that the highlighted
+# Wires and the base cells' fill are left out, so that the highlighted
 # cells stand out.
 set options {}
 foreach option {Nets/Signal Nets/Clock Nets/Power Nets/Ground} {

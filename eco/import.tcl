@@ -1,5 +1,5 @@
 # ============================================================================
-# import.tcl    new fan-in cones into the 1.0 layout, dead logic out
+# import.tcl    new fan-in cones into the base layout, dead logic out
 # ============================================================================
 
 source eco/config.tcl
@@ -54,7 +54,7 @@ foreach entry $cone_registers {
   }
   set sibling [find_inst $block [dict get $eco_siblings $name]]
   if {$sibling eq "NULL"} {
-    error "sibling [dict get $eco_siblings $name] of $name is not in the 1.0 layout"
+    error "sibling [dict get $eco_siblings $name] of $name is not in the base layout"
   }
   if {![regexp {^(DFF[HL]QNx[0-9]+)_ASAP7_75t_([A-Z]+)$} $master -> base flavour]
       || ![dict exists $scan_flop_map $base]} {
@@ -65,7 +65,7 @@ foreach entry $cone_registers {
     error "$name maps to $scan_master, its sibling [plain_name $sibling] is [[$sibling getMaster] getName]"
   }
   if {[find_inst $block $name] ne "NULL"} {
-    error "register $name is already in the 1.0 layout"
+    error "register $name is already in the base layout"
   }
   set inst [odb::dbInst_create $block [$db findMaster $scan_master] [string map {[ \\[ ] \\]} $name]]
   foreach pin {CLK SE} {
@@ -81,7 +81,7 @@ foreach entry $cone_registers {
 # Cone nets and cells
 # ----------------------------------------------------------------------------
 
-# Register outputs and ports are the nets that 1.0 has on those pins.
+# Register outputs and ports are the nets that the base layout has on those pins.
 set nets [dict create]
 foreach entry $cone_nets {
   lassign $entry id kind name pin
@@ -92,7 +92,7 @@ foreach entry $cone_nets {
     pin {
       set inst [find_inst $block $name]
       if {$inst eq "NULL"} {
-        error "cone input $name/$pin is not in the 1.0 layout"
+        error "cone input $name/$pin is not in the base layout"
       }
       set net [[$inst findITerm $pin] getNet]
       if {$net eq "NULL"} {
@@ -103,7 +103,7 @@ foreach entry $cone_nets {
     port {
       set bterm [$block findBTerm $name]
       if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-        error "cone input port $name is not in the 1.0 layout"
+        error "cone input port $name is not in the base layout"
       }
       set net [$bterm getNet]
     }
@@ -117,7 +117,7 @@ foreach entry $cone_nets {
 foreach entry $cone_cells {
   lassign $entry name master pins
   if {[$block findInst $name] ne "NULL"} {
-    error "cell $name is already in the 1.0 layout"
+    error "cell $name is already in the base layout"
   }
   set inst [odb::dbInst_create $block [$db findMaster $master] $name]
   foreach {pin id} $pins {
@@ -192,7 +192,8 @@ set handle [open $eco_base_chains]
 set base_rows [split [string trim [read $handle]] "\n"]
 close $handle
 set handle [open $build_dir/scan_chains.txt w]
-puts $handle "# Scan chains written by eco/import.tcl from those of 1.0. Each SDFH inverts, so an odd chain inverts its data."
+puts $handle "# Scan chains written by eco/import.tcl from those of the base layout.\
+  Each SDFH inverts, so an odd chain inverts its data."
 puts $handle [format "%-6s %-9s %-12s %-13s %7s %s" chain domain scan_in scan_out flops parity]
 foreach row $base_rows {
   if {![regexp {^([0-9]+)\s+(\S+)\s+(\S+)\s+(\S+)\s+([0-9]+)\s+(true|inverting)$} $row -> number domain in out]} {
@@ -341,7 +342,8 @@ foreach master [lsort -unique [concat [dict keys $added_masters] [dict keys $rem
 }
 close $handle
 
-set figures [eco_figures]
+# The import starts the ECO's figures afresh, and the later steps add theirs.
+set figures [dict create]
 dict set figures eco_cells_added [llength $added]
 dict set figures eco_cells_removed [dict size $removed]
 dict set figures eco_nets_changed [dict size $changed_nets]

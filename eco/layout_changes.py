@@ -64,7 +64,7 @@ def read_nets(path):
                 nets[name] = (frozenset(PIN.findall(head)), routing)
                 name = None
     if not nets:
-        sys.exit(f"route_changes.py: no nets read from {path}")
+        sys.exit(f"layout_changes.py: no nets read from {path}")
     return nets
 
 

@@ -1,5 +1,5 @@
 # ============================================================================
-# lib.tcl    register list, names and figures of the ECO stages
+# lib.tcl    register list and instance names of the ECO
 # ============================================================================
 
 # Register names and kinds (new, changed) from the list of registers.tcl
@@ -29,21 +29,4 @@ proc find_inst {block name} {
     set inst [$block findInst $name]
   }
   return $inst
-}
-
-# Figures of the ECO stages, kept in figures_eco.txt and merged by each
-proc eco_figures {} {
-  global report_dir
-  set figures [dict create]
-  if {![file exists $report_dir/figures_eco.txt]} {
-    return $figures
-  }
-  set handle [open $report_dir/figures_eco.txt]
-  foreach line [split [string trim [read $handle]] "\n"] {
-    if {[regexp {^([^=]+)=(.*)$} $line -> key value]} {
-      dict set figures $key $value
-    }
-  }
-  close $handle
-  return $figures
 }

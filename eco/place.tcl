@@ -127,7 +127,7 @@ foreach inst $new {
 # Legalization
 # ----------------------------------------------------------------------------
 
-# Every 1.0 cell is locked, so that legalization moves the new cells only,
+# Every base cell is locked, so that legalization moves the new cells only,
 # each with a free site on either side for the pin access of its
 # neighbours.
 set_placement_padding -instances [lmap inst $new {get_cells [$inst getName]}] \
@@ -150,9 +150,9 @@ check_placement -verbose -report_file_name $report_dir/eco_check_placement.rpt
 # ----------------------------------------------------------------------------
 global_route -end_incremental -congestion_report_file $report_dir/eco_congestion.rpt -verbose
 
-# Nets that only lost pins keep the guides of 1.0, which still cover their
-# remaining pins. Every pin of a net without wires must touch one of its
-# guides.
+# Nets that only lost pins keep the guides of the base layout, which still
+# cover their remaining pins. Every pin of a net without wires must touch
+# one of its guides.
 proc pin_guided {guides box} {
   foreach guide $guides {
     set area [$guide getBox]
@@ -207,7 +207,7 @@ foreach inst $new {
 }
 close $handle
 
-set figures [eco_figures]
+set figures [read_figures eco]
 dict set figures eco_cells_placed [llength $new]
 dict set figures eco_nets_to_route $unrouted
 dict set figures eco_displacement_mean_um [format %.2f [expr {$total / [llength $new]}]]

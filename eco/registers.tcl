@@ -72,8 +72,9 @@ proc port_names {module direction} {
 }
 
 # Registers present in one netlist only. The comparison needs the same
-# inputs on both sides, so a new register's state is added to 1.0 as an
-# input that drives nothing, and its own pins leave the comparison.
+# inputs on both sides, so a new register's state is added to the base
+# netlist as an input that drives nothing, and its own pins leave the
+# comparison.
 set gold_inputs  [port_names gold i]
 set gate_inputs  [port_names gate i]
 set gold_outputs [port_names gold o]

@@ -83,7 +83,7 @@ check_placement -verbose -report_file_name $report_dir/eco_check_placement.rpt
 # ----------------------------------------------------------------------------
 # Reports
 # ----------------------------------------------------------------------------
-set figures [eco_figures]
+set figures [read_figures eco]
 dict set figures eco_nets_routed [expr {[llength $unrouted] + [llength $tapered]}]
 dict set figures eco_nets_tapered [llength $tapered]
 dict set figures drc_count $violations

@@ -199,6 +199,42 @@ set route_clock_min   M4
 set route_clock_max   M7
 
 # ----------------------------------------------------------------------------
+# Spares
+# ----------------------------------------------------------------------------
+
+# Cluster contents: kind, master and count, at the flop flavour and the
+# logic's RVT. The library has no 2:1 multiplexer, so an AO22 stands in,
+# with its select through one of the cluster's inverters.
+set spare_cells {
+  flop  SDFHx1_ASAP7_75t_L   2
+  nand  NAND2x1_ASAP7_75t_R  1
+  nor   NOR2x1_ASAP7_75t_R   1
+  inv   INVx1_ASAP7_75t_R    2
+  aoi   AOI22x1_ASAP7_75t_R  1
+  oai   OAI22x1_ASAP7_75t_R  1
+  mux   AO22x1_ASAP7_75t_R   1
+  buf   BUFx2_ASAP7_75t_R    1
+}
+set spare_tie         TIELOx1_ASAP7_75t_L
+
+# Instances are named PREFIX_cNN_KIND_N, and the tie net PREFIX_cNN_low.
+set spare_prefix      spare
+
+# Every logic cell must lie within spare_distance of a cluster centre
+# (Euclidean, um). The clusters are planned to spare_planned from the cells,
+# macro pins and ports at global placement, which leaves room for
+# legalization and the later repairs. Sites lie on a grid of spare_pitch,
+# at least spare_clearance outside the macro halos, and the points are
+# counted in bins of spare_bin. Each round of the search takes out three
+# clusters and covers their points again.
+set spare_distance    20.0
+set spare_planned     18.5
+set spare_pitch       3.0
+set spare_bin         2.0
+set spare_clearance   1.5
+set spare_rounds      1000
+
+# ----------------------------------------------------------------------------
 # Clock tree
 # ----------------------------------------------------------------------------
 

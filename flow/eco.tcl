@@ -21,19 +21,6 @@ proc round_key {name} {
   return eco_round${round}_$name
 }
 
-proc eco_figures {} {
-  global report_dir
-  set figures [dict create]
-  set handle [open $report_dir/figures_eco.txt]
-  foreach line [split [string trim [read $handle]] "\n"] {
-    if {[regexp {^([^=]+)=(.*)$} $line -> key value]} {
-      dict set figures $key $value
-    }
-  }
-  close $handle
-  return $figures
-}
-
 # ----------------------------------------------------------------------------
 # Routing session
 # ----------------------------------------------------------------------------
@@ -51,7 +38,7 @@ proc route_repair {} {
   set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_min-$route_clock_max
   set block [ord::get_db_block]
 
-  set figures [eco_figures]
+  set figures [read_figures eco]
 
   set violations 0
   if {[dict get $figures [round_key nets_rerouted]] > 0} {
@@ -193,7 +180,7 @@ if {$round == 1} {
   report_check_types -max_slew -max_capacitance -max_fanout -violators > $report_dir/eco_routed_electrical.rpt
 } else {
   # Worst slack of all clocks at each corner
-  set figures [eco_figures]
+  set figures [read_figures eco]
   set hold_ok 1
   foreach {corner clock setup tns hold} [corner_slack] {
     foreach {kind value} [list setup $setup hold $hold] {

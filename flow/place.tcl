@@ -73,6 +73,14 @@ foreach inst $anchored {
 }
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+
+# The clusters go in after the chains are stitched, so no spare flop joins
+# one, and ahead of the repair, which leaves them alone as dont_touch.
+source flow/spares.tcl
+
+# ----------------------------------------------------------------------------
 # Electrical repair and legalization
 # ----------------------------------------------------------------------------
 

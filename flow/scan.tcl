@@ -345,6 +345,16 @@ proc scan_stitch {} {
 # Reorder on the clock tree
 # ----------------------------------------------------------------------------
 
+# Output pin that drives a net, or an empty string
+proc net_output {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} {
+      return $iterm
+    }
+  }
+  return ""
+}
+
 # The flop or port that feeds a pin, through the buffers that repair put on
 # the chain since the stitch
 proc scan_source {iterm} {
@@ -366,7 +376,7 @@ proc scan_source {iterm} {
     if {[regexp {^SDFH} [[$inst getMaster] getName]]} {
       return [list flop $inst $net]
     }
-    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
+    if {![regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
       break
     }
     set net [[$inst findITerm A] getNet]
@@ -375,14 +385,15 @@ proc scan_source {iterm} {
 }
 
 # Chains as stitched, read back from the database: each chain number with
-# its flops in shift order, from the scan_in port onwards
+# its flops in shift order, from the scan_in port onwards. Spare flops are
+# on no chain.
 proc scan_walk {} {
-  global scan_in_port
+  global scan_in_port spare_prefix
   set block [ord::get_db_block]
   set following [dict create]
   set heads [dict create]
   foreach inst [$block getInsts] {
-    if {![regexp {^SDFH} [[$inst getMaster] getName]]} {
+    if {![regexp {^SDFH} [[$inst getMaster] getName]] || [string match "${spare_prefix}_*" [plain_name $inst]]} {
       continue
     }
     lassign [scan_source [$inst findITerm SI]] kind source net
@@ -418,12 +429,28 @@ proc scan_write_order {chains file} {
   close $handle
 }
 
-# Each chain keeps its flops, its ends and its length, so its parity holds,
-# but runs through one leaf driver's registers after another, the leaves in
-# the order of their flops along the stitched chain. Two flops on one leaf
-# share their whole clock path, so a shift from one to the next meets hold
-# without a delay cell, where two flops on different leaves see their skew
-# and the on-chip variation of both clock paths.
+# The flop of a list nearest to a given one, by the place array of the
+# caller
+proc scan_nearest {from candidates} {
+  upvar place place
+  lassign $place($from) x y
+  set best ""
+  foreach inst $candidates {
+    lassign $place($inst) other_x other_y
+    set distance [expr {abs($other_x - $x) + abs($other_y - $y)}]
+    if {$best eq "" || $distance < $nearest} {
+      set best $inst
+      set nearest $distance
+    }
+  }
+  return $best
+}
+
+# Each chain keeps its flops, its first flop and its length, so its parity
+# holds, but runs through one leaf driver's registers after another. Two
+# flops on one leaf share their whole clock path, so a shift from one to the
+# next meets hold without a delay cell, where two flops on different leaves
+# see their skew and the on-chip variation of both clock paths.
 proc scan_reorder {} {
   global scan_out_port scan_order_file
   set block [ord::get_db_block]
@@ -434,45 +461,63 @@ proc scan_reorder {} {
     set first [lindex $flops 0]
     set head_net [[$first findITerm SI] getNet]
 
-    # The scan-out port, or the buffer ahead of it, moves to the new tail.
+    # The scan-out path moves to the new tail from the point where it leaves
+    # every functional load behind: the port, or the first buffer towards
+    # it whose input net feeds nothing else. A buffer that also drives logic
+    # stays on the old tail's output.
     set out_port [$block findBTerm "$scan_out_port\[$number\]"]
-    set net [$out_port getNet]
     set tail_load $out_port
+    set net [$out_port getNet]
     while {1} {
       set driver ""
+      set loads 0
       foreach candidate [$net getITerms] {
         if {[$candidate isOutputSignal]} {
           set driver $candidate
+        } elseif {[$candidate isInputSignal]} {
+          incr loads
         }
       }
-      if {$driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      set alone [expr {$tail_load eq $out_port ? $loads == 0 : $loads == 1 && [llength [$net getBTerms]] == 0}]
+      if {!$alone || $driver eq "" || ![regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
         break
       }
       set tail_load [[$driver getInst] findITerm A]
       set net [$tail_load getNet]
     }
+    while {$driver ne "" && [regexp {^BUF} [[[$driver getInst] getMaster] getName]]} {
+      set driver [net_output [[[$driver getInst] findITerm A] getNet]]
+    }
     if {$driver eq "" || [$driver getInst] ne [lindex $flops end]} {
       error "scan_out\[$number\] is not fed by the last flop of chain $number"
     }
 
-    # Leaves ranked by the mean place of their flops in the chain, and the
-    # flops of each leaf kept in their chain order
+    # From the chain's first leaf, each leaf's flops in their stitched
+    # order, then on to the leaf with the nearest end, entered at that end.
+    # The stitched order inside a leaf keeps some wire between flops, which
+    # the shift's hold needs.
     set leaves [dict create]
-    set index 0
     foreach inst $flops {
-      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] [list $inst $index]
-      incr index
+      set box [$inst getBBox]
+      set place($inst) [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
+      dict lappend leaves [[[$inst findITerm CLK] getNet] getName] $inst
     }
-    set ranks {}
-    dict for {leaf members} $leaves {
-      set mean [expr {[tcl::mathop::+ {*}[lmap member $members {lindex $member 1}]] / double([llength $members])}]
-      lappend ranks [list $leaf $mean]
-    }
-    set order {}
-    foreach rank [lsort -real -index 1 $ranks] {
-      foreach member [dict get $leaves [lindex $rank 0]] {
-        lappend order [lindex $member 0]
+    set leaf [[[[lindex $flops 0] findITerm CLK] getNet] getName]
+    set order [dict get $leaves $leaf]
+    dict unset leaves $leaf
+    while {[dict size $leaves] > 0} {
+      set ends {}
+      dict for {leaf members} $leaves {
+        lappend ends [lindex $members 0] [lindex $members end]
       }
+      set next [scan_nearest [lindex $order end] $ends]
+      set leaf [[[$next findITerm CLK] getNet] getName]
+      set members [dict get $leaves $leaf]
+      if {$next ne [lindex $members 0]} {
+        set members [lreverse $members]
+      }
+      lappend order {*}$members
+      dict unset leaves $leaf
     }
     if {[llength $order] != [llength $flops]} {
       error "chain $number reordered to [llength $order] of its [llength $flops] flops"
@@ -505,8 +550,7 @@ proc scan_reorder {} {
       }
       set last $leaf
     }
-    puts [format "scan: chain %d, %d flops over %d leaves, %d leaf changes" $number [llength $order] \
-      [dict size $leaves] $leaf_changes]
+    puts [format "scan: chain %d, %d flops, %d leaves in turn" $number [llength $order] $leaf_changes]
     dict set reordered $number $order
   }
   scan_write_order $reordered $scan_order_file

@@ -126,13 +126,24 @@ set handle [open $report]
 set text [read $handle]
 close $handle
 
+# Spare flops have their clock tied low, and the report lists their clock
+# pins among the unclocked ones.
 set counts [dict create unconstrained 0 unclocked 0 loops 0 generated 0]
+set section ""
+set spare_clocks 0
 foreach line [split $text "\n"] {
+  if {![regexp {^\s} $line]} {
+    set section ""
+  }
   if {[regexp {There (?:are|is) ([0-9]+) unconstrained endpoints?} $line -> count]} {
     dict set counts unconstrained $count
   }
   if {[regexp {There (?:are|is) ([0-9]+) unclocked register} $line -> count]} {
     dict set counts unclocked $count
+    set section unclocked
+  }
+  if {$section eq "unclocked" && [regexp "^\\s+${spare_prefix}_c\[0-9\]+_\[a-z\]+_\[0-9\]+/CLK\$" $line]} {
+    incr spare_clocks
   }
   if {[regexp {There (?:are|is) ([0-9]+) combinational loops?} $line -> count]} {
     dict set counts loops $count
@@ -143,8 +154,8 @@ foreach line [split $text "\n"] {
 }
 check unconstrained_endpoints [expr {[dict get $counts unconstrained] == 0}] \
   "[dict get $counts unconstrained] endpoints without a constraint, listed in $report"
-check unclocked_registers [expr {[dict get $counts unclocked] == 0}] \
-  "[dict get $counts unclocked] registers without a clock"
+check unclocked_registers [expr {[dict get $counts unclocked] == $spare_clocks}] \
+  "[expr {[dict get $counts unclocked] - $spare_clocks}] registers without a clock, and $spare_clocks spare flops"
 check timing_loops [expr {[dict get $counts loops] == 0}] "[dict get $counts loops] combinational loops"
 check generated_clocks [expr {[dict get $counts generated] == 0}] "[dict get $counts generated] generated clock problems"
 

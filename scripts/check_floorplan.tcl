@@ -499,13 +499,17 @@ proc sink_terms {net} {
   return $found
 }
 
+# Spare flops have their scan enable tied low and stay out of the chains.
 set enable [scan_enable_net]
 set scan_flops [dict create]
+set spare_flops 0
 set bad_enable 0
 set leftover {}
 foreach inst [$block getInsts] {
   set master [[$inst getMaster] getName]
-  if {[regexp {^SDF} $master]} {
+  if {[regexp {^SDF} $master] && [string match "${spare_prefix}_*" [plain_name $inst]]} {
+    incr spare_flops
+  } elseif {[regexp {^SDF} $master]} {
     dict set scan_flops [$inst getName] 1
     if {[source_net [[$inst findITerm SE] getNet]] ne $enable} {
       incr bad_enable
@@ -518,7 +522,7 @@ foreach inst [$block getInsts] {
   }
 }
 check scan_enable [expr {$bad_enable == 0 && [llength $leftover] == 0}] \
-  "[dict size $scan_flops] scan flops, $bad_enable scan flops or clock gates off scan_en, [llength $leftover] unscanned [lrange $leftover 0 3]"
+  "[dict size $scan_flops] scan flops and $spare_flops spares, $bad_enable scan flops or clock gates off scan_en, [llength $leftover] unscanned [lrange $leftover 0 3]"
 
 # Follow each chain from scan_in through SI and QN to scan_out.
 set visited [dict create]

@@ -36,10 +36,22 @@ proc load_timing {} {
   set_wire_rc -clock -layer $clock_wire_layer
 }
 
+# global_connect skips every dont_touch cell with a warning (ODB-0383), so
+# the flag of the spares and clock cells is lifted while it runs.
 proc connect_supplies {} {
+  set held {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[$inst isDoNotTouch]} {
+      $inst setDoNotTouch 0
+      lappend held $inst
+    }
+  }
   add_global_connection -net VDD -pin_pattern {^VDD$} -power
   add_global_connection -net VSS -pin_pattern {^VSS$} -ground
   global_connect
+  foreach inst $held {
+    $inst setDoNotTouch 1
+  }
 }
 
 proc write_stage {stage} {
@@ -64,11 +76,14 @@ proc is_logic_cell {master} {
   return [expr {[string match CORE* $type] && $type ni {CORE_WELLTAP CORE_SPACER CORE_ANTENNACELL}}]
 }
 
-# Cell counts and areas of the current block, without taps and fill
+# Cell counts and areas of the current block, without taps and fill. The
+# spare cells count among the cells, and their flops among no flops.
 proc cell_figures {} {
+  global spare_prefix
   set block [ord::get_db_block]
   set counts [dict create]
   set cells 0
+  set spares 0
   set flops 0
   set scan_flops 0
   set macros 0
@@ -89,6 +104,10 @@ proc cell_figures {} {
     dict incr counts $name
     incr cells
     set area [expr {$area + $size}]
+    if {[string match "${spare_prefix}_*" [plain_name $inst]]} {
+      incr spares
+      continue
+    }
     if {[regexp {^(DFF|SDF)} $name]} {
       incr flops
     }
@@ -96,7 +115,7 @@ proc cell_figures {} {
       incr scan_flops
     }
   }
-  return [list cells $cells std_area_um2 [format %.1f $area] flops $flops scan_flops $scan_flops \
+  return [list cells $cells spare_cells $spares std_area_um2 [format %.1f $area] flops $flops scan_flops $scan_flops \
     macros $macros macro_area_um2 [format %.1f $macro_area] slvt_pct [slvt_percent $counts]]
 }
 

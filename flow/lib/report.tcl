@@ -25,14 +25,7 @@ proc record_figures {stage figures} {
     if {![file exists $path]} {
       continue
     }
-    set handle [open $path]
-    set values [dict create]
-    foreach line [split [string trim [read $handle]] "\n"] {
-      if {[regexp {^([^=]+)=(.*)$} $line -> key value]} {
-        dict set values $key $value
-      }
-    }
-    close $handle
+    set values [read_figures $name]
     set row [format "%-10s" $name]
     foreach key $columns {
       append row [format " %12s" [expr {[dict exists $values $key] ? [dict get $values $key] : "-"}]]
@@ -58,6 +51,25 @@ proc record_figures {stage figures} {
   puts $handle ""
   puts $handle [join $summary " "]
   close $handle
+}
+
+# Figures of one stage as a dict. A stage whose file is missing stops the
+# caller, since its figures are needed.
+proc read_figures {stage} {
+  global report_dir
+  set path $report_dir/figures_$stage.txt
+  if {![file exists $path]} {
+    error "no figures of stage $stage in $path"
+  }
+  set figures [dict create]
+  set handle [open $path]
+  foreach line [split [string trim [read $handle]] "\n"] {
+    if {[regexp {^([^=]+)=(.*)$} $line -> key value]} {
+      dict set figures $key $value
+    }
+  }
+  close $handle
+  return $figures
 }
 
 # Share of SLVT cells among standard cells, in percent

@@ -101,8 +101,13 @@ total=0
 for number in "${!lengths[@]}"; do
   total=$((total + lengths[$number]))
 done
-scan_flops=$(grep -cE '^ +SDF[HL]x[0-9]+_ASAP7_75t_[A-Z]+ ' "$netlist" || true)
+# Spare flops belong to no chain.
+spare_prefix=$(sed -n 's/^set spare_prefix  *\([A-Za-z0-9_]*\) *$/\1/p' flow/config.tcl)
+[ -n "$spare_prefix" ] || fail "no spare_prefix in flow/config.tcl"
+scan_flops=$(grep -E '^ +SDF[HL]x[0-9]+_ASAP7_75t_[A-Z]+ ' "$netlist" | grep -cvE "^ +[A-Za-z0-9_]+ ${spare_prefix}_c[0-9]+_" || true)
+spare_flops=$(grep -cE "^ +SDF[HL]x[0-9]+_ASAP7_75t_[A-Z]+ ${spare_prefix}_c[0-9]+_" "$netlist" || true)
 [ "$scan_flops" -eq "$total" ] || fail "$scan_flops scan flops in the netlist, $total in the chains"
+echo "scan: $scan_flops chained flops, $spare_flops spare flops left out"
 
 # ============================================================================
 # Cell models from the kit
