@@ -144,9 +144,14 @@ check-floorplan: $(PLACED)
 check-constraints: $(PLACED)
 	CHECK_ODB=$(PLACED) $(OPENROAD) scripts/check_constraints.tcl 2>&1 | tee $(REPORTS)/check_constraints.txt
 
+# The placed database has the chains as stitched, and the tree stage
+# reorders them for every later one.
+SCAN_ORDER_FILE = $(if $(filter $(BUILD)/place.odb,$(PLACED)),$(BUILD)/scan_chains_placed.txt,$(BUILD)/scan_chains_order.txt)
+
 # Spare clusters: reach from every logic cell, contents, ties, open outputs
 check-spares: $(PLACED)
-	CHECK_ODB=$(PLACED) $(OPENROAD) scripts/check_spares.tcl 2>&1 | tee $(REPORTS)/check_spares.txt
+	CHECK_ODB=$(PLACED) CHECK_ORDER=$(SCAN_ORDER_FILE) $(OPENROAD) scripts/check_spares.tcl 2>&1 \
+	  | tee $(REPORTS)/check_spares.txt
 
 # At placement the tree is a trial one, thrown away afterwards, so insertion
 # and skew are reported and not held to their limits (CLOCK_GATE=1 holds them).
@@ -337,12 +342,8 @@ early: $(PLACED)
 
 # Shift through every chain of the netlist written from PLACED
 # (make scan-sim PLACED=build/sfrm/final.odb on the final layout)
-# The placed database has the chains as stitched, and the tree stage
-# reorders them for every later one.
 scan-sim: $(PLACED)
-	SCAN_ODB=$(PLACED) SCAN_CHAINS=$(BUILD)/scan_chains.txt \
-	  SCAN_ORDER=$(if $(filter $(BUILD)/place.odb,$(PLACED)),$(BUILD)/scan_chains_placed.txt,$(BUILD)/scan_chains_order.txt) \
-	  bash tests/scan/run.sh
+	SCAN_ODB=$(PLACED) SCAN_CHAINS=$(BUILD)/scan_chains.txt SCAN_ORDER=$(SCAN_ORDER_FILE) bash tests/scan/run.sh
 
 # No control output unknown after the resets, from an all-X start
 reset-sim:

@@ -18,9 +18,10 @@ of the symbol stream (grid, headers, scrambling, packing and drop rules) is
 given in the Specification, sections 3 to 5, and the port list in its
 section 2.1.
 
-This document describes release 1.1. Its only change from release 1.0 is the
-SWAP_DONE interrupt bit (sections 5.2, 6 and 7), and text that changed is
-marked (1.1). Ports and their timing are those of 1.0.
+This document describes releases 1.1 and 1.2, which have the same function.
+Their only change from release 1.0 is the SWAP_DONE interrupt bit (sections
+5.2, 6 and 7), and text that changed is marked (1.1). Ports and their timing
+are those of 1.0.
 
 Ports are sampled or driven on the rising edge of their clock, except the
 clocks and the two asynchronous resets. Each output is driven from a register

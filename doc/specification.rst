@@ -22,7 +22,8 @@ implementation. The core moves L symbols per clk_core cycle (5.0 Gsym/s at
 1.0 GHz) and the output emits L symbols per clk_tx cycle (3.0 Gbaud at
 600 MHz), so the core can fill the output 1.67 times faster than it drains.
 
-This specification describes release 1.1. It differs from release 1.0 only in
+This specification describes releases 1.1 and 1.2, which have the same
+function. They differ from release 1.0 only in
 the SWAP_DONE interrupt (IRQ_STATUS and IRQ_ENABLE bit 5, sections 7.3 and
 7.4), which tells the host that a page swap has taken effect, so that it no
 longer polls STATUS.SWAP_PENDING. Text that changed from 1.0 is marked (1.1).

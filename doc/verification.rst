@@ -307,6 +307,10 @@ bit 5 lost, bit 5 set by reset, a pending swap kept through a core reset,
 and a request merged in the swap cycle. A model that takes the second swap a plan round late fails the swap
 run at the port.
 
+Release 1.2 carries the 1.1 change in ``rtl/``, and its testbench and
+model are those of 1.1 in ``tb/`` and ``model/``, so the cases above run on
+the RTL as it stands.
+
 On the patched RTL all twelve runs pass in 10.0 s together, coverage is
 97.7% of lines and 96.8% of branches, and the mutants give 30 of 30 and 18
 of 20 control, the same survivors as in section 4. The draw of mutants

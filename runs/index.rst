@@ -30,6 +30,9 @@ r11    final        +15.2 ps      0              +10.9 ps    0             0    
 r12    ECO 1.1      +15.2 ps      0              +10.9 ps    0             0           56.5%  41,667       6,731.6 um2   r12_eco11_trial.rst
 r13    final        +15.2 ps      0              +10.9 ps    0             0           56.5%  41,629       6,727.9 um2   r13_release11_signoff.rst
 r13    ECO 1.1      +15.2 ps      0              +10.9 ps    0             0           56.5%  41,667       6,731.6 um2   r13_release11_signoff.rst
+r14    clock tree   +5.4 ps       0              -53.5 ps    not routed    not routed  54.7%  33,127       6,091.0 um2   r14_hold_census.rst
+r15    clock tree   +6.7 ps       0              +7.4 ps     not routed    not routed  54.9%  33,967       6,165.9 um2   r15_tree_trial.rst
+r15    final        +25.0 ps      0              +10.6 ps    0             0           55.2%  34,758       6,254.8 um2   r15_tree_trial.rst
 =====  ===========  ============  =============  ==========  ============  ==========  =====  ===========  ============  ==============================
 
 Rows marked ECO 1.1 give the release 1.1 ECO on the routed 1.0 layout of
@@ -37,7 +40,9 @@ the same or the previous run. Their overflow is that of the incremental
 global route of the changed nets.
 
 Hold is the worst over all clocks, before any hold repair at placement and
-after repair from the clock tree on, where the fast corner is timed too.
+after repair from the clock tree on, where the fast corner is timed too. Row
+r14 is 1.1's tree stage run again without hold repair, and the r15 rows are
+trial T2 of that record at the tree stage and on its routed layout.
 The final row is timed on extracted parasitics. Cells are placed standard
 cells without taps and filler, with the 20 macros counted apart, and cell
 area is their area without the macros. Runs before r05 recorded cell area
