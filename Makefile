@@ -135,8 +135,8 @@ FORCE:
 # ----------------------------------------------------------------------------
 PLACED ?= $(BUILD)/place.odb
 
-.PHONY: check-floorplan check-constraints check-pins check-spares clock-estimate slvt-share image unit-locations \
-  ci-flow
+.PHONY: check-floorplan check-constraints check-pins check-spares clock-estimate slvt-share image spares-image \
+  unit-locations ci-flow
 
 check-floorplan: $(PLACED)
 	CHECK_ODB=$(PLACED) $(OPENROAD) scripts/check_floorplan.tcl 2>&1 | tee $(REPORTS)/check_floorplan.txt
@@ -181,6 +181,13 @@ slvt-share: $(PLACED)
 image: $(PLACED)
 	CHECK_ODB=$(PLACED) CHECK_IMAGE=$(REPORTS)/place.png QT_QPA_PLATFORM=offscreen \
 	  $(OPENROAD) scripts/layout_image.tcl > $(LOGS)/image.log 2>&1
+
+# The spare clusters highlighted on the final layout
+spares-image: $(BUILD)/final.gds
+	CHECK_ODB=$(FINAL) CHECK_IMAGE=$(REPORTS)/spares.png QT_QPA_PLATFORM=offscreen \
+	  $(OPENROAD:-exit=-gui -exit) scripts/spares_image.tcl < /dev/null > $(LOGS)/spares_image.log 2>&1 \
+	  || { tail -n 5 $(LOGS)/spares_image.log; exit 1; }
+	@grep '^image:' $(LOGS)/spares_image.log
 
 # Register positions of each unit, to compare with the planned regions
 unit-locations: $(PLACED)
@@ -355,3 +362,8 @@ reset-sim:
 ci:
 	$(MAKE) --no-print-directory -k bench model-test occ-sim reset-sim ci-flow scan-sim early
 
+
+# ----------------------------------------------------------------------------
+# Functional ECO on the routed database of a build
+# ----------------------------------------------------------------------------
+include eco/eco.mk

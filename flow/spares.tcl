@@ -88,6 +88,18 @@ foreach point $raw {
   lappend xs $x
   lappend ys $y
 }
+
+# Free places that the global placement left empty are points too, since a
+# later stage can still put a tree or long-wire buffer there (run r16:
+# eleven such buffers were more than 18.5 um from a cluster).
+for {set y [expr {$core_y0 + $spare_bin / 2}]} {$y < $core_y1} {set y [expr {$y + $spare_bin}]} {
+  for {set x [expr {$core_x0 + $spare_bin / 2}]} {$x < $core_x1} {set x [expr {$x + $spare_bin}]} {
+    if {[halo_at $x $y] eq ""} {
+      lappend xs $x
+      lappend ys $y
+    }
+  }
+}
 set points [llength $xs]
 
 # ----------------------------------------------------------------------------
