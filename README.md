@@ -10,194 +10,159 @@ hopping plan with its beam's Gold code, and hands five symbols per cycle to a
 block has three functional clocks plus scan_clk, full scan, and two on-chip
 clock controllers, and is placed eight times on the chip.
 
-![Routed sfrm, release 1.1, run r13](doc/images/sfrm_final.png)
+![Routed sfrm, release 1.2, run r16](doc/images/sfrm_final.png)
 
-The routed five-lane block of release 1.1 (run r13) is shown above. Frame
+The routed five-lane block of release 1.2 (run r16) is shown above. Frame
 buffer macros fill the north and south rows with their pins in the channels,
 the output FIFO's two register files stand at the east edge, and the logic
 sits in the middle band.
 
 ## Status
 
-Release 1.1 adds the SWAP_DONE interrupt bit as an ECO on the routed 1.0
-layout (section below), and it is signed off. One uninterrupted `make
-signoff` in a fresh clone with an empty build folder (run r13, commit
-bec195c) rebuilt 1.0 from synthesis to GDS and signed it off under the
-current locked limits (`SIGNOFF PASS sfrm: 28 passed`), applied the ECO to
-that final database and ended with `SIGNOFF PASS sfrm-eco11: 29 passed`,
-with the project's own checks passing on both layouts. `signoff run
-signoff/sfrm-eco11.toml --release` on that build then passed
-(`SIGNOFF PASS sfrm-eco11: 30 passed`, record 18 of 18, nothing open).
+Release 1.2 re-implements the function of 1.1 from synthesis as a drop-in
+for 1.1 in the chip floorplan, with far fewer hold cells and with spare
+cells for metal-only changes (section Release 1.2). It is not released yet.
+One uninterrupted `make signoff` in a fresh clone with an empty build folder
+(run r16, commit 046e951) built it from synthesis to GDS and ended the
+sign-off with `SIGNOFF PASS sfrm: 28 passed`, every goal met, but one of the
+project's own checks failed: eight buffers that the tree and route stages
+placed in an empty part of the middle band were 20.5 to 25.5 um from the
+nearest spare cluster, against 20 um. The spare placement now covers every
+free place of the core (commit cae7523), and a second clean run (r17) of
+that commit is the release candidate. Until it passes, the spare reach
+stands in `signoff/pending` with r16's figure.
 
-Release 1.0 is signed off. One uninterrupted `make signoff` in a fresh clone
-with an empty build folder ran every stage from synthesis to GDS, the ECO
-stage included, and ended with `SIGNOFF PASS sfrm: 28 passed`, and the
-project's own checks passed. That was run r11, on commit c6affb2 ("ECO:
-rounds after the first extract the ECO's result and buffer each hold
-endpoint under the margin at its pin"), and that commit is release 1.0
-(section below).
+Releases 1.0 (commit c6affb2, run r11) and 1.1 (commit bec195c, run r13)
+are signed off, and the chip holds 1.1. Section Earlier releases says how
+to build them.
 
-The RTL was frozen at four lanes and reopened for the change to five lanes
-alone (Implementation Plan, section 1.1). It is frozen again at commit
-efe7aaf, "Ingress: next allocation line in its own register, off the
-sym_tvalid path", the RTL of the first full pass at five lanes (r08). A later
-RTL change needs a reason from a report, a review or a failing test, given in
-its commit message.
+The RTL was frozen at five lanes at commit efe7aaf and changed since only
+by the 1.1 change request (SWAP_DONE), folded into `rtl/` for 1.2. A later
+RTL change needs a reason from a report, a review or a failing test, given
+in its commit message.
 
 ## Targets and results
 
-The table gives each target against the figures of release 1.0, measured in
-run r11 of commit c6affb2, and of release 1.1, measured in run r13 on the
-ECO's layout. Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV,
-hold also at the typical and fast corners, on parasitics extracted from the
-layout. Figures that rest on the SRAM macros' typical-only view (paths
-through the macros, IR drop and power) are estimates.
+The table gives each target against the figures of release 1.1, measured
+in run r13 on the ECO's layout, and of release 1.2, measured in run r16.
+Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, hold also at
+the typical and fast corners, on parasitics extracted from the layout.
+Figures that rest on the SRAM macros' typical-only view (paths through the
+macros, IR drop and power) are estimates.
 
-| Target | Limit | 1.0 (r11) | 1.1 (r13) |
+| Target | Limit | 1.1 (r13) | 1.2 (r16) |
 |---|---|---|---|
-| clk_core setup | WNS at least 0 | +15.2 ps | +15.2 ps |
-| clk_tx setup | WNS at least 0 | +595.0 ps | +595.0 ps |
-| Hold, every mode, SS, TT and FF | at least 0 | +10.9 ps (FF, every mode), +17.7 ps at TT | +10.9 ps (FF, every mode), +17.7 ps at TT |
-| Insertion delay, each clock and mode | at most 350 ps | clk_core 314 ps, shift 312 ps; clk_tx 181 ps, shift 258 ps; hclk 137 ps, shift 270 ps | clk_core 314 ps, shift 312 ps; clk_tx 181 ps, shift 258 ps; hclk 137 ps, shift 270 ps |
-| Skew within a domain | at most 80 ps | clk_core 73.2 ps; clk_tx 19.6 ps; hclk 5.3 ps | clk_core 73.1 ps; clk_tx 19.6 ps; hclk 5.3 ps |
-| Clock-pin slew, TT | at most 60 ps | 44.0 ps | 44.0 ps |
-| SLVT share of cells | at most 28% | 5.0% | 5.1% |
-| Utilization | 53% at the floorplan | 53.1% planned, 56.5% after routing | 56.5% |
-| Outline | 1.5:1, long side west-east | 230.74 x 153.36 um core, 1.505 | unchanged |
-| Die area | at most 37,100 um2 | 37,065 um2 | 37,065 um2 |
-| Placed cells | about 41,600 at five lanes (Implementation Plan, section 1.1) | 41,629 | 41,667 |
-| ECO cells | a few dozen added, none moved | none | 46 added, 8 removed, 0 moved or resized |
-| ECO routing | the changed nets only | none | 122 nets routed again, 0 router violations |
-| Frozen ports, pins, outline, placement, clock tree | unchanged but the listed cells | none | unchanged but the 8 removed gates and 2 new clock sinks |
-| Routing | signals on M1 to M7 | M2 to M7, 0 overflow, 0 router violations | M2 to M7, 0 router violations |
+| clk_core setup | WNS at least 0 | +15.2 ps | +23.1 ps |
+| clk_tx setup | WNS at least 0 | +595.0 ps | +569.9 ps |
+| Hold, every mode, SS, TT and FF | at least 0, 10 ps flow margin at FF | +10.9 ps (FF), +17.7 ps at TT | +11.0 ps (FF), +17.6 ps at TT |
+| Insertion delay, each clock and mode | at most 350 ps | clk_core 314 ps, shift 312 ps; clk_tx 181 ps, shift 258 ps; hclk 137 ps, shift 270 ps | clk_core 300 ps, shift 301 ps; clk_tx 171 ps, shift 240 ps; hclk 135 ps, shift 263 ps |
+| Skew within a domain, macro pins included | at most 80 ps | clk_core 73.1 ps; clk_tx 19.6 ps; hclk 5.3 ps | clk_core 57.2 ps; clk_tx 20.9 ps; hclk 1.8 ps |
+| Macro clock pins, clk_core | inside the domain's spread | 264.8 to 313.0 ps | 242.8 to 260.1 ps, ahead of the registers |
+| Hold cells, every stage and round | at most 2,000 (1.2) | 8,149 | 1,604 (tree 1,287, route 149, ECO 168) |
+| Cell area | at most 6,500 um2 (1.2) | 6,731.6 um2 | 6,331.8 um2, spares included |
+| Power of the workload | at most 109.0 mW (1.2) | 109.05 mW | 108.46 mW (estimate) |
+| Spare cells | about 1% of placed cells, a cluster within 20 um of every logic cell (1.2) | none | 39 clusters, 390 spares and 39 ties (1.1%); 8 cells beyond 20 um, farthest 25.5 um (pending; fixed in cae7523) |
+| Die, core, pins and pin order | equal to 1.1 (1.2) | 235.06 x 157.68 um die | equal: 409 signal and 2 supply pins, 0 lines differ |
+| SLVT share of cells | at most 28% | 5.1% | 5.9% |
+| Placed cells | as planned (Implementation Plan, section 1.1) | 41,667 | 35,408 |
+| Routing | signals on M1 to M7 | M2 to M7, 0 router violations | M2 to M7, 0 overflow, 0 router violations |
 | DRC and LVS | clean | clean | clean |
-| Static IR drop | at most 3% per rail | 2.20% (estimate) | 2.20% (estimate) |
+| Static IR drop | at most 3% per rail | 2.20% (estimate) | 2.19% (estimate) |
 | Input throughput | 1.0 beat per clk_core cycle | 1.0 | 1.0 |
 | Output throughput | 1.0 beat per clk_tx cycle | 1.0 | 1.0 |
 | Hop latency | at most 8 clk_tx cycles | 3 | 3 |
-| Line and branch coverage | at least 90% | 97.7% and 96.8% | 97.7% and 96.8% |
-| Mutants caught | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | 30 of 30, 18 of 20 |
+| Line and branch coverage | at least 90% | 97.7% and 96.8% | passed (coverage 3 of 3) |
+| Mutants | as locked | 30 of 30, 18 of 20 | passed (4 of 4) |
 | Gate simulation | every bench run on both netlists | 24 of 24 | 24 of 24 |
-| Capture pulses per trigger | exactly 2 full periods | 2, at 1.000 and 1.667 ns (`make occ-sim`) | controllers unchanged |
-| Scan shift through every chain | no wrong bit | 8 chains, 0 wrong bits | 8 chains, chain 5 of 1,429 flops, 0 wrong bits |
+| Capture pulses per trigger | exactly 2 full periods | controllers unchanged | controllers unchanged |
+| Scan shift through every chain | no wrong bit | 8 chains, 0 wrong bits | 8 chains as reordered on the tree, 0 wrong bits |
 | Control outputs after reset | never unknown | none unknown | none unknown |
-| Hand-off views against sign-off | within 2% of the period | setup and hold equal to sign-off's in all 18 mode, corner and check pairs (0.00 ps apart); LEF, GDS and Liberty read back | the same: 18 of 18 pairs 0.00 ps apart; LEF, GDS and Liberty (411 ports, 1,182 arcs) read back |
 
-Nothing is open against a limit. The points that need watching are listed
-with the release below.
+Run records are in `runs/` (r16 is the first clean run of 1.2, r15 the tree
+trials, r14 the hold census of 1.1, r13 the release run of 1.1, r11 that of
+1.0), and the documents in `doc/`: the specification, the interface, the
+implementation plan, the design review, the verification summary and the
+integration notes.
 
-Run records are in `runs/` (r13 is the release run of 1.1, r12 the ECO's
-trial, r11 the release run of 1.0, r09 the first clean run to pass, r07 the
-first five-lane layout), and the documents in `doc/`: the
-specification, the interface, the implementation plan, the design review,
-the verification summary and the integration notes.
+## Release 1.2
 
-## Release 1.0
+Release 1.1 spent about a fifth of its placed cells on hold repair, mostly
+chains of buffers ahead of the macro inputs and on the scan paths, and had
+no spare cells (run r14). Release 1.2 keeps the function, outline, pins and
+pin order of 1.1 and changes the implementation:
 
-Release 1.0 is commit c6affb2. Its clean `make signoff` ran to the end with
-`SIGNOFF PASS` (run r11), `signoff run signoff/sfrm.toml --release` on that
-build then passed (`SIGNOFF PASS sfrm: 29 passed`, nothing open), and
-`.ci/run` passed on it with an empty `HOME` in 1,168 s. Run r13 rebuilt it
-under the current locked limits, which add the outline goal, with every
-sign-off figure equal to r11's but the RTL simulation time.
+* The macro clock pins are taken one level up the clock tree and aimed 30 ps
+  ahead of the registers of their clock, never ahead of the earliest one,
+  so a register's clock-to-output covers most of the macros' 50 ps hold
+  (Implementation Plan, section 3.5).
+* The hold repair alone may use the HB delay cells, so an input that stays
+  short takes one cell rather than a chain.
+* The scan chains are reordered on the built tree, one leaf driver's
+  registers after another, so most shifts share their clock path
+  (Implementation Plan, section 3.6).
+* Spare cell clusters of scan flops, NAND2, NOR2, inverters, AOI22, OAI22,
+  an AO22 as the 2:1 multiplexer and a buffer, with tied inputs and open
+  outputs, are placed after global placement and kept through repair
+  (Implementation Plan, section 2.6). `make spares-image` draws them.
+* The die, core and every pin keep 1.1's places, read from a table written
+  from 1.1's final layout (`constraints/pins_release_1.1.txt`), and
+  `make check-pins` compares the layout with it.
 
-The release holds the RTL and its testbench, the constraints of the three
-modes, the flow scripts from synthesis to the ECO rounds, the sign-off
-configuration and the documents. `make views` builds the hand-off views from
-the final database (GDS, abstract LEF, Liberty at SS, TT and FF, the
-scan-inserted netlist, SPEF per corner and a standalone SDC per mode and
-corner). They are generated, not kept. `make views` now writes those of
-1.1, and the integration notes give the figures of 1.1 from run r13.
+The change was reviewed once more by a reviewer who had no part in it, and
+its four findings are rows K1 to K4 of the design review. The first routed
+trial (run r15) also showed that the chain reorder could move logic loads
+of a shared buffer to a new chain tail, which the sign-off's equivalence
+check caught; the reorder now keeps every functional fanout.
 
-Nothing failed in the release run, and every check of the sign-off command
-ran except those that have nothing to judge here (frozen design, antenna
-rules, committed views, hardened levels and planted faults). Some things
-went unchecked. The macros have no layout, so DRC and LVS take them as their
-LEF pins, and the kit has no LVS deck, so LVS traced the GDS's metal and vias
-to the cells' pins without extracting devices. The clock tree arcs of the
-Liberty views were last compared with the register arrivals at four lanes
-(integration notes, section 8.2). The known weaknesses are these:
+![Spare clusters of run r16](doc/images/spare_clusters.png)
 
-* Paths through the macros, the IR drop and the power rest on the macros'
-  typical-only views and are estimates. The worst hold path at FF ends at a
-  frame buffer macro's data pin.
-* clk_core skew is 73.2 ps of the 80 ps limit, and setup keeps 15.2 ps at SS
-  on the path from the packer's placed pop count into the prefetch's row
-  select.
-* DRT-1231 stops the ECO stage's detailed routing on pins of nets that the
-  repair did not touch. Each attempt routes those nets again in a new
-  session; r11 needed three of the four attempts of its first round, and the
-  trigger is not known.
-* The ECO repair times the nets that it changes on their global routes, which
-  read more load than the extraction. Rounds after the first extract again
-  and buffer what fell under the margin (run r10), and each round costs a
-  full detailed routing pass of about 15 minutes.
-* Two control mutants survive. Each is argued unreachable under the
-  specification in the verification summary, section 4.
+What is still open for 1.2:
 
-## Release 1.1
+* The release run. Run r16 failed the spare reach check (section Status);
+  the fix, commit cae7523, is in the clean run r17.
+* DRT-1231 stopped the ECO stage's first routing attempt once, on the scan
+  enable pin of a descriptor queue flop, and the second attempt finished
+  clean (run r16, section 4). The trigger inside the router is not known.
+* The spare clusters hold one NAND, NOR, AOI22, OAI22, multiplexer and
+  buffer each, so a larger fix takes cells from the next cluster. The spare
+  check describes the unused pool, so a metal-only change must rename the
+  spares it uses out of the `spare_*` pattern.
+* The known weaknesses of 1.0 stand where 1.2 did not change them: paths
+  through the macros, IR drop and power rest on typical-only macro views,
+  LVS traces metal without device extraction, and two control mutants are
+  argued unreachable (verification summary, section 4).
 
-Release 1.1 is release 1.0 with one change of function. IRQ_STATUS bit 5,
-SWAP_DONE, is set in the clk_core cycle in which a page swap takes effect,
-and IRQ_ENABLE bit 5 lets it raise `ahb_irq`, so the host no longer polls
-STATUS.SWAP_PENDING (Specification, section 7.4, and Interface, section 7).
-No other register, port or timing changes.
+## Earlier releases
 
-Release 1.1 is commit bec195c, "ECO 1.1 stage on the routed 1.0 database",
-signed off by run r13: `make signoff` ended with exit 0 after 12,832 s and
-the release run passed in 1,659 s. The commits after it change no input of
-either sign-off. They take the goals out of CI's `make bench` (the locked
-outline goal needs a layout, and CI failed on it at bec195c), let the views'
-check find the signed database in an ECO's report, add the picture target,
-and write the records and documents. `runs/signoff.csv` holds the figures
-that r13's `--record` wrote for both configurations, against which the
-release run compared. `.ci/run` passed with an empty `HOME` on c753f88, the
-commit of r13's records, in 1,375 s.
+Release 1.0 is commit c6affb2 and release 1.1 is commit bec195c. Each
+builds and signs off from its own clone with `make signoff` (1.1 adds the
+ECO stage on 1.0's layout and `signoff/sfrm-eco11.toml`). Neither commit
+passes the lock's testbench comparison any more, because the locked
+testbench is now 1.1's and both commits hold 1.0's copy in `tb/`; their
+runs r11 and r13 passed under the lock of their time.
 
-![ECO cells of 1.1 highlighted, run r13](doc/images/eco11_cells.png)
+## Engineering changes
 
-The 46 cells that the ECO added are highlighted above, with wires hidden,
-in the north-east of the middle band beside the core registers (run r13).
-
-The change is made as an ECO on 1.0's routed database, the way a block
-already in the chip floorplan is changed. The RTL, constraints and flow
-scripts of 1.0 stay as they were, so `make signoff` still builds and signs
-off 1.0 first. The RTL change and the model and testbench change are the
-patches `eco/rtl.patch` and `eco/bench.patch`, applied to a copy of the
-sources under `build/eco11/src`. The ECO stage (`make eco11`, scripts in
-`eco/`) synthesizes the patched RTL, finds the registers whose next state
-changed by comparing both netlists register by register, copies only their
-fan-in cones into 1.0's final database, stitches the two new scan flops
-into chain 5, removes the gates that the change left dead, places the new
-cells in free sites beside their fan-in with every 1.0 cell locked, routes
-the changed nets incrementally under the route stage's rules, fills and
-extracts. Its sign-off configuration is `signoff/sfrm-eco11.toml`, which
-includes the locked limits unchanged and adds a frozen table against 1.0's
-final database and the ECO's own goals.
-
-What is still open for 1.1 is that of 1.0 (section Release 1.0), and
-these points of the ECO:
-
-* The cones are copied whole, so the address decode and the swap condition
-  exist twice in the layout, and cone inputs connect to register output
-  nets rather than to their buffered copies (the core reset root gains four
-  loads).
-* The changed-register search compares next-state functions with register
-  outputs as free inputs, so a re-encoded state machine would show as many
-  changed registers and stop the stage.
-* The ECO's detailed routing searches the whole die for about a hundred
-  nets, about 15 minutes.
-* The rule for a second swap request in the very cycle in which a pending
-  swap takes effect was stated to the cycle only in 1.1 (Interface, section
-  7.1); the behaviour is 1.0's.
+A change of function after release 1.2 is made as an ECO on 1.2's routed
+database, as release 1.1 was made on 1.0's, so `make signoff` still builds
+and signs off 1.2 first. Each ECO has a folder `eco/NAME/` with the RTL
+change `rtl.patch`, an optional model and testbench change `bench.patch`,
+and its own settings `config.tcl` (Implementation Plan, section 7).
+`make eco-layout ECO_NAME=NAME` applies the patches to a copy of the
+sources, synthesizes them, finds the changed registers, copies their fan-in
+cones into `build/sfrm/final.odb`, places the new cells with every 1.2 cell
+locked, routes the changed nets and finishes, all in `build/NAME/`. Without
+the patch or settings it stops at once and names the missing file. Its
+sign-off configuration `signoff/sfrm-NAME.toml` includes the locked limits
+and a frozen table against 1.2's final database.
 
 ## Tools
 
 The project needs the installed ASAP7 platform of OpenROAD-flow-scripts
 (`$FLOW_HOME/platforms/asap7`), Yosys with `read_slang`, OpenROAD, OpenSTA,
 Verilator, Icarus Verilog, KLayout, and the sign-off command `signoff`, which
-judges the design against `signoff/sfrm.toml` (1.0), `signoff/sfrm-eco11.toml`
-(1.1) and the locked limits `signoff/sfrm.limits.toml`.
+judges the design against `signoff/sfrm.toml` and the locked limits
+`signoff/sfrm.limits.toml`.
 
 ## Use
 
@@ -207,10 +172,9 @@ The test command, which CI runs, is:
 
 It runs the testbench, coverage and mutants through `signoff`, the reference
 model's self-test, the clock controller simulation, the four-state reset
-simulation, the flow through placement with its constraint, floorplan, SLVT
-and clock tree checks, the scan shift simulation on the placed netlist, and
-the early sign-off of the placed database, and the testbench on the RTL of
-1.1 with the ECO's patches applied. Other targets:
+simulation, the flow through placement with its constraint, floorplan, pin,
+spare, SLVT and clock tree checks, the scan shift simulation on the placed netlist, and
+and the early sign-off of the placed database. Other targets:
 
 | Target | Does |
 |---|---|
@@ -222,15 +186,18 @@ the early sign-off of the placed database, and the testbench on the RTL of
 | `make image` | picture of the placed layout |
 | `make unit-locations` | register positions of each unit on the placed database |
 | `make finish` | clock tree, routing, the ECO repair on the routed database, and the final database, netlist, SPEF and GDS |
-| `make signoff` | the whole flow if needed, the whole sign-off on the final layout with its figures recorded in `runs/signoff.csv`, then the project's own final checks, then the same for the 1.1 ECO (`eco11-signoff`) |
-| `make views` | the hand-off views of 1.1 from the ECO's layout (`views-write`), then their readback and timing against sign-off (`views-check`); `VIEW_BUILD=build/sfrm SIGNOFF_REPORT=build/signoff/sfrm/report.json` gives 1.0's |
+| `make signoff` | the whole flow if needed, the whole sign-off on the final layout with its figures recorded in `runs/signoff.csv`, then the project's own final checks (constraints, pins, spares, SLVT, clock tree, hold cells, scan and reset simulations) |
+| `make views` | the hand-off views from the final layout (`views-write`), then their readback and timing against sign-off (`views-check`) |
 | `make views-tables` | the figure tables of the integration notes, from the views and the sign-off report |
 | `make scan-sim` | shift through every chain of the placed netlist |
 | `make reset-sim` | four-state reset simulation of the RTL |
-| `make eco11` | the 1.1 ECO on `build/sfrm/final.odb`, into `build/eco11/` |
-| `make eco11-signoff` | sign-off of the ECO's layout with its figures recorded, then the own checks on it (`eco11-checks`) |
-| `make eco11-bench` | the testbench on the patched RTL, which CI runs |
-| `make eco11-image` | pictures of the ECO's cells on the layout |
+| `make check-pins` | die, core and pins against 1.1's table |
+| `make check-spares` | the spare clusters and their reach from every logic cell |
+| `make hold-cells` | hold cells of every stage by endpoint class on the final layout, at most 2,000 |
+| `make spares-image` | picture of the spare clusters on the final layout |
+| `make eco-layout ECO_NAME=NAME` | the ECO of `eco/NAME/` on `build/sfrm/final.odb`, into `build/NAME/` |
+| `make eco-signoff ECO_NAME=NAME` | sign-off of the ECO's layout, then the own checks on it |
+| `make eco-bench ECO_NAME=NAME` | the testbench on the patched sources |
 
 `build/` holds every result and is not kept in the repository. Each stage
 runs again only when the content of its inputs changes.
