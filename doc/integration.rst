@@ -26,8 +26,9 @@ collects eight ``ahb_irq`` lines.
 The tables of sections 2 to 8 are printed from a build by
 ``scripts/views_tables.py`` (``make views-tables``), which reads the checked
 views, the sign-off report and the clock tree report of one run. The
-figures below are those of release 1.1, from run r13, its release run, in
-which the ECO was made on the routed layout of 1.0 rebuilt in the same run.
+figures below are those of release 1.2, from the build of run r16, whose
+views were written and read back in that build. The pin map is that of 1.1,
+which 1.2 keeps, and the tables of release 1.1 are in its release commit.
 
 2 Placement and supply
 ======================
@@ -175,13 +176,13 @@ port in the block's constraints, and is given below in ps.
 ========  =======  =====  =====  =====
 Clock     Mode     SS     TT     FF
 ========  =======  =====  =====  =====
-clk_core  func     247.7  196.2  170.0
-clk_tx    func     152.4  117.0  98.7
-hclk      func     125.0  94.2   77.6
-scan_clk  shift    244.9  191.1  163.1
-clk_core  capture  247.3  195.8  169.6
-clk_tx    capture  152.0  116.7  98.4
-scan_clk  capture  246.6  190.7  160.8
+clk_core  func     247.5  195.1  168.5
+clk_tx    func     149.4  114.2  96.0
+hclk      func     125.5  94.3   77.7
+scan_clk  shift    246.2  191.9  163.7
+clk_core  capture  247.1  194.8  168.1
+clk_tx    capture  149.0  113.9  95.7
+scan_clk  capture  241.6  186.3  156.9
 ========  =======  =====  =====  =====
 
 The spread of the insertion in each domain at the slow corner is given
@@ -189,19 +190,25 @@ below in ps, from the clock port itself, without the driver. The limits are
 350 ps of insertion and 80 ps of skew in every domain and mode. In capture
 mode scan_clk reaches the hclk domain only.
 
-========  =======  ========  =====  ==============  ====
-Clock     Mode     Domain    Sinks  Insertion       Skew
-========  =======  ========  =====  ==============  ====
-clk_core  func     clk_core  8595   240.6 to 313.7  73.1
-clk_tx    func     clk_tx    576    161.1 to 180.7  19.6
-hclk      func     hclk      95     131.4 to 136.7  5.3
-scan_clk  shift    clk_core  8595   238.8 to 311.9  73.1
-scan_clk  shift    clk_tx    576    238.3 to 257.8  19.6
-scan_clk  shift    hclk      95     264.6 to 269.9  5.3
-clk_core  capture  clk_core  8595   240.6 to 313.7  73.1
-clk_tx    capture  clk_tx    576    161.1 to 180.7  19.6
-scan_clk  capture  hclk      95     264.6 to 269.9  5.3
-========  =======  ========  =====  ==============  ====
+========  =======  ====================  =====  ==============  ====
+Clock     Mode     Domain                Sinks  Insertion       Skew
+========  =======  ====================  =====  ==============  ====
+clk_core  func     clk_core              8595   242.8 to 300.0  57.2
+clk_tx    func     clk_tx                576    149.7 to 170.6  20.9
+hclk      func     hclk                  95     133.6 to 135.4  1.8
+clk_core  func     clk_core, macro pins  20     242.8 to 260.1  17.3
+clk_tx    func     clk_tx, macro pins    2      149.7 to 151.5  1.9
+scan_clk  shift    clk_core              8595   243.7 to 300.9  57.2
+scan_clk  shift    clk_tx                576    219.2 to 240.1  20.9
+scan_clk  shift    hclk                  95     261.0 to 262.9  1.8
+scan_clk  shift    clk_core, macro pins  20     243.7 to 261.0  17.3
+scan_clk  shift    clk_tx, macro pins    2      219.2 to 221.0  1.9
+clk_core  capture  clk_core              8595   242.8 to 300.0  57.2
+clk_tx    capture  clk_tx                576    149.7 to 170.6  20.9
+scan_clk  capture  hclk                  95     261.0 to 262.9  1.8
+clk_core  capture  clk_core, macro pins  20     242.8 to 260.1  17.3
+clk_tx    capture  clk_tx, macro pins    2      149.7 to 151.5  1.9
+========  =======  ====================  =====  ==============  ====
 
 4 Port budgets
 ==============
@@ -236,35 +243,35 @@ netlist, SPEF and constraints.
 =======  =============================  ======  ========  =======  =======
 Mode     Ports                          Dir     Setup SS  Hold SS  Hold FF
 =======  =============================  ======  ========  =======  =======
-func     ``ahb_*``                      input   1054.3    87.0     36.2
-func     ``ahb_*``                      output  1392.2    127.4    60.9
-func     ``desc_data``, ``desc_valid``  input   53.5      37.8     15.4
-func     ``desc_ready``                 output  329.7     189.1    92.2
-func     ``hop_strobe``                 input   633.8     51.7     16.4
-func     ``rst_core_n``, ``rst_tx_n``   input   830.8     -        -
-func     ``sym_*``                      input   58.6      40.5     15.6
-func     ``sym_tready``                 output  354.8     166.3    82.0
-func     ``tx_*``                       output  668.8     100.6    46.1
-shift    ``ahb_*``                      input   4238.1    60.3     22.5
-shift    ``ahb_*``                      output  4592.2    137.9    64.3
-shift    ``desc_data``, ``desc_valid``  input   4383.7    36.2     15.1
-shift    ``desc_ready``                 output  4659.3    190.4    93.1
-shift    ``hop_strobe``                 input   4713.0    58.2     22.0
-shift    ``rst_core_n``, ``rst_tx_n``   input   830.8     -        -
-shift    ``scan_en``, ``scan_in``       input   4664.7    22.3     14.1
-shift    ``scan_out``                   output  4564.1    126.6    57.3
-shift    ``sym_*``                      input   4388.7    38.8     15.3
-shift    ``sym_tready``                 output  4684.3    167.5    83.0
-shift    ``tx_*``                       output  4726.4    84.3     33.8
-capture  ``ahb_*``                      input   4240.8    68.9     24.3
-capture  ``ahb_*``                      output  4589.5    129.3    62.4
-capture  ``desc_data``, ``desc_valid``  input   52.6      36.9     14.6
-capture  ``desc_ready``                 output  329.7     189.1    92.2
-capture  ``hop_strobe``                 input   633.1     51.0     15.7
-capture  ``rst_core_n``, ``rst_tx_n``   input   830.8     -        -
-capture  ``sym_*``                      input   57.7      39.6     14.8
-capture  ``sym_tready``                 output  354.8     166.3    82.0
-capture  ``tx_*``                       output  668.8     100.6    46.1
+func     ``ahb_*``                      input   918.4     71.3     27.9
+func     ``ahb_*``                      output  1407.0    160.1    80.3
+func     ``desc_data``, ``desc_valid``  input   51.2      67.6     17.8
+func     ``desc_ready``                 output  306.1     218.5    104.6
+func     ``hop_strobe``                 input   571.7     92.9     38.1
+func     ``rst_core_n``, ``rst_tx_n``   input   847.9     -        -
+func     ``sym_*``                      input   27.0      56.1     17.8
+func     ``sym_tready``                 output  339.2     183.8    94.5
+func     ``tx_*``                       output  663.5     112.7    51.8
+shift    ``ahb_*``                      input   4096.5    51.6     18.8
+shift    ``ahb_*``                      output  4613.2    164.1    79.3
+shift    ``desc_data``, ``desc_valid``  input   4382.7    65.6     16.8
+shift    ``desc_ready``                 output  4633.9    219.8    105.8
+shift    ``hop_strobe``                 input   4640.2    112.0    52.6
+shift    ``rst_core_n``, ``rst_tx_n``   input   847.9     -        -
+shift    ``scan_en``, ``scan_in``       input   4640.0    40.3     12.8
+shift    ``scan_out``                   output  4576.4    206.7    99.9
+shift    ``sym_*``                      input   4358.5    54.1     16.8
+shift    ``sym_tready``                 output  4667.0    185.1    95.7
+shift    ``tx_*``                       output  4732.4    84.4     31.1
+capture  ``ahb_*``                      input   4103.7    54.8     17.1
+capture  ``ahb_*``                      output  4606.0    160.9    81.0
+capture  ``desc_data``, ``desc_valid``  input   50.3      66.8     17.0
+capture  ``desc_ready``                 output  306.1     218.5    104.6
+capture  ``hop_strobe``                 input   570.9     92.2     37.4
+capture  ``rst_core_n``, ``rst_tx_n``   input   847.9     -        -
+capture  ``sym_*``                      input   26.2      55.3     17.1
+capture  ``sym_tready``                 output  339.2     183.8    94.5
+capture  ``tx_*``                       output  663.5     112.7    51.8
 =======  =============================  ======  ========  =======  =======
 
 The resets have no hold check, since they are asynchronous. The scan and
@@ -362,11 +369,11 @@ handed over with the views.
 Chain  Domain    In              Out              Flops  Data
 =====  ========  ==============  ===============  =====  =======
 0      clk_core  ``scan_in[0]``  ``scan_out[0]``  1426   true
-1      clk_core  ``scan_in[1]``  ``scan_out[1]``  1426   true
+1      clk_core  ``scan_in[1]``  ``scan_out[1]``  1427   inverts
 2      clk_core  ``scan_in[2]``  ``scan_out[2]``  1427   inverts
 3      clk_core  ``scan_in[3]``  ``scan_out[3]``  1426   true
-4      clk_core  ``scan_in[4]``  ``scan_out[4]``  1426   true
-5      clk_core  ``scan_in[5]``  ``scan_out[5]``  1429   inverts
+4      clk_core  ``scan_in[4]``  ``scan_out[4]``  1427   inverts
+5      clk_core  ``scan_in[5]``  ``scan_out[5]``  1427   inverts
 6      clk_tx    ``scan_in[6]``  ``scan_out[6]``  564    true
 7      hclk      ``scan_in[7]``  ``scan_out[7]``  92     true
 =====  ========  ==============  ===============  =====  =======
@@ -386,11 +393,11 @@ copies draw eight times the power.
 ==============================  ===============
 Figure                          Value
 ==============================  ===============
-total power, workload           109.1 mW
+total power, workload           108.5 mW
 of which macros                 97.8 mW
-of which clock network          5.0 mW
+of which clock network          4.6 mW
 leakage                         3.2 mW
-worst static drop, either rail  2.20% (13.9 mV)
+worst static drop, either rail  2.19% (13.8 mV)
 ==============================  ===============
 
 The macro power and the drop rest on the macros' typical-only Liberty and on
@@ -468,24 +475,24 @@ view in the tool that consumes it.
 =======  ======  =====  ======  ========  ==========  ======  =======
 Mode     Corner  Check  Views   Sign-off  Difference  Limit   Verdict
 =======  ======  =====  ======  ========  ==========  ======  =======
-func     SS      setup  15.17   15.17     0.00        20.00   ok
-func     SS      hold   27.75   27.75     0.00        20.00   ok
-func     TT      setup  208.74  208.74    0.00        20.00   ok
-func     TT      hold   17.68   17.68     0.00        20.00   ok
-func     FF      setup  292.68  292.68    0.00        20.00   ok
-func     FF      hold   10.89   10.89     0.00        20.00   ok
-shift    SS      setup  830.77  830.77    0.00        200.00  ok
-shift    SS      hold   22.31   22.31     0.00        200.00  ok
-shift    TT      setup  875.79  875.79    0.00        200.00  ok
-shift    TT      hold   17.88   17.88     0.00        200.00  ok
-shift    FF      setup  898.07  898.07    0.00        200.00  ok
-shift    FF      hold   10.89   10.89     0.00        200.00  ok
-capture  SS      setup  15.17   15.17     0.00        20.00   ok
-capture  SS      hold   27.75   27.75     0.00        20.00   ok
-capture  TT      setup  207.97  207.97    0.00        20.00   ok
-capture  TT      hold   17.68   17.68     0.00        20.00   ok
-capture  FF      setup  291.86  291.86    0.00        20.00   ok
-capture  FF      hold   10.89   10.89     0.00        20.00   ok
+func     SS      setup  23.13   23.13     0.00        20.00   ok
+func     SS      hold   30.24   30.24     0.00        20.00   ok
+func     TT      setup  191.76  191.76    0.00        20.00   ok
+func     TT      hold   17.56   17.56     0.00        20.00   ok
+func     FF      setup  279.15  279.15    0.00        20.00   ok
+func     FF      hold   10.99   10.99     0.00        20.00   ok
+shift    SS      setup  847.90  847.90    0.00        200.00  ok
+shift    SS      hold   30.76   30.76     0.00        200.00  ok
+shift    TT      setup  880.37  880.37    0.00        200.00  ok
+shift    TT      hold   19.21   19.21     0.00        200.00  ok
+shift    FF      setup  897.12  897.12    0.00        200.00  ok
+shift    FF      hold   10.99   10.99     0.00        200.00  ok
+capture  SS      setup  23.13   23.13     0.00        20.00   ok
+capture  SS      hold   30.24   30.24     0.00        20.00   ok
+capture  TT      setup  191.04  191.05    0.00        20.00   ok
+capture  TT      hold   17.56   17.56     0.00        20.00   ok
+capture  FF      setup  278.40  278.40    0.00        20.00   ok
+capture  FF      hold   10.99   10.99     0.00        20.00   ok
 =======  ======  =====  ======  ========  ==========  ======  =======
 
 The timing models are not compared with the netlist, and no chip-level run
@@ -529,3 +536,39 @@ register values and the same interrupt line. Software for 1.1 can wait for
 then clear SWAP_DONE and write the next shadow page. The outcomes where a
 swap meets a clear, a second request or a reset are given in the Interface,
 section 7.
+
+11 Release 1.2
+==============
+
+Release 1.2 is built again from synthesis with the function of 1.1, and
+takes the place of 1.1 in the chip floorplan. The die, the core, every pin
+and the supply pins are those of 1.1, so no floorplan, bus, clock or supply
+change is needed. The chip needs the new views of the table below.
+
+==========================  =============================================================
+View                        Change from 1.1
+==========================  =============================================================
+GDS                         a new placement and routing inside the same outline, with
+                            about 6,500 fewer hold cells and 39 clusters of spare cells
+LEF                         none at the pins; the obstructions follow the new routing
+Liberty                     the same 411 ports and 1,182 arcs, with new values: the
+                            clock arrivals of section 4 and the port slacks of section 5
+netlist and SPEF            new, with the spare cells as unconnected instances
+SDC                         none
+scan chains                 the same eight chains and lengths as planned, each reordered
+                            on the clock tree (chains 1 and 4 hold 1,427 flops and chain
+                            5 holds 1,427), so test patterns are generated again
+==========================  =============================================================
+
+The workload power falls from 109.1 mW to 108.5 mW, most of it in the clock
+network (section 7), and the static drop is unchanged at 2.19%. The clock
+arrivals at the registers differ from 1.1's by less than 3 ps at every
+corner, so the chip's balance of the mapper and the pulse shaper to the
+block's insertion holds. The function and the register map are those of
+1.1, and software needs no change.
+
+The spare cells let a later change of function be made in the metal layers
+alone (Implementation Plan, sections 2.6 and 7). The spare flops are on no
+clock net and in no chain, so they take no part in scan test until a change
+uses them.
+
