@@ -555,15 +555,15 @@ Liberty                     the same 411 ports and 1,182 arcs, with new values: 
                             clock arrivals of section 4 and the port slacks of section 5
 netlist and SPEF            new, with the spare cells as unconnected instances
 SDC                         none
-scan chains                 the same eight chains and lengths as planned, each reordered
-                            on the clock tree (chains 1 and 4 hold 1,427 flops and chain
-                            5 holds 1,427), so test patterns are generated again
+scan chains                 the same eight chains, each reordered on the clock tree, with
+                            1,426 or 1,427 flops on each clk_core chain (chain 5 of 1.1
+                            held 1,429), so test patterns are generated again
 ==========================  =============================================================
 
 The workload power falls from 109.1 mW to 108.5 mW, most of it in the clock
 network (section 7), and the static drop is unchanged at 2.19%. The clock
-arrivals at the registers differ from 1.1's by less than 3 ps at every
-corner, so the chip's balance of the mapper and the pulse shaper to the
+arrivals at the registers differ from 1.1's by at most 5 ps in every mode
+and corner (section 4), so the chip's balance of the mapper and the pulse shaper to the
 block's insertion holds. The function and the register map are those of
 1.1, and software needs no change.
 
