@@ -184,7 +184,7 @@ supply only.
 2.6 Spare cells
 ---------------
 
-The block carries 40 clusters of spare cells, so that a later change of
+The block carries clusters of spare cells, so that a later change of
 function can be made in the metal layers alone. Every cluster holds the
 cells below. The library has no 2:1 multiplexer, so an AO22 stands in for
 one, with its select taken through one of the cluster's inverters. The
@@ -206,8 +206,8 @@ buf         ``BUFx2_ASAP7_75t_R``    1      buffer
 tie         ``TIELOx1_ASAP7_75t_L``  1      holds every input of the cluster low
 ==========  =======================  =====  ==========================================
 
-The 400 spare cells and 40 ties are 1.0% of the 39,480 cells placed after
-the clock tree stage, and they add 61 um2 of cell area. Every input of a
+Each cluster adds 10 spare cells and a tie, about 1.5 um2 of cell area.
+Every input of a
 spare cell is on its cluster's tie, and every output is left open. The
 flops have their clock, data, scan input and scan enable tied low, so they
 are on no clock net and in no scan chain.
@@ -216,7 +216,10 @@ The clusters are placed after the timing-driven global placement and before
 the port buffers, the electrical repair and legalization. Their sites come
 from the placed design. The cell centres, the macro signal pins and the
 ports are taken as points, each moved out of the macro halos to where
-legalization will put its cell. A site lies on a 3 um grid at least 1.5 um
+legalization will put its cell. Every free place of the core outside the
+macro halos is a point too, on a 2 um grid, since the tree and route
+stages put buffers where the global placement left no cell (run r16). A
+site lies on a 3 um grid at least 1.5 um
 outside the halos, and covers the points within 18.5 um of it. A first
 cover takes each time the site that covers most of the points left, and
 1,000 rounds of a search with a fixed seed then take out three neighbouring
@@ -230,15 +233,21 @@ site and legalized with the rest of the design, which keeps each within
 Every logic cell must lie within 20 um of a cluster centre. The distance is
 Euclidean, from the centre of the cell to the mean of the centres of the
 cluster's cells. The 1.5 um between the planned and the required distance
-is kept for legalization and for the cells that the later stages add. The
-farthest logic cell at each stage is given below.
+is kept for legalization. The figures of both covers on the same placement
+are given below.
 
-=================  ===========  ================  =======
-Stage              Logic cells  Farthest cluster  Limit
-=================  ===========  ================  =======
-placement          32,165       17.84 um          20 um
-clock tree         39,040       17.81 um          20 um
-=================  ===========  ================  =======
+==============================  ===========  ===============  =====================
+Cover                           Clusters     Spares and ties  Farthest logic cell
+==============================  ===========  ===============  =====================
+placed logic only (run r16)     39           390 and 39       17.90 um placed,
+                                                              25.51 um final
+placed logic and free places    45           450 and 45       17.68 um placed,
+                                                              17.69 um for r16's
+                                                              final cells
+==============================  ===========  ===============  =====================
+
+The second cover holds 1.4% of the cells at placement and about 1.3% of
+those of the final layout.
 
 The cells are named ``spare_cNN_KIND_N`` and the tie nets
 ``spare_cNN_low``, with the clusters numbered from south to north in bands

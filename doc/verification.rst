@@ -317,3 +317,37 @@ of 20 control, the same survivors as in section 4. The draw of mutants
 touches little of the new logic, so the planted faults above stand in for
 it. The sign-off of the ECO runs every bench run on the resynthesized and
 the ECO's final netlists (24 of 24 in run r12).
+
+7 Release 1.2
+=============
+
+Release 1.2 has the RTL, testbench and model of 1.1, so the runs, figures
+and cases above apply unchanged. In run r16 the sign-off ran the testbench
+on the RTL (bench 18 of 18), coverage (3 of 3), the mutants (4 of 4) and
+every bench run on the synthesized and final netlists (24 of 24), and the
+equivalence of the final netlist with the synthesized one passed (6 of 6).
+
+The implementation of 1.2 adds the checks below, each seen failing once on
+a bad input.
+
+======================  ===============================================  ===============================================
+Check                   What it holds                                    Failing case seen
+======================  ===============================================  ===============================================
+``make check-pins``     die, core, signal and supply pins equal to the   1.2's tree database before the pins were
+                        table written from 1.1's final layout            fixed: 369 lines differ
+``make check-spares``   cluster contents, tied inputs, open outputs,     a database with one cluster removed (660 cells
+                        no spare on a clock net or chain, every logic    beyond 20 um), four planted faults, and run
+                        cell within 20 um of a cluster                   r16's final layout (8 cells beyond)
+``make hold-cells``     hold cells of every stage by endpoint class,     1.1's final layout against 2,000 (8,149), a
+                        at most 2,000                                    missing stage database, a cut hold cell
+tree-stage skew stop    leaves and macro pins of a domain within 80 ps   the tree stage with a 40 ps limit (clk_core
+                        on the placement estimate                        57.4 ps)
+scan order walk         the chains of the database, walked from each     the stitched order against the tree database:
+                        ``scan_in``, equal to the order file             chains 0 to 7 differ
+======================  ===============================================  ===============================================
+
+The chain reorder of the tree stage rewires scan inputs and the scan-out
+path only. The fanout of every flop outside its scan input was compared
+before and after the tree stage on commit 046e951 and found equal, after
+the routed trial of run r15 had shown the equivalence check failing on a
+reorder that moved a shared buffer.
