@@ -167,10 +167,18 @@ short M2 bar), in the densest part of the middle band, between rows of
 clock gates and other queue flops. The pin's net (``net599``, a branch of
 the ``scan_en`` tree) was not changed by the repair, and the route and ECO
 databases hold the same cells within 1.5 um of the flop, so no ECO cell
-was placed against it. The router reached the pin in the route stage and
-lost its access point only when its search and repair ripped up the net in
-the ECO session, which computes pin access again for each unique instance
-class. The trigger inside the router was not found. The second attempt
+was placed against it. The access points that the route stage stored in
+the database differ within one master and orientation: this pin's point is
+on the west M1 leg of the SE pin (0.225 um into the cell), next to the
+abutting ``OR4x1`` cell ``_39058_``, where two other queue flops of the
+same master and orientation nearby (``entry_end[27][9]``,
+``entry_end[45][12]``) take theirs on the east leg (1.215 um). The router
+reached the pin in the route stage and lost its access point only when its
+search and repair ripped up the net in the ECO session, which computes pin
+access again for each unique instance class, so a point that the route
+stage chose for this placement context is not among those of the ECO
+session's class. That is the likely cause, and the rest of the trigger
+inside the router was not found. The second attempt
 routed the net again and finished with no violation, and ``eco_drc.rpt``
 is empty.
 
