@@ -30,7 +30,8 @@ placed in an empty part of the middle band were 20.5 to 25.5 um from the
 nearest spare cluster, against 20 um. The spare placement now covers every
 free place of the core (commit cae7523), and a second clean run (r17) of
 that commit is the release candidate. Until it passes, the spare reach
-stands in `signoff/pending` with r16's figure.
+stands in `signoff/pending` with r16's figure. `.ci/run` passed with an
+empty `HOME` on commit 9268037 in 1,753 s.
 
 Releases 1.0 (commit c6affb2, run r11) and 1.1 (commit bec195c, run r13)
 are signed off, and the chip holds 1.1. Section Earlier releases says how
