@@ -34,6 +34,7 @@ r14    clock tree   +5.4 ps       0              -53.5 ps    not routed    not r
 r15    clock tree   +6.7 ps       0              +7.4 ps     not routed    not routed  54.9%  33,967       6,165.9 um2   r15_tree_trial.rst
 r15    final        +25.0 ps      0              +10.6 ps    0             0           55.2%  34,758       6,254.8 um2   r15_tree_trial.rst
 r16    final        +23.1 ps      0              +11.0 ps    0             0           55.4%  35,408       6,331.8 um2   r16_release12_signoff.rst
+r17    final        +6.3 ps       0              +7.6 ps     0             0           55.4%  35,482       6,342.8 um2   r17_release12_signoff.rst
 =====  ===========  ============  =============  ==========  ============  ==========  =====  ===========  ============  ==============================
 
 Rows marked ECO 1.1 give the release 1.1 ECO on the routed 1.0 layout of

@@ -55,10 +55,7 @@ core outside the macro halos, so a buffer that a later stage puts in an
 empty region still has a cluster in reach. On this run's placement that
 takes 45 clusters instead of 39 (450 spares and 45 ties, 1.38% of the
 placed cells), and every cell of this run's final layout lies within
-17.7 um of one of them (commit cae7523). The picture below shows the 39
-clusters of this run.
-
-.. image:: ../doc/images/spare_clusters.png
+17.7 um of one of them (commit cae7523). Run r17 shows the new clusters.
 
 3 Before and after
 ==================

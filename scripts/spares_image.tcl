@@ -31,5 +31,5 @@ set die_box [$block getDieArea]
 set die [lmap value [list [$die_box xMin] [$die_box yMin] [$die_box xMax] [$die_box yMax]] {
   expr {$value / double($units)}
 }]
-save_image -area $die -width 1800 {*}$options [file normalize $::env(CHECK_IMAGE)]
+save_image -area $die -width 1200 {*}$options [file normalize $::env(CHECK_IMAGE)]
 puts "image: $count spare cells highlighted"
