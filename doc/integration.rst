@@ -26,8 +26,8 @@ collects eight ``ahb_irq`` lines.
 The tables of sections 2 to 8 are printed from a build by
 ``scripts/views_tables.py`` (``make views-tables``), which reads the checked
 views, the sign-off report and the clock tree report of one run. The
-figures below are those of release 1.2, from the build of run r16, whose
-views were written and read back in that build. The pin map is that of 1.1,
+figures below are those of release 1.2, from the build of run r17, its
+release run, whose views were written and read back in that build. The pin map is that of 1.1,
 which 1.2 keeps, and the tables of release 1.1 are in its release commit.
 
 2 Placement and supply
@@ -176,13 +176,13 @@ port in the block's constraints, and is given below in ps.
 ========  =======  =====  =====  =====
 Clock     Mode     SS     TT     FF
 ========  =======  =====  =====  =====
-clk_core  func     247.5  195.1  168.5
-clk_tx    func     149.4  114.2  96.0
-hclk      func     125.5  94.3   77.7
-scan_clk  shift    246.2  191.9  163.7
-clk_core  capture  247.1  194.8  168.1
-clk_tx    capture  149.0  113.9  95.7
-scan_clk  capture  241.6  186.3  156.9
+clk_core  func     248.3  195.8  169.1
+clk_tx    func     149.6  114.4  96.2
+hclk      func     125.7  94.3   77.7
+scan_clk  shift    250.2  195.7  167.3
+clk_core  capture  247.9  195.4  168.7
+clk_tx    capture  149.3  114.1  95.8
+scan_clk  capture  240.3  185.1  155.8
 ========  =======  =====  =====  =====
 
 The spread of the insertion in each domain at the slow corner is given
@@ -193,21 +193,21 @@ mode scan_clk reaches the hclk domain only.
 ========  =======  ====================  =====  ==============  ====
 Clock     Mode     Domain                Sinks  Insertion       Skew
 ========  =======  ====================  =====  ==============  ====
-clk_core  func     clk_core              8595   242.8 to 300.0  57.2
-clk_tx    func     clk_tx                576    149.7 to 170.6  20.9
-hclk      func     hclk                  95     133.6 to 135.4  1.8
-clk_core  func     clk_core, macro pins  20     242.8 to 260.1  17.3
-clk_tx    func     clk_tx, macro pins    2      149.7 to 151.5  1.9
-scan_clk  shift    clk_core              8595   243.7 to 300.9  57.2
-scan_clk  shift    clk_tx                576    219.2 to 240.1  20.9
-scan_clk  shift    hclk                  95     261.0 to 262.9  1.8
-scan_clk  shift    clk_core, macro pins  20     243.7 to 261.0  17.3
-scan_clk  shift    clk_tx, macro pins    2      219.2 to 221.0  1.9
-clk_core  capture  clk_core              8595   242.8 to 300.0  57.2
-clk_tx    capture  clk_tx                576    149.7 to 170.6  20.9
-scan_clk  capture  hclk                  95     261.0 to 262.9  1.8
-clk_core  capture  clk_core, macro pins  20     242.8 to 260.1  17.3
-clk_tx    capture  clk_tx, macro pins    2      149.7 to 151.5  1.9
+clk_core  func     clk_core              8595   243.7 to 302.9  59.2
+clk_tx    func     clk_tx                576    149.7 to 172.2  22.5
+hclk      func     hclk                  95     133.7 to 135.6  1.8
+clk_core  func     clk_core, macro pins  20     243.7 to 260.6  16.9
+clk_tx    func     clk_tx, macro pins    2      149.7 to 151.3  1.6
+scan_clk  shift    clk_core              8595   248.2 to 307.4  59.2
+scan_clk  shift    clk_tx                576    219.9 to 242.4  22.5
+scan_clk  shift    hclk                  95     259.6 to 261.4  1.8
+scan_clk  shift    clk_core, macro pins  20     248.2 to 265.1  16.9
+scan_clk  shift    clk_tx, macro pins    2      219.9 to 221.5  1.6
+clk_core  capture  clk_core              8595   243.7 to 302.9  59.2
+clk_tx    capture  clk_tx                576    149.7 to 172.2  22.5
+scan_clk  capture  hclk                  95     259.6 to 261.4  1.8
+clk_core  capture  clk_core, macro pins  20     243.7 to 260.6  16.9
+clk_tx    capture  clk_tx, macro pins    2      149.7 to 151.3  1.6
 ========  =======  ====================  =====  ==============  ====
 
 4 Port budgets
@@ -243,35 +243,35 @@ netlist, SPEF and constraints.
 =======  =============================  ======  ========  =======  =======
 Mode     Ports                          Dir     Setup SS  Hold SS  Hold FF
 =======  =============================  ======  ========  =======  =======
-func     ``ahb_*``                      input   918.4     71.3     27.9
-func     ``ahb_*``                      output  1407.0    160.1    80.3
-func     ``desc_data``, ``desc_valid``  input   51.2      67.6     17.8
-func     ``desc_ready``                 output  306.1     218.5    104.6
-func     ``hop_strobe``                 input   571.7     92.9     38.1
-func     ``rst_core_n``, ``rst_tx_n``   input   847.9     -        -
-func     ``sym_*``                      input   27.0      56.1     17.8
-func     ``sym_tready``                 output  339.2     183.8    94.5
-func     ``tx_*``                       output  663.5     112.7    51.8
-shift    ``ahb_*``                      input   4096.5    51.6     18.8
-shift    ``ahb_*``                      output  4613.2    164.1    79.3
-shift    ``desc_data``, ``desc_valid``  input   4382.7    65.6     16.8
-shift    ``desc_ready``                 output  4633.9    219.8    105.8
-shift    ``hop_strobe``                 input   4640.2    112.0    52.6
-shift    ``rst_core_n``, ``rst_tx_n``   input   847.9     -        -
-shift    ``scan_en``, ``scan_in``       input   4640.0    40.3     12.8
-shift    ``scan_out``                   output  4576.4    206.7    99.9
-shift    ``sym_*``                      input   4358.5    54.1     16.8
-shift    ``sym_tready``                 output  4667.0    185.1    95.7
-shift    ``tx_*``                       output  4732.4    84.4     31.1
-capture  ``ahb_*``                      input   4103.7    54.8     17.1
-capture  ``ahb_*``                      output  4606.0    160.9    81.0
-capture  ``desc_data``, ``desc_valid``  input   50.3      66.8     17.0
-capture  ``desc_ready``                 output  306.1     218.5    104.6
-capture  ``hop_strobe``                 input   570.9     92.2     37.4
-capture  ``rst_core_n``, ``rst_tx_n``   input   847.9     -        -
-capture  ``sym_*``                      input   26.2      55.3     17.1
-capture  ``sym_tready``                 output  339.2     183.8    94.5
-capture  ``tx_*``                       output  663.5     112.7    51.8
+func     ``ahb_*``                      input   910.4     71.0     27.7
+func     ``ahb_*``                      output  1397.7    161.5    81.6
+func     ``desc_data``, ``desc_valid``  input   44.4      72.6     16.3
+func     ``desc_ready``                 output  301.7     221.2    106.3
+func     ``hop_strobe``                 input   571.5     93.2     37.8
+func     ``rst_core_n``, ``rst_tx_n``   input   838.0     -        -
+func     ``sym_*``                      input   26.3      57.8     16.3
+func     ``sym_tready``                 output  347.1     175.3    88.3
+func     ``tx_*``                       output  667.6     112.0    51.6
+shift    ``ahb_*``                      input   4082.6    56.1     23.1
+shift    ``ahb_*``                      output  4609.9    160.8    76.2
+shift    ``desc_data``, ``desc_valid``  input   4374.7    68.9     14.4
+shift    ``desc_ready``                 output  4630.2    223.7    108.2
+shift    ``hop_strobe``                 input   4636.3    114.7    55.1
+shift    ``rst_core_n``, ``rst_tx_n``   input   838.0     -        -
+shift    ``scan_en``, ``scan_in``       input   4633.9    42.0     7.6
+shift    ``scan_out``                   output  4553.5    204.5    100.2
+shift    ``sym_*``                      input   4356.6    54.1     14.3
+shift    ``sym_tready``                 output  4675.6    177.8    90.2
+shift    ``tx_*``                       output  4740.1    81.3     28.1
+capture  ``ahb_*``                      input   4095.8    54.5     17.0
+capture  ``ahb_*``                      output  4596.7    162.4    82.3
+capture  ``desc_data``, ``desc_valid``  input   43.6      71.8     15.6
+capture  ``desc_ready``                 output  301.7     221.2    106.3
+capture  ``hop_strobe``                 input   570.8     92.6     37.3
+capture  ``rst_core_n``, ``rst_tx_n``   input   838.0     -        -
+capture  ``sym_*``                      input   25.5      56.9     15.5
+capture  ``sym_tready``                 output  347.1     175.3    88.3
+capture  ``tx_*``                       output  667.5     111.9    51.4
 =======  =============================  ======  ========  =======  =======
 
 The resets have no hold check, since they are asynchronous. The scan and
@@ -475,24 +475,24 @@ view in the tool that consumes it.
 =======  ======  =====  ======  ========  ==========  ======  =======
 Mode     Corner  Check  Views   Sign-off  Difference  Limit   Verdict
 =======  ======  =====  ======  ========  ==========  ======  =======
-func     SS      setup  23.13   23.13     0.00        20.00   ok
-func     SS      hold   30.24   30.24     0.00        20.00   ok
-func     TT      setup  191.76  191.76    0.00        20.00   ok
-func     TT      hold   17.56   17.56     0.00        20.00   ok
-func     FF      setup  279.15  279.15    0.00        20.00   ok
-func     FF      hold   10.99   10.99     0.00        20.00   ok
-shift    SS      setup  847.90  847.90    0.00        200.00  ok
-shift    SS      hold   30.76   30.76     0.00        200.00  ok
-shift    TT      setup  880.37  880.37    0.00        200.00  ok
-shift    TT      hold   19.21   19.21     0.00        200.00  ok
-shift    FF      setup  897.12  897.12    0.00        200.00  ok
-shift    FF      hold   10.99   10.99     0.00        200.00  ok
-capture  SS      setup  23.13   23.13     0.00        20.00   ok
-capture  SS      hold   30.24   30.24     0.00        20.00   ok
-capture  TT      setup  191.04  191.05    0.00        20.00   ok
-capture  TT      hold   17.56   17.56     0.00        20.00   ok
+func     SS      setup  6.27    6.27      0.00        20.00   ok
+func     SS      hold   29.28   29.28     0.00        20.00   ok
+func     TT      setup  190.97  190.98    0.00        20.00   ok
+func     TT      hold   17.62   17.62     0.00        20.00   ok
+func     FF      setup  279.16  279.16    0.00        20.00   ok
+func     FF      hold   10.95   10.95     0.00        20.00   ok
+shift    SS      setup  837.97  837.97    0.00        200.00  ok
+shift    SS      hold   29.28   29.28     0.00        200.00  ok
+shift    TT      setup  872.46  872.46    0.00        200.00  ok
+shift    TT      hold   18.61   18.61     0.00        200.00  ok
+shift    FF      setup  890.58  890.58    0.00        200.00  ok
+shift    FF      hold   7.58    7.58      0.00        200.00  ok
+capture  SS      setup  6.27    6.27      0.00        20.00   ok
+capture  SS      hold   29.28   29.28     0.00        20.00   ok
+capture  TT      setup  190.24  190.25    0.00        20.00   ok
+capture  TT      hold   17.62   17.62     0.00        20.00   ok
 capture  FF      setup  278.40  278.40    0.00        20.00   ok
-capture  FF      hold   10.99   10.99     0.00        20.00   ok
+capture  FF      hold   10.95   10.95     0.00        20.00   ok
 =======  ======  =====  ======  ========  ==========  ======  =======
 
 The timing models are not compared with the netlist, and no chip-level run
@@ -562,7 +562,7 @@ scan chains                 the same eight chains, each reordered on the clock t
 
 The workload power falls from 109.1 mW to 108.5 mW, most of it in the clock
 network (section 7), and the static drop is unchanged at 2.19%. The clock
-arrivals at the registers differ from 1.1's by at most 5 ps in every mode
+arrivals at the registers differ from 1.1's by at most 6.3 ps in every mode
 and corner (section 4), so the chip's balance of the mapper and the pulse shaper to the
 block's insertion holds. The function and the register map are those of
 1.1, and software needs no change.
