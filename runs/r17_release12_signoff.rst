@@ -112,8 +112,17 @@ and the second attempt finished with no violation. Every pin that the
 error has named in four runs is an M2-drawn pin (SE or D) of an
 ``SDFHx1_ASAP7_75t_L`` flop of the descriptor queue (run r16, section 4).
 
-5 Not done in this run
-======================
+5 Release run
+=============
 
-The release run follows this run on its build, and its result is given in
-the README.
+``signoff run signoff/sfrm.toml --release`` then ran on this build and
+passed, with every recorded figure within its tolerance of the figures that
+this run's ``--record`` wrote::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS sfrm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    release exit 0 after 1819 s
+
+``make views`` on this build wrote the views and read them back
+(``views-check: passed``, 0 faults, every mode, corner and check within
+0.00 ps of sign-off), and the integration tables were printed from them.

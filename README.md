@@ -25,8 +25,9 @@ cells for metal-only changes (section Release 1.2). One uninterrupted
 `make signoff` in a fresh clone with an empty build folder (run r17, commit
 cae7523) built it from synthesis to GDS, ended the sign-off with `SIGNOFF
 PASS sfrm: 28 passed` with every goal met, and the project's own checks
-passed. The release run, `signoff run signoff/sfrm.toml --release` on that
-build, followed it; its result is recorded here when it ends. One margin of 1.1 is not kept: hold in shift mode at FF
+passed (exit 0 after 8,635 s). `signoff run signoff/sfrm.toml --release` on
+that build then passed (`SIGNOFF PASS sfrm: 29 passed`, record 18 of 18,
+1,819 s). One margin of 1.1 is not kept: hold in shift mode at FF
 is +7.6 ps at the head of one scan chain, under the flow's 10 ps repair
 margin, and it stands in `signoff/pending`. The first clean run (r16,
 commit 046e951) had also signed off, but its own spare check failed on
