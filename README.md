@@ -31,8 +31,9 @@ that build then passed (`SIGNOFF PASS sfrm: 29 passed`, record 18 of 18,
 is +7.6 ps at the head of one scan chain, under the flow's 10 ps repair
 margin, and it stands in `signoff/pending`. Commit cae7523 is therefore
 the signed-off candidate for release 1.2, and it is not declared released
-while that margin is open. The commits after it change no input of its
-sign-off (check targets, records, pictures and documents). The first clean run (r16,
+while that margin is open. The commits after it change the pending list, the
+recorded figures (those of r17), picture and check targets, records and
+documents, and no design, constraint or flow file. The first clean run (r16,
 commit 046e951) had also signed off, but its own spare check failed on
 eight buffers beyond 20 um of a cluster, which the spare cover of cae7523
 removed. `.ci/run` passed with an empty `HOME` on commit 9268037 in
