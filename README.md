@@ -36,8 +36,8 @@ recorded figures (those of r17), picture and check targets, records and
 documents, and no design, constraint or flow file. The first clean run (r16,
 commit 046e951) had also signed off, but its own spare check failed on
 eight buffers beyond 20 um of a cluster, which the spare cover of cae7523
-removed. `.ci/run` passed with an empty `HOME` on commit 9268037 in
-1,753 s.
+removed. `.ci/run` passed with an empty `HOME` on commit fb39b1c in
+1,581 s.
 
 Releases 1.0 (commit c6affb2, run r11) and 1.1 (commit bec195c, run r13)
 are signed off, and the chip holds 1.1. Section Earlier releases says how
