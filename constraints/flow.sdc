@@ -38,6 +38,27 @@ set tx_arrival   [at_mean_arrival clk_tx]
 set ahb_arrival  [at_mean_arrival hclk]
 set scan_arrival [at_mean_arrival scan_clk]
 
+# Sign-off times each corner alone and takes the register nearest that
+# corner's mean. With both corners loaded, at_mean_arrival takes the one
+# nearest both means, which can be several ps later at the fast corner
+# (r17: scan_in[2] read 15.0 ps of hold here and 7.6 ps at sign-off). The
+# scan ports' hold binds at the fast corner and their setup has over 3 ns
+# to spare, so scan_clk's reference is the register nearest the fast
+# corner's mean.
+lassign [::clock_arrival::measure scan_clk] scan_name scan_pins scan_means
+if {[dict exists $scan_means fast] && [dict size $scan_means] > 1} {
+  set ranked {}
+  dict for {pin corners} $scan_pins {
+    set rising [::clock_arrival::at_vertex [lindex [$pin vertices] 0] rise 1]
+    if {[dict exists $rising $scan_name fast]} {
+      set offset [expr {abs([dict get $rising $scan_name fast] - [dict get $scan_means fast])}]
+      lappend ranked [list $offset [get_full_name $pin] $pin]
+    }
+  }
+  set nearest [lindex [lsort -real -index 0 [lsort -index 1 $ranked]] 0]
+  set scan_arrival [list -clock $scan_name -reference_pin [lindex $nearest 2]]
+}
+
 # West, clk_core
 set west_inputs  [get_ports {sym_tdata* sym_tvalid sym_tlast desc_data* desc_valid}]
 set west_outputs [get_ports {sym_tready desc_ready}]

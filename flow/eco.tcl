@@ -145,9 +145,6 @@ set round $::env(FLOW_ECO_ROUND)
 set source [expr {$round == 1 ? "route" : "eco"}]
 load_corners
 read_db $build_dir/$source.odb
-set ::clock_tree_built 1
-load_timing
-set_propagated_clock [all_clocks]
 set_dont_use $dont_use_cells
 set_thread_count $route_threads
 set_routing_layers -signal $route_min_layer-$route_max_layer -clock $route_clock_min-$route_clock_max
@@ -168,6 +165,12 @@ set ::env(FLOW_EXTRACT_STAGE) $source
 exec openroad -exit -no_init -no_splash flow/extract.tcl >@ stdout 2>@ stderr
 read_spef -corner slow $build_dir/$source.spef
 read_spef -corner fast $build_dir/$source.spef
+
+# The SDC takes each port's reference register from the clock arrivals
+# that it finds, so it is read once the wires are annotated.
+set ::clock_tree_built 1
+load_timing
+set_propagated_clock [all_clocks]
 
 if {$round == 1} {
   set figures [dict create]

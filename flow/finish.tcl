@@ -9,9 +9,6 @@ source flow/lib/timing.tcl
 
 load_corners
 read_db $build_dir/eco.odb
-set ::clock_tree_built 1
-load_timing
-set_propagated_clock [all_clocks]
 
 # ----------------------------------------------------------------------------
 # Database, DEF and netlist
@@ -62,6 +59,9 @@ extract_parasitics -ext_model_file $rcx_rules
 write_spef $build_dir/final.spef
 read_spef -corner slow $build_dir/final.spef
 read_spef -corner fast $build_dir/final.spef
+set ::clock_tree_built 1
+load_timing
+set_propagated_clock [all_clocks]
 
 report_checks -path_delay max -corner slow -group_path_count 5 -format full_clock_expanded -digits 1 \
   > $report_dir/final_setup_paths.rpt
