@@ -39,12 +39,10 @@ set ahb_arrival  [at_mean_arrival hclk]
 set scan_arrival [at_mean_arrival scan_clk]
 
 # Sign-off times each corner alone and takes the register nearest that
-# corner's mean. With both corners loaded, at_mean_arrival takes the one
-# nearest both means, which can be several ps later at the fast corner
-# (r17: scan_in[2] read 15.0 ps of hold here and 7.6 ps at sign-off). The
-# scan ports' hold binds at the fast corner and their setup has over 3 ns
-# to spare, so scan_clk's reference is the register nearest the fast
-# corner's mean.
+# corner's mean, while at_mean_arrival with both corners loaded takes the
+# one nearest both means at once. The scan ports' hold binds at the fast
+# corner and their setup has over 3 ns to spare, so scan_clk's reference
+# is the register nearest the fast corner's mean.
 lassign [::clock_arrival::measure scan_clk] scan_name scan_pins scan_means
 if {[dict exists $scan_means fast] && [dict size $scan_means] > 1} {
   set ranked {}

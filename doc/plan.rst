@@ -507,6 +507,18 @@ the Design Review, with about 250 in the output domain and 150 in the AHB
 slave. One load of the longest chain then takes 576 shift cycles, 5.8 us at
 100 MHz.
 
+The ``scan_in`` ports count their delay from the register nearest the mean
+scan_clk arrival, as every port does, and the constraints pick that register
+from the clock arrivals that the timer has when they are read. The ECO and
+finishing stages therefore read them after the extracted wires. Read
+before, they took a reference 7.6 ps later at FF than sign-off's, and a
+chain's first input read 15.0 ps of hold in the flow and 7.6 ps at
+sign-off (run r18, section 1). Sign-off also times each corner alone and
+picks the register at the corner at hand, while the flow loads the slow
+and fast corners together, so the flow takes scan_clk's reference at the
+fast corner alone, where the scan inputs' hold binds. Their setup has over
+3 ns to spare at SS.
+
 6 Figures from runs
 ===================
 
