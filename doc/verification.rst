@@ -322,10 +322,11 @@ the ECO's final netlists (24 of 24 in run r12).
 =============
 
 Release 1.2 has the RTL, testbench and model of 1.1, so the runs, figures
-and cases above apply unchanged. In run r16 the sign-off ran the testbench
-on the RTL (bench 18 of 18), coverage (3 of 3), the mutants (4 of 4) and
-every bench run on the synthesized and final netlists (24 of 24), and the
-equivalence of the final netlist with the synthesized one passed (6 of 6).
+and cases above apply unchanged. In runs r16 and r18 the sign-off ran the
+testbench on the RTL (bench 18 of 18), coverage (3 of 3), the mutants (4 of
+4) and every bench run on the synthesized and final netlists (24 of 24),
+and the equivalence of the final netlist with the synthesized one passed
+(6 of 6).
 
 The implementation of 1.2 adds the checks below, each seen failing once on
 a bad input.

@@ -35,6 +35,8 @@ r15    clock tree   +6.7 ps       0              +7.4 ps     not routed    not r
 r15    final        +25.0 ps      0              +10.6 ps    0             0           55.2%  34,758       6,254.8 um2   r15_tree_trial.rst
 r16    final        +23.1 ps      0              +11.0 ps    0             0           55.4%  35,408       6,331.8 um2   r16_release12_signoff.rst
 r17    final        +6.3 ps       0              +7.6 ps     0             0           55.4%  35,482       6,342.8 um2   r17_release12_signoff.rst
+r18    ECO trial    +6.3 ps       0              +11.0 ps    0             0           55.4%  35,476       6,342.2 um2   r18_release12_signoff.rst
+r18    final        +23.3 ps      0              +11.0 ps    0             0           55.4%  35,572       6,353.5 um2   r18_release12_signoff.rst
 =====  ===========  ============  =============  ==========  ============  ==========  =====  ===========  ============  ==============================
 
 Rows marked ECO 1.1 give the release 1.1 ECO on the routed 1.0 layout of
@@ -44,7 +46,9 @@ global route of the changed nets.
 Hold is the worst over all clocks, before any hold repair at placement and
 after repair from the clock tree on, where the fast corner is timed too. Row
 r14 is 1.1's tree stage run again without hold repair, and the r15 rows are
-trial T2 of that record at the tree stage and on its routed layout.
+trial T2 of that record at the tree stage and on its routed layout. The r18
+ECO trial row is the ECO and finishing stages of commit 4bc4085 run on
+r17's routed database.
 The final row is timed on extracted parasitics. Cells are placed standard
 cells without taps and filler, with the 20 macros counted apart, and cell
 area is their area without the macros. Runs before r05 recorded cell area

@@ -1,0 +1,150 @@
+.. ============================================================================
+.. r18_release12_signoff.rst    clean sign-off run of 1.2 with the scan port reference
+.. ============================================================================
+
+===============================================================
+Run r18: Clean Sign-off Run of Release 1.2, Scan Port Reference
+===============================================================
+
+1 Cause
+=======
+
+Run r17 signed off with hold in shift mode at FF of +7.6 ps at the first
+register of chain 2 (``scan_in[2]`` to ``u_framer.u_ingress.beat_data[103]/SI``),
+while the ECO's last round read every hold slack at the fast corner at
+11.0 ps or more. The path was timed again on r17's final database in
+OpenROAD, in the flow's session order and in sign-off's, and the delays of
+both the data and the capture clock agreed with sign-off's to 0.1 ps. Only
+the launch reference differed:
+
+==============================================  ======================================  ========  ========
+Session on r17's final database                 Reference register of ``scan_in``       At FF     Slack
+==============================================  ======================================  ========  ========
+flow, SDC before SPEF, slow and fast loaded     ``u_hopplan.page_data[0][10]``          160.5 ps  15.0 ps
+flow, SPEF before SDC, slow and fast loaded     ``u_fbuf.write_line[586]``              152.9 ps  7.4 ps
+flow, SPEF before SDC, reference at FF alone    ``u_desc_queue.entry_desc[45][16]``     153.1 ps  7.4 ps
+sign-off, FF alone, ``shift.sdc``               ``u_desc_queue.entry_desc[45][16]``     153.1 ps  7.6 ps
+==============================================  ======================================  ========  ========
+
+The port delays count from the register nearest the mean clock arrival,
+which the constraints pick from the arrivals that the timer has when they
+are read. The ECO and finishing stages read them right after the routed
+database and before the SPEF, so the reference was picked on clock
+arrivals without wire delay, and came out 7.6 ps later at FF than the
+register that sign-off picks on the extracted wires. Picked after the SPEF,
+the reference of both corners was within 0.2 ps of sign-off's at FF here,
+but it is the register nearest both corners' means at once, while sign-off
+times each corner alone.
+
+2 Fix and trial
+===============
+
+Commit 4bc4085 reads the constraints after the SPEF in the ECO and
+finishing stages, and takes scan_clk's reference at the fast corner alone
+in the flow constraints, where the scan inputs' hold binds (their setup
+has over 3 ns to spare), so that it is the register that sign-off picks at
+FF (Implementation Plan, section 5). The other clocks keep the reference
+of both corners, since their port budgets bind setup at SS. The tree and
+route stages still pick their references on placement estimates and
+global routes, and the ECO reads the final one.
+The ECO and finishing stages of 4bc4085 were then run on r17's routed
+database, and sign-off's timing checks alone (``--only timing``) on the
+result. The ECO put 174 hold buffers in (r17: 180), its second round found
+the margin met, and hold at FF was 11.0 ps in all three modes::
+
+    hold_slack_shift_FF_ns 0.011003   (u_framer.u_fbuf.write_line[10] to write_line[12], a shift between registers)
+    setup_slack_ns         0.006266
+
+The first register of chain 2 left the worst paths. The nearest scan input
+was ``g_bank[13].landing_q[32]/SI`` at 11.4 ps, which the flow read as
+11.3 ps.
+
+3 Clean run
+===========
+
+Commit 4bc4085 was cloned afresh with an empty ``build/``, and one ``make
+signoff`` ran every stage, the whole sign-off with ``--record`` and the
+project's final checks, ending with exit 0 after 8,086 s. The stage times
+are given below, with r17's. A CI run and the trial above shared the
+machine during the route stage.
+
+=========  ==========  ==========
+Stage      r18         r17
+=========  ==========  ==========
+synth      66 s        68 s
+floorplan  11 s        9 s
+pdn        57 s        55 s
+place      250 s       328 s
+cts        229 s       231 s
+route      3,027 s     2,923 s
+eco        1,550 s     1,931 s
+finish     290 s       293 s
+=========  ==========  ==========
+
+The sign-off passed with every goal met::
+
+    PASS  goals        14 of 14 items passed, 0 s
+    figures: ... cell_area_um2=6353.5 ... power_mw=108.48 period_ns=1 setup_slack_ns=0.023264 hold_slack_ns=0.011015 ...
+    SIGNOFF PASS sfrm: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Hold at FF is 11.0 ps in every mode, on shifts and transfers between
+registers, and no port is among the five worst paths of shift mode::
+
+    u_framer.u_desc_queue.entry_end[35][10] -> u_framer.u_desc_queue.entry_end[44][10] 0.0110
+    u_scrambler.out_data[48] -> u_cdc_out.wentry[48] 0.0110
+    u_framer.u_prefetch.fifo_q[1702] -> u_framer.u_prefetch.fifo_q[1562] 0.0111
+
+The ECO's first routing attempt finished this time, so DRT-1231 did not
+appear in this run. The own checks passed on the final layout::
+
+    PASS  pins  409 signal and 2 supply pins against 411 of the reference, 0 lines differ
+    PASS  spare_share            450 spare cells and 45 ties in 45 clusters, 1.27% of 35572 placed cells
+    PASS  logic_reach            35077 logic cells, farthest 17.69 um from a cluster centre (limit 20.0), 0 beyond
+    PASS  hold_cells  1644 hold cells, limit 2000
+    PASS  slvt_share  5.8% of 35572 cells, limit 28%
+    clock_estimate: mode shift, 0 domains over 350 ps insertion or 80 ps skew
+
+The scan shift simulation passed through all eight chains with no wrong
+bit, and the four-state reset simulation passed.
+
+4 Figures
+=========
+
+The figures of this run are given below against 1.1 (run r13) and r17.
+
+==================================  ===================  ===================  ===================
+Figure                              1.1 (r13)            1.2 (r17)            1.2 (r18)
+==================================  ===================  ===================  ===================
+hold cells, all stages              8,149                1,606                1,644
+hold cells, tree, route, ECO        6,639, 772, 738      1,285, 141, 180      1,291, 204, 149
+hold cells at macro inputs          3,036                624                  659
+hold cells at scan inputs           4,216                621                  630
+placed cells                        41,667               35,482               35,572
+spare clusters, spares and ties     none                 45, 450 and 45       45, 450 and 45
+farthest logic cell from a cluster  none                 17.66 um             17.69 um
+cell area (``cell_area_um2``)       6,731.6 um2          6,342.8 um2          6,353.5 um2
+power of the workload               109.05 mW            108.47 mW            108.48 mW
+setup, func and capture, SS         +15.2 ps             +6.3 ps              +23.3 ps
+hold, func and capture, FF          +10.9 ps             +11.0 ps             +11.0 ps
+hold, shift, FF                     +10.9 ps             +7.6 ps              +11.0 ps
+clk_core skew, macro pins included  73.1 ps              59.2 ps              57.8 ps
+clk_core macro pins, func, SS       264.8 to 313.0 ps    243.7 to 260.6 ps    243.2 to 259.5 ps
+clk_tx skew                         19.6 ps              22.5 ps              21.5 ps
+hclk skew                           5.3 ps               1.8 ps               1.7 ps
+largest insertion, any mode         313.7 ps             307.4 ps             305.0 ps
+IR drop                             2.20%                2.19%                2.19%
+==================================  ===================  ===================  ===================
+
+The hold cells at macro inputs are those of the frame buffer and output
+FIFO macros' data, address and control pins in the census of the final
+layout (``make hold-cells``). The worst setup path at SS is
+``sym_tvalid`` to ``u_framer.u_ingress.write_ptr_q[7]`` (+23.3 ps in
+capture mode, +24.1 ps in func mode). The power of the workload by group
+is: clock network 4.629 mW, registers 4.119 mW, combinational logic
+1.914 mW, hold cells 0.045 mW, spare cells 0.002 mW, macros 59.771 mW from
+Liberty and 38.0 mW from the IR budget's figures.
+
+The routed layout of this run is the README's picture, and the spare
+clusters of this run are highlighted below (``make spares-image``).
+
+.. image:: ../doc/images/spare_clusters.png
