@@ -148,3 +148,14 @@ The routed layout of this run is the README's picture, and the spare
 clusters of this run are highlighted below (``make spares-image``).
 
 .. image:: ../doc/images/spare_clusters.png
+
+5 Release run
+=============
+
+``signoff run signoff/sfrm.toml --release`` then ran on this build and
+passed, with every recorded figure within its tolerance of the figures that
+this run's ``--record`` wrote::
+
+    PASS  record       18 of 18 items passed, 0 s
+    SIGNOFF PASS sfrm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+    release exit 0 after 1938 s

@@ -10,34 +10,35 @@ hopping plan with its beam's Gold code, and hands five symbols per cycle to a
 block has three functional clocks plus scan_clk, full scan, and two on-chip
 clock controllers, and is placed eight times on the chip.
 
-![Routed sfrm, release 1.2, run r17](doc/images/sfrm_final.png)
+![Routed sfrm, release 1.2, run r18](doc/images/sfrm_final.png)
 
-The routed five-lane block of release 1.2 (run r17) is shown above. Frame
+The routed five-lane block of release 1.2 (run r18) is shown above. Frame
 buffer macros fill the north and south rows with their pins in the channels,
 the output FIFO's two register files stand at the east edge, and the logic
 sits in the middle band.
 
 ## Status
 
-Release 1.2 re-implements the function of 1.1 from synthesis as a drop-in
-for 1.1 in the chip floorplan, with far fewer hold cells and with spare
-cells for metal-only changes (section Release 1.2). One uninterrupted
-`make signoff` in a fresh clone with an empty build folder (run r17, commit
-cae7523) built it from synthesis to GDS, ended the sign-off with `SIGNOFF
-PASS sfrm: 28 passed` with every goal met, and the project's own checks
-passed (exit 0 after 8,635 s). `signoff run signoff/sfrm.toml --release` on
-that build then passed (`SIGNOFF PASS sfrm: 29 passed`, record 18 of 18,
-1,819 s). One margin of 1.1 is not kept: hold in shift mode at FF
-is +7.6 ps at the head of one scan chain, under the flow's 10 ps repair
-margin, and it stands in `signoff/pending`. Commit cae7523 is therefore
-the signed-off candidate for release 1.2, and it is not declared released
-while that margin is open. The commits after it change the pending list, the
-recorded figures (those of r17), picture and check targets, records and
-documents, and no design, constraint or flow file. The first clean run (r16,
-commit 046e951) had also signed off, but its own spare check failed on
-eight buffers beyond 20 um of a cluster, which the spare cover of cae7523
-removed. `.ci/run` passed with an empty `HOME` on commit fb39b1c in
-1,581 s.
+Release 1.2 is commit 4bc4085, run r18. It re-implements the function of
+1.1 from synthesis as a drop-in for 1.1 in the chip floorplan, with far
+fewer hold cells and with spare cells for metal-only changes (section
+Release 1.2). One uninterrupted `make signoff` in a fresh clone with an
+empty build folder built it from synthesis to GDS, ended the sign-off with
+`SIGNOFF PASS sfrm: 28 passed` with every goal met, and the project's own
+checks passed (exit 0 after 8,086 s). `signoff run signoff/sfrm.toml
+--release` on that build then passed (`SIGNOFF PASS sfrm: 29 passed`,
+record 18 of 18, 1,938 s). Every target of 1.2 is met, every margin of 1.1
+is kept, and `signoff/pending` is empty. The commits after 4bc4085 change
+the recorded figures (those of r18), records, documents and pictures, and
+one comment in `constraints/flow.sdc`, and no design, constraint or flow
+command. `.ci/run` passed with an empty `HOME` on commit 4bc4085 in
+1,766 s.
+
+The earlier clean runs of 1.2 both signed off but left a margin open: r16
+(commit 046e951) failed the own spare reach check, and r17 (commit
+cae7523) kept only 7.6 ps of hold in shift mode at FF, because the ECO
+stage read its constraints before the extracted wires and took a later
+port reference than sign-off (run r18, sections 1 and 2).
 
 Releases 1.0 (commit c6affb2, run r11) and 1.1 (commit bec195c, run r13)
 are signed off, and the chip holds 1.1. Section Earlier releases says how
@@ -51,28 +52,27 @@ in its commit message.
 ## Targets and results
 
 The table gives each target against the figures of release 1.1, measured
-in run r13 on the ECO's layout, and of release 1.2, measured in run r17
-(r16 where the table says so).
+in run r13 on the ECO's layout, and of release 1.2, measured in run r18.
 Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, hold also at
 the typical and fast corners, on parasitics extracted from the layout.
 Figures that rest on the SRAM macros' typical-only view (paths through the
 macros, IR drop and power) are estimates.
 
-| Target | Limit | 1.1 (r13) | 1.2 (r17) |
+| Target | Limit | 1.1 (r13) | 1.2 (r18) |
 |---|---|---|---|
-| clk_core setup | WNS at least 0 | +15.2 ps | +6.3 ps (r16: +23.1 ps) |
-| clk_tx setup | WNS at least 0 | +595.0 ps | +569.4 ps |
-| Hold, every mode, SS, TT and FF | at least 0, 10 ps flow margin at FF | +10.9 ps (FF), +17.7 ps at TT | +11.0 ps in func and capture at FF, +7.6 ps in shift at FF (pending), +17.6 ps at TT |
-| Insertion delay, each clock and mode | at most 350 ps | clk_core 314 ps, shift 312 ps; clk_tx 181 ps, shift 258 ps; hclk 137 ps, shift 270 ps | clk_core 303 ps, shift 307 ps; clk_tx 172 ps, shift 242 ps; hclk 136 ps, shift 261 ps |
-| Skew within a domain, macro pins included | at most 80 ps | clk_core 73.1 ps; clk_tx 19.6 ps; hclk 5.3 ps | clk_core 59.2 ps; clk_tx 22.5 ps; hclk 1.8 ps |
-| Macro clock pins, clk_core | inside the domain's spread | 264.8 to 313.0 ps | 243.7 to 260.6 ps, ahead of the registers |
-| Hold cells, every stage and round | at most 2,000 (1.2) | 8,149 | 1,606 (tree 1,285, route 141, ECO 180) |
-| Cell area | at most 6,500 um2 (1.2) | 6,731.6 um2 | 6,342.8 um2, spares included |
-| Power of the workload | at most 109.0 mW (1.2) | 109.05 mW | 108.47 mW (estimate) |
-| Spare cells | about 1% of placed cells, a cluster within 20 um of every logic cell (1.2) | none | 45 clusters, 450 spares and 45 ties (1.3%), farthest logic cell 17.66 um (r16: 25.51 um with 39 clusters) |
+| clk_core setup | WNS at least 0 | +15.2 ps | +23.3 ps (r17: +6.3 ps) |
+| clk_tx setup | WNS at least 0 | +595.0 ps | +570.9 ps |
+| Hold, every mode, SS, TT and FF | at least 0, 10 ps flow margin at FF | +10.9 ps (FF), +17.7 ps at TT | +11.0 ps at FF in every mode (r17: +7.6 ps in shift), +17.6 ps at TT |
+| Insertion delay, each clock and mode | at most 350 ps | clk_core 314 ps, shift 312 ps; clk_tx 181 ps, shift 258 ps; hclk 137 ps, shift 270 ps | clk_core 301 ps, shift 305 ps; clk_tx 171 ps, shift 241 ps; hclk 136 ps, shift 267 ps |
+| Skew within a domain, macro pins included | at most 80 ps | clk_core 73.1 ps; clk_tx 19.6 ps; hclk 5.3 ps | clk_core 57.8 ps; clk_tx 21.5 ps; hclk 1.7 ps |
+| Macro clock pins, clk_core | inside the domain's spread | 264.8 to 313.0 ps | 243.2 to 259.5 ps, ahead of the registers |
+| Hold cells, every stage and round | at most 2,000 (1.2) | 8,149 | 1,644 (tree 1,291, route 204, ECO 149) |
+| Cell area | at most 6,500 um2 (1.2) | 6,731.6 um2 | 6,353.5 um2, spares included |
+| Power of the workload | at most 109.0 mW (1.2) | 109.05 mW | 108.48 mW (estimate) |
+| Spare cells | about 1% of placed cells, a cluster within 20 um of every logic cell (1.2) | none | 45 clusters, 450 spares and 45 ties (1.3%), farthest logic cell 17.69 um (r16: 25.51 um with 39 clusters) |
 | Die, core, pins and pin order | equal to 1.1 (1.2) | 235.06 x 157.68 um die | equal: 409 signal and 2 supply pins, 0 lines differ |
-| SLVT share of cells | at most 28% | 5.1% | 5.9% |
-| Placed cells | as planned (Implementation Plan, section 1.1) | 41,667 | 35,482 |
+| SLVT share of cells | at most 28% | 5.1% | 5.8% |
+| Placed cells | as planned (Implementation Plan, section 1.1) | 41,667 | 35,572 |
 | Routing | signals on M1 to M7 | M2 to M7, 0 router violations | M2 to M7, 0 overflow, 0 router violations |
 | DRC and LVS | clean | clean | clean |
 | Static IR drop | at most 3% per rail | 2.20% (estimate) | 2.19% (estimate) |
@@ -86,9 +86,8 @@ macros, IR drop and power) are estimates.
 | Scan shift through every chain | no wrong bit | 8 chains, 0 wrong bits | 8 chains as reordered on the tree, 0 wrong bits |
 | Control outputs after reset | never unknown | none unknown | none unknown |
 
-Run records are in `runs/` (r17 is the release run of 1.2, r16 its first
-clean run, r15 the tree
-trials, r14 the hold census of 1.1, r13 the release run of 1.1, r11 that of
+Run records are in `runs/` (r18 is the release run of 1.2, r16 and r17
+its earlier clean runs, r15 the tree trials, r14 the hold census of 1.1, r13 the release run of 1.1, r11 that of
 1.0), and the documents in `doc/`: the specification, the interface, the
 implementation plan, the design review, the verification summary and the
 integration notes.
@@ -116,6 +115,10 @@ pin order of 1.1 and changes the implementation:
 * The die, core and every pin keep 1.1's places, read from a table written
   from 1.1's final layout (`constraints/pins_release_1.1.txt`), and
   `make check-pins` compares the layout with it.
+* The ECO and finishing stages read the constraints after the extracted
+  wires, and the flow takes scan_clk's port reference at the fast corner,
+  so that the ECO's hold repair sees the scan inputs as sign-off does
+  (Implementation Plan, section 5).
 
 The change was reviewed once more by a reviewer who had no part in it, and
 its four findings are rows K1 to K4 of the design review. The first routed
@@ -123,22 +126,17 @@ trial (run r15) also showed that the chain reorder could move logic loads
 of a shared buffer to a new chain tail, which the sign-off's equivalence
 check caught; the reorder now keeps every functional fanout.
 
-![Spare clusters of run r17](doc/images/spare_clusters.png)
+![Spare clusters of run r18](doc/images/spare_clusters.png)
 
-What is still open for 1.2:
+Known weaknesses of 1.2:
 
-* Hold in shift mode at FF is +7.6 ps at `scan_in[2]` into the first flop
-  of chain 2, whose leaf is 44 ps later than the port's reference, under
-  the flow's 10 ps margin (run r17, section 3). The repair and the ECO
-  rounds time the flow constraints, whose scan-in reference is not shift
-  mode's.
-* Setup at SS is +6.3 ps in r17 against +15.2 ps in 1.1 and +23.1 ps in
-  r16, on the packer-to-prefetch path, and moves with placement.
-* DRT-1231 stops the ECO stage's first routing attempt once in each run,
-  always on an M2-drawn pin of a descriptor queue flop, and the second
-  attempt finishes clean (runs r16 and r17). The stored access point of
-  that pin differs from its neighbours'; the trigger inside the router is
-  not known.
+* Setup at SS moves with placement between runs of the same netlist:
+  +6.3 ps in r17 and +23.3 ps in r18, against +15.2 ps in 1.1.
+* DRT-1231 stopped the ECO stage's first routing attempt once in runs r16
+  and r17, always on an M2-drawn pin of a descriptor queue flop, and the
+  second attempt finished clean. It did not appear in r18. The stored
+  access point of that pin differs from its neighbours', and the trigger
+  inside the router is not known.
 * The spare cover of the free places takes 45 clusters, 1.3% of the placed
   cells rather than about 1%.
 * The spare clusters hold one NAND, NOR, AOI22, OAI22, multiplexer and
