@@ -26,7 +26,7 @@ collects eight ``ahb_irq`` lines.
 The tables of sections 2 to 8 are printed from a build by
 ``scripts/views_tables.py`` (``make views-tables``), which reads the checked
 views, the sign-off report and the clock tree report of one run. The
-figures below are those of release 1.2, from the build of run r17, its
+figures below are those of release 1.2, from the build of run r18, its
 release run, whose views were written and read back in that build. The pin map is that of 1.1,
 which 1.2 keeps, and the tables of release 1.1 are in its release commit.
 
@@ -176,13 +176,13 @@ port in the block's constraints, and is given below in ps.
 ========  =======  =====  =====  =====
 Clock     Mode     SS     TT     FF
 ========  =======  =====  =====  =====
-clk_core  func     248.3  195.8  169.1
-clk_tx    func     149.6  114.4  96.2
-hclk      func     125.7  94.3   77.7
-scan_clk  shift    250.2  195.7  167.3
-clk_core  capture  247.9  195.4  168.7
-clk_tx    capture  149.3  114.1  95.8
-scan_clk  capture  240.3  185.1  155.8
+clk_core  func     248.4  195.9  169.2
+clk_tx    func     149.3  114.1  95.8
+hclk      func     125.9  94.5   77.9
+scan_clk  shift    249.8  195.4  167.1
+clk_core  capture  247.9  195.5  168.9
+clk_tx    capture  148.9  113.8  95.5
+scan_clk  capture  245.9  189.8  160.1
 ========  =======  =====  =====  =====
 
 The spread of the insertion in each domain at the slow corner is given
@@ -193,21 +193,21 @@ mode scan_clk reaches the hclk domain only.
 ========  =======  ====================  =====  ==============  ====
 Clock     Mode     Domain                Sinks  Insertion       Skew
 ========  =======  ====================  =====  ==============  ====
-clk_core  func     clk_core              8595   243.7 to 302.9  59.2
-clk_tx    func     clk_tx                576    149.7 to 172.2  22.5
-hclk      func     hclk                  95     133.7 to 135.6  1.8
-clk_core  func     clk_core, macro pins  20     243.7 to 260.6  16.9
-clk_tx    func     clk_tx, macro pins    2      149.7 to 151.3  1.6
-scan_clk  shift    clk_core              8595   248.2 to 307.4  59.2
-scan_clk  shift    clk_tx                576    219.9 to 242.4  22.5
-scan_clk  shift    hclk                  95     259.6 to 261.4  1.8
-scan_clk  shift    clk_core, macro pins  20     248.2 to 265.1  16.9
-scan_clk  shift    clk_tx, macro pins    2      219.9 to 221.5  1.6
-clk_core  capture  clk_core              8595   243.7 to 302.9  59.2
-clk_tx    capture  clk_tx                576    149.7 to 172.2  22.5
-scan_clk  capture  hclk                  95     259.6 to 261.4  1.8
-clk_core  capture  clk_core, macro pins  20     243.7 to 260.6  16.9
-clk_tx    capture  clk_tx, macro pins    2      149.7 to 151.3  1.6
+clk_core  func     clk_core              8595   243.2 to 301.0  57.8
+clk_tx    func     clk_tx                576    149.8 to 171.3  21.5
+hclk      func     hclk                  95     134.1 to 135.8  1.7
+clk_core  func     clk_core, macro pins  20     243.2 to 259.5  16.2
+clk_tx    func     clk_tx, macro pins    2      149.8 to 151.4  1.6
+scan_clk  shift    clk_core              8595   247.1 to 305.0  57.8
+scan_clk  shift    clk_tx                576    219.6 to 241.1  21.5
+scan_clk  shift    hclk                  95     265.7 to 267.4  1.7
+scan_clk  shift    clk_core, macro pins  20     247.1 to 263.4  16.2
+scan_clk  shift    clk_tx, macro pins    2      219.6 to 221.2  1.6
+clk_core  capture  clk_core              8595   243.2 to 301.0  57.8
+clk_tx    capture  clk_tx                576    149.8 to 171.3  21.5
+scan_clk  capture  hclk                  95     265.7 to 267.4  1.7
+clk_core  capture  clk_core, macro pins  20     243.2 to 259.5  16.2
+clk_tx    capture  clk_tx, macro pins    2      149.8 to 151.4  1.6
 ========  =======  ====================  =====  ==============  ====
 
 4 Port budgets
@@ -243,35 +243,35 @@ netlist, SPEF and constraints.
 =======  =============================  ======  ========  =======  =======
 Mode     Ports                          Dir     Setup SS  Hold SS  Hold FF
 =======  =============================  ======  ========  =======  =======
-func     ``ahb_*``                      input   910.4     71.0     27.7
-func     ``ahb_*``                      output  1397.7    161.5    81.6
-func     ``desc_data``, ``desc_valid``  input   44.4      72.6     16.3
-func     ``desc_ready``                 output  301.7     221.2    106.3
-func     ``hop_strobe``                 input   571.5     93.2     37.8
-func     ``rst_core_n``, ``rst_tx_n``   input   838.0     -        -
-func     ``sym_*``                      input   26.3      57.8     16.3
-func     ``sym_tready``                 output  347.1     175.3    88.3
-func     ``tx_*``                       output  667.6     112.0    51.6
-shift    ``ahb_*``                      input   4082.6    56.1     23.1
-shift    ``ahb_*``                      output  4609.9    160.8    76.2
-shift    ``desc_data``, ``desc_valid``  input   4374.7    68.9     14.4
-shift    ``desc_ready``                 output  4630.2    223.7    108.2
-shift    ``hop_strobe``                 input   4636.3    114.7    55.1
-shift    ``rst_core_n``, ``rst_tx_n``   input   838.0     -        -
-shift    ``scan_en``, ``scan_in``       input   4633.9    42.0     7.6
-shift    ``scan_out``                   output  4553.5    204.5    100.2
-shift    ``sym_*``                      input   4356.6    54.1     14.3
-shift    ``sym_tready``                 output  4675.6    177.8    90.2
-shift    ``tx_*``                       output  4740.1    81.3     28.1
-capture  ``ahb_*``                      input   4095.8    54.5     17.0
-capture  ``ahb_*``                      output  4596.7    162.4    82.3
-capture  ``desc_data``, ``desc_valid``  input   43.6      71.8     15.6
-capture  ``desc_ready``                 output  301.7     221.2    106.3
-capture  ``hop_strobe``                 input   570.8     92.6     37.3
-capture  ``rst_core_n``, ``rst_tx_n``   input   838.0     -        -
-capture  ``sym_*``                      input   25.5      56.9     15.5
-capture  ``sym_tready``                 output  347.1     175.3    88.3
-capture  ``tx_*``                       output  667.5     111.9    51.4
+func     ``ahb_*``                      input   920.8     70.7     27.0
+func     ``ahb_*``                      output  1403.3    162.4    81.2
+func     ``desc_data``, ``desc_valid``  input   46.1      69.9     15.7
+func     ``desc_ready``                 output  303.2     221.2    106.4
+func     ``hop_strobe``                 input   571.8     92.8     38.1
+func     ``rst_core_n``, ``rst_tx_n``   input   867.4     -        -
+func     ``sym_*``                      input   24.1      52.3     13.6
+func     ``sym_tready``                 output  330.5     189.6    98.1
+func     ``tx_*``                       output  666.8     112.3    52.2
+shift    ``ahb_*``                      input   4098.9    49.5     17.7
+shift    ``ahb_*``                      output  4609.0    167.4    80.1
+shift    ``desc_data``, ``desc_valid``  input   4377.1    67.0     14.1
+shift    ``desc_ready``                 output  4631.1    222.9    107.8
+shift    ``hop_strobe``                 input   4636.4    114.8    55.7
+shift    ``rst_core_n``, ``rst_tx_n``   input   867.4     -        -
+shift    ``scan_en``, ``scan_in``       input   4632.8    41.0     11.9
+shift    ``scan_out``                   output  4558.6    211.6    103.0
+shift    ``sym_*``                      input   4355.1    49.4     12.1
+shift    ``sym_tready``                 output  4658.4    191.3    99.5
+shift    ``tx_*``                       output  4739.6    81.1     28.3
+capture  ``ahb_*``                      input   4105.5    53.9     15.9
+capture  ``ahb_*``                      output  4602.5    163.1    81.9
+capture  ``desc_data``, ``desc_valid``  input   45.3      69.1     14.9
+capture  ``desc_ready``                 output  303.2     221.2    106.4
+capture  ``hop_strobe``                 input   571.0     92.1     37.4
+capture  ``rst_core_n``, ``rst_tx_n``   input   867.4     -        -
+capture  ``sym_*``                      input   23.3      51.5     12.9
+capture  ``sym_tready``                 output  330.5     189.6    98.1
+capture  ``tx_*``                       output  666.8     112.3    52.2
 =======  =============================  ======  ========  =======  =======
 
 The resets have no hold check, since they are asynchronous. The scan and
@@ -475,24 +475,24 @@ view in the tool that consumes it.
 =======  ======  =====  ======  ========  ==========  ======  =======
 Mode     Corner  Check  Views   Sign-off  Difference  Limit   Verdict
 =======  ======  =====  ======  ========  ==========  ======  =======
-func     SS      setup  6.27    6.27      0.00        20.00   ok
-func     SS      hold   29.28   29.28     0.00        20.00   ok
-func     TT      setup  190.97  190.98    0.00        20.00   ok
+func     SS      setup  24.12   24.12     0.00        20.00   ok
+func     SS      hold   27.55   27.55     0.00        20.00   ok
+func     TT      setup  188.61  188.61    0.00        20.00   ok
 func     TT      hold   17.62   17.62     0.00        20.00   ok
-func     FF      setup  279.16  279.16    0.00        20.00   ok
-func     FF      hold   10.95   10.95     0.00        20.00   ok
-shift    SS      setup  837.97  837.97    0.00        200.00  ok
-shift    SS      hold   29.28   29.28     0.00        200.00  ok
-shift    TT      setup  872.46  872.46    0.00        200.00  ok
-shift    TT      hold   18.61   18.61     0.00        200.00  ok
-shift    FF      setup  890.58  890.58    0.00        200.00  ok
-shift    FF      hold   7.58    7.58      0.00        200.00  ok
-capture  SS      setup  6.27    6.27      0.00        20.00   ok
-capture  SS      hold   29.28   29.28     0.00        20.00   ok
-capture  TT      setup  190.24  190.25    0.00        20.00   ok
+func     FF      setup  276.77  276.77    0.00        20.00   ok
+func     FF      hold   11.02   11.02     0.00        20.00   ok
+shift    SS      setup  867.45  867.45    0.00        200.00  ok
+shift    SS      hold   27.55   27.55     0.00        200.00  ok
+shift    TT      setup  904.28  904.28    0.00        200.00  ok
+shift    TT      hold   18.17   18.17     0.00        200.00  ok
+shift    FF      setup  921.28  921.28    0.00        200.00  ok
+shift    FF      hold   11.02   11.02     0.00        200.00  ok
+capture  SS      setup  23.26   23.26     0.00        20.00   ok
+capture  SS      hold   27.55   27.55     0.00        20.00   ok
+capture  TT      setup  187.88  187.88    0.00        20.00   ok
 capture  TT      hold   17.62   17.62     0.00        20.00   ok
-capture  FF      setup  278.40  278.40    0.00        20.00   ok
-capture  FF      hold   10.95   10.95     0.00        20.00   ok
+capture  FF      setup  276.02  276.01    0.00        20.00   ok
+capture  FF      hold   11.02   11.02     0.00        20.00   ok
 =======  ======  =====  ======  ========  ==========  ======  =======
 
 The timing models are not compared with the netlist, and no chip-level run
@@ -549,7 +549,7 @@ change is needed. The chip needs the new views of the table below.
 View                        Change from 1.1
 ==========================  =============================================================
 GDS                         a new placement and routing inside the same outline, with
-                            about 6,500 fewer hold cells and 39 clusters of spare cells
+                            about 6,500 fewer hold cells and 45 clusters of spare cells
 LEF                         none at the pins; the obstructions follow the new routing
 Liberty                     the same 411 ports and 1,182 arcs, with new values: the
                             clock arrivals of section 4 and the port slacks of section 5
@@ -561,8 +561,8 @@ scan chains                 the same eight chains, each reordered on the clock t
 ==========================  =============================================================
 
 The workload power falls from 109.1 mW to 108.5 mW, most of it in the clock
-network (section 7), and the static drop is unchanged at 2.19%. The clock
-arrivals at the registers differ from 1.1's by at most 6.3 ps in every mode
+network (section 7), and the static drop is 2.19% against 2.20%. The clock
+arrivals at the registers differ from 1.1's by at most 4.9 ps in every mode
 and corner (section 4), so the chip's balance of the mapper and the pulse shaper to the
 block's insertion holds. The function and the register map are those of
 1.1, and software needs no change.
