@@ -119,6 +119,7 @@ hold cells, all stages              8,149                1,606                1,
 hold cells, tree, route, ECO        6,639, 772, 738      1,285, 141, 180      1,291, 204, 149
 hold cells at macro inputs          3,036                624                  659
 hold cells at scan inputs           4,216                621                  630
+hold cells at other inputs          897                  361                  355
 placed cells                        41,667               35,482               35,572
 spare clusters, spares and ties     none                 45, 450 and 45       45, 450 and 45
 farthest logic cell from a cluster  none                 17.66 um             17.69 um
@@ -134,6 +135,33 @@ hclk skew                           5.3 ps               1.8 ps               1.
 largest insertion, any mode         313.7 ps             307.4 ps             305.0 ps
 IR drop                             2.20%                2.19%                2.19%
 ==================================  ===================  ===================  ===================
+
+The worst path of each mode and corner is given below in ps, against
+1.1's worst slack. Shift mode's setup is bounded by the reset inputs'
+1 ns maximum delay, and the others by the port budget of ``sym_tvalid``.
+
+=======  ======  =====  ======  ======  ==========================================================================
+Mode     Corner  Check  1.1     1.2     Worst path of 1.2
+=======  ======  =====  ======  ======  ==========================================================================
+func     SS      setup  15.2    24.1    ``sym_tvalid`` to ``u_framer.u_ingress.write_ptr_q[7]``
+func     SS      hold   27.8    27.6    ``u_desc_queue.entry_end[37][6]`` to ``entry_end[22][6]``
+func     TT      setup  208.7   188.6   ``sym_tvalid`` to ``u_framer.u_ingress.write_ptr_q[7]``
+func     TT      hold   17.7    17.6    ``u_occ_core.occ_sync_stage1[1]`` to ``occ_sync_stage2[1]``
+func     FF      setup  292.5   276.8   ``sym_tvalid`` to ``u_framer.u_ingress.write_ptr_q[7]``
+func     FF      hold   10.9    11.0    ``u_desc_queue.entry_end[35][10]`` to ``entry_end[44][10]``
+shift    SS      setup  831.0   867.4   ``rst_core_n`` to ``u_rst_core_tx.u_sync.sync_stage1``
+shift    SS      hold   22.3    27.6    ``u_desc_queue.entry_end[37][6]`` to ``entry_end[22][6]``
+shift    TT      setup  876.0   904.3   ``rst_core_n`` to ``u_rst_core_tx.u_sync.sync_stage1``
+shift    TT      hold   17.9    18.2    ``u_desc_queue.entry_end[37][6]`` to ``entry_end[22][6]``
+shift    FF      setup  898.2   921.3   ``rst_core_n`` to ``u_rst_core_tx.u_sync.sync_stage1``
+shift    FF      hold   10.9    11.0    ``u_desc_queue.entry_end[35][10]`` to ``entry_end[44][10]``
+capture  SS      setup  15.2    23.3    ``sym_tvalid`` to ``u_framer.u_ingress.write_ptr_q[7]``
+capture  SS      hold   27.8    27.6    ``u_desc_queue.entry_end[37][6]`` to ``entry_end[22][6]``
+capture  TT      setup  208.0   187.9   ``sym_tvalid`` to ``u_framer.u_ingress.write_ptr_q[7]``
+capture  TT      hold   17.7    17.6    ``u_occ_core.occ_sync_stage1[1]`` to ``occ_sync_stage2[1]``
+capture  FF      setup  291.7   276.0   ``sym_tvalid`` to ``u_framer.u_ingress.write_ptr_q[7]``
+capture  FF      hold   10.9    11.0    ``u_desc_queue.entry_end[35][10]`` to ``entry_end[44][10]``
+=======  ======  =====  ======  ======  ==========================================================================
 
 The hold cells at macro inputs are those of the frame buffer and output
 FIFO macros' data, address and control pins in the census of the final
@@ -159,3 +187,8 @@ this run's ``--record`` wrote::
     PASS  record       18 of 18 items passed, 0 s
     SIGNOFF PASS sfrm: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
     release exit 0 after 1938 s
+
+``make views`` on this build then wrote the views and read them back in
+516 s (``views-check: passed``, 0 faults, every mode, corner and check
+within 0.00 ps of sign-off), and the integration tables were printed from
+them.
