@@ -44,20 +44,21 @@ finishing stages, and takes scan_clk's reference at the fast corner alone
 in the flow constraints, where the scan inputs' hold binds (their setup
 has over 3 ns to spare), so that it is the register that sign-off picks at
 FF (Implementation Plan, section 5). The other clocks keep the reference
-of both corners, since their port budgets bind setup at SS. The tree and
-route stages still pick their references on placement estimates and
-global routes, and the ECO reads the final one.
+of both corners, since their port budgets bind setup at SS. The tree stage
+still picks its references on placement estimates and the route stage
+before its global route, and the ECO picks them on the extracted wires.
+
 The ECO and finishing stages of 4bc4085 were then run on r17's routed
 database, and sign-off's timing checks alone (``--only timing``) on the
 result. The ECO put 174 hold buffers in (r17: 180), its second round found
 the margin met, and hold at FF was 11.0 ps in all three modes::
 
-    hold_slack_shift_FF_ns 0.011003   (u_framer.u_fbuf.write_line[10] to write_line[12], a shift between registers)
+    hold_slack_shift_FF_ns 0.011003   (launched by u_framer.u_fbuf.write_line[10])
     setup_slack_ns         0.006266
 
 The first register of chain 2 left the worst paths. The nearest scan input
-was ``g_bank[13].landing_q[32]/SI`` at 11.4 ps, which the flow read as
-11.3 ps.
+was ``g_bank[13].landing_q[32]/SI`` at 11.4 ps, which the flow had read as
+11.3 ps on r17's database, above the ECO's 11 ps target.
 
 3 Clean run
 ===========
@@ -94,8 +95,8 @@ registers, and no port is among the five worst paths of shift mode::
     u_scrambler.out_data[48] -> u_cdc_out.wentry[48] 0.0110
     u_framer.u_prefetch.fifo_q[1702] -> u_framer.u_prefetch.fifo_q[1562] 0.0111
 
-The ECO's first routing attempt finished this time, so DRT-1231 did not
-appear in this run. The own checks passed on the final layout::
+DRT-1231 did not appear in this run, and the ECO's first routing attempt
+finished. The own checks passed on the final layout::
 
     PASS  pins  409 signal and 2 supply pins against 411 of the reference, 0 lines differ
     PASS  spare_share            450 spare cells and 45 ties in 45 clusters, 1.27% of 35572 placed cells
@@ -192,3 +193,11 @@ this run's ``--record`` wrote::
 516 s (``views-check: passed``, 0 faults, every mode, corner and check
 within 0.00 ps of sign-off), and the integration tables were printed from
 them.
+
+6 Not checked
+=============
+
+Sign-off's DRC deck ran on 77 of the die's 384 windows, as in every run.
+Paths through the macros, the macro power and the IR drop rest on the
+macros' typical-only views and are estimates. The trial of section 2 ran
+only the timing checks of sign-off on its layout.
