@@ -164,14 +164,42 @@ capture  FF      setup  291.7   276.0   ``sym_tvalid`` to ``u_framer.u_ingress.w
 capture  FF      hold   10.9    11.0    ``u_desc_queue.entry_end[35][10]`` to ``entry_end[44][10]``
 =======  ======  =====  ======  ======  ==========================================================================
 
+The power of the workload by group is given below in mW against 1.1's
+(run r14, section 4), with the macros at their Liberty figure. Both
+recorded totals add the IR budget's 38.0 mW for the macros.
+
+===============================  ========  ========
+Group                            1.1       1.2
+===============================  ========  ========
+clock network                    5.054     4.629
+registers                        4.079     4.119
+combinational, without hold      1.873     1.914
+hold cells                       0.276     0.045
+spare cells                      none      0.002
+macros, Liberty                  59.773    59.771
+recorded ``power_mw``            109.05    108.48
+===============================  ========  ========
+
+The clock arrivals at SS of each domain in func and shift mode are given
+below in ps, with the macro clock pins apart, against 1.1's (run r13).
+
+===================================  ======================  ======================
+Domain                               1.1, func and shift     1.2, func and shift
+===================================  ======================  ======================
+clk_core registers, largest          314 and 312             301.0 and 305.0
+clk_core macro pins                  264.8 to 313.0 (func)   243.2 to 259.5 (func)
+clk_core skew, macro pins included   73.1                    57.8
+clk_tx registers, largest            181 and 258             171.3 and 241.1
+clk_tx skew                          19.6                    21.5
+hclk registers, largest              137 and 270             135.8 and 267.4
+hclk skew                            5.3                     1.7
+===================================  ======================  ======================
+
 The hold cells at macro inputs are those of the frame buffer and output
 FIFO macros' data, address and control pins in the census of the final
 layout (``make hold-cells``). The worst setup path at SS is
 ``sym_tvalid`` to ``u_framer.u_ingress.write_ptr_q[7]`` (+23.3 ps in
-capture mode, +24.1 ps in func mode). The power of the workload by group
-is: clock network 4.629 mW, registers 4.119 mW, combinational logic
-1.914 mW, hold cells 0.045 mW, spare cells 0.002 mW, macros 59.771 mW from
-Liberty and 38.0 mW from the IR budget's figures.
+capture mode, +24.1 ps in func mode).
 
 The routed layout of this run is the README's picture, and the spare
 clusters of this run are highlighted below (``make spares-image``).
