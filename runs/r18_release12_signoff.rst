@@ -137,6 +137,10 @@ largest insertion, any mode         313.7 ps             307.4 ps             30
 IR drop                             2.20%                2.19%                2.19%
 ==================================  ===================  ===================  ===================
 
+The hold cells at macro inputs are those of the frame buffer and output
+FIFO macros' data, address and control pins in the census of the final
+layout (``make hold-cells``).
+
 The worst path of each mode and corner is given below in ps, against
 1.1's worst slack. Shift mode's setup is bounded by the reset inputs'
 1 ns maximum delay, and the others by the port budget of ``sym_tvalid``.
@@ -194,12 +198,6 @@ clk_tx skew                          19.6                    21.5
 hclk registers, largest              137 and 270             135.8 and 267.4
 hclk skew                            5.3                     1.7
 ===================================  ======================  ======================
-
-The hold cells at macro inputs are those of the frame buffer and output
-FIFO macros' data, address and control pins in the census of the final
-layout (``make hold-cells``). The worst setup path at SS is
-``sym_tvalid`` to ``u_framer.u_ingress.write_ptr_q[7]`` (+23.3 ps in
-capture mode, +24.1 ps in func mode).
 
 The routed layout of this run is the README's picture, and the spare
 clusters of this run are highlighted below (``make spares-image``).
