@@ -32,7 +32,7 @@ is kept, and `signoff/pending` is empty. The commits after 4bc4085 change
 the recorded figures (those of r18), records, documents and pictures, and
 one comment in `constraints/flow.sdc`, and no design, constraint or flow
 command. `.ci/run` passed with an empty `HOME` on commit 4bc4085 in
-1,766 s.
+1,766 s and on commit 8371efd in 1,566 s.
 
 The earlier clean runs of 1.2 both signed off but left a margin open: r16
 (commit 046e951) failed the own spare reach check, and r17 (commit
