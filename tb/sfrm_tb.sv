@@ -2926,6 +2926,33 @@ module sfrm_tb;
     end
   endtask
 
+  // Core read raced by a core reset asserted delay_ns after its address phase
+  task automatic reset_during_read(realtime delay_ns, logic [15:0] address, output logic [31:0] value,
+                                   output bit completed, output bit error_seen);
+    int waits;
+    bit aborted;
+    completed  = 1'b0;
+    error_seen = 1'b0;
+    fork
+      begin
+        @(posedge hclk);
+        #SKEW;
+        ahb_request(1'b0, address, 3'b010, 32'h0, 1'b1, value, error_seen, waits, aborted);
+        completed = !aborted;
+      end
+      begin
+        @(posedge hclk);
+        #(SKEW + delay_ns);
+        pulse_resets(RESET_CORE);
+      end
+    join
+    if (ahb_hsel || ahb_htrans != 2'b00) begin
+      #SKEW;
+      ahb_hsel   = 1'b0;
+      ahb_htrans = 2'b00;
+    end
+  endtask
+
   task automatic run_minresets();
     plan_page_t  page;
     logic [31:0] value;
@@ -2941,7 +2968,7 @@ module sfrm_tb;
     int          written;
     int          next_active;
     page = short_plan();
-    deadline = 300000.0;
+    deadline = 800000.0;
 
     // Every reset at its minimum from the start state that the run was given
     rst_core_n  = 1'b0;
@@ -3058,6 +3085,64 @@ module sfrm_tb;
           wait_dwells(chk.dwells_done + 1, 20000.0, "dwell after a minimum reset");
         end
       end
+    end
+
+    // Reads raced by a core reset. An OKAY carries the word that the core
+    // read before the reset reached it.
+    for (int step = 0; step < 48; step++) begin
+      delay_ns = 8.0 + 0.5 * step + 0.125 * (step % 4);
+      to_plan  = (step % 2 == 1);
+      reg_read(to_plan ? ADDR_SHADOW + 16'd800 : ADDR_IRQ_ENABLE, earlier);
+      strobe_auto = 1'b0;
+      chk.begin_restart();
+      reset_during_read(delay_ns, to_plan ? ADDR_SHADOW + 16'd800 : ADDR_IRQ_ENABLE, value, completed, error_seen);
+      if (!completed) begin
+        fail($sformatf("a core-side read stalled at a core reset %0.2f ns into it", delay_ns));
+      end else if (!error_seen && value != earlier) begin
+        fail($sformatf("%s read raced by a core reset %0.2f ns into it: OKAY with 0x%08h, the core held 0x%08h",
+                       to_plan ? "plan" : "IRQ_ENABLE", delay_ns, value, earlier));
+      end
+      wait_core_out_of_reset("core reset during a read");
+      #100.0;
+      reg_write(ADDR_IRQ_ENABLE, 32'h3F);
+      active_page = 0;
+      restart_host(0, 32'h3F);
+      wait_dwells(chk.dwells_done + 1, 20000.0, "dwell after a core reset during a read");
+    end
+
+    // Shadow writes refused because a swap is pending, raced by a core reset.
+    // The core did not complete them, so each ends with ERROR and the word is
+    // unchanged. The strobes are stopped, so the packer stalls and the swap
+    // stays pending until the reset discards it.
+    for (int step = 0; step < 24; step++) begin
+      delay_ns = 8.0 + 1.0 * step + 0.25 * (step % 4);
+      written  = 1 - active_page;
+      wait_between_dwells();
+      reg_read(ADDR_SHADOW + 16'd808, earlier);
+      reg_write(ADDR_CTRL, 32'h3);
+      reg_read(ADDR_STATUS, value);
+      if (!value[STATUS_PENDING]) begin
+        fail($sformatf("STATUS 0x%02h: no swap pending with the strobes stopped", value));
+      end
+      pattern = ~earlier;
+      chk.begin_restart();
+      reset_during_write(RESET_CORE, delay_ns, ADDR_SHADOW + 16'd808, pattern, completed, error_seen);
+      if (!completed) begin
+        fail($sformatf("a refused plan write stalled at a core reset %0.2f ns into it", delay_ns));
+      end else if (!error_seen) begin
+        fail($sformatf("a plan write refused while a swap was pending ended with OKAY at a core reset %0.2f ns into it",
+                       delay_ns));
+      end
+      wait_core_out_of_reset("core reset during a refused write");
+      #100.0;
+      reg_read(((written == 0) ? ADDR_ACTIVE : ADDR_SHADOW) + 16'd808, value);
+      if (value != earlier) begin
+        fail($sformatf("plan word 0x%08h after a refused write of 0x%08h over 0x%08h", value, pattern, earlier));
+      end
+      reg_write(ADDR_IRQ_ENABLE, 32'h3F);
+      active_page = 0;
+      restart_host(0, 32'h3F);
+      wait_dwells(chk.dwells_done + 1, 20000.0, "dwell after a core reset during a refused write");
     end
     strobe_auto = 1'b0;
     #300.0;
