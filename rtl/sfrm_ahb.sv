@@ -139,6 +139,8 @@ module sfrm_ahb (
   // --------------------------------------------------------------------------
   // hreadyout and hresp come straight from registers. A core access waits for
   // the previous handshake to return to idle before it raises the request.
+  // The held request words are kept out of the AHB reset, because clk_core
+  // can still see the request for a few cycles after the reset clears it.
 
   typedef enum logic [2:0] {
     BUS_IDLE,
@@ -176,10 +178,6 @@ module sfrm_ahb (
       hresp      <= 1'b0;
       hrdata     <= '0;
       request    <= 1'b0;
-      held_addr  <= '0;
-      held_write <= 1'b0;
-      held_size  <= '0;
-      held_wdata <= '0;
     end else begin
       case (bus_state)
         BUS_IDLE, BUS_ERROR_SECOND: begin
@@ -287,8 +285,6 @@ module sfrm_ahb (
       core_write     <= 1'b0;
       core_size      <= '0;
       core_wdata     <= '0;
-      response_data  <= '0;
-      response_error <= 1'b0;
     end else begin
       reg_request  <= 1'b0;
       page_request <= 1'b0;
@@ -310,8 +306,6 @@ module sfrm_ahb (
             dropped <= 1'b1;
           end
           if (target_done) begin
-            response_data  <= page_done ? page_rdata : reg_rdata;
-            response_error <= page_done && page_error;
             if (dropped || !request_synced) begin
               core_state <= CORE_IDLE;
             end else begin
@@ -331,6 +325,17 @@ module sfrm_ahb (
           core_state  <= CORE_IDLE;
         end
       endcase
+    end
+  end
+
+  // Response words
+  // Kept out of the core reset, because an acknowledge raised with them can
+  // still be crossing into hclk when the reset falls. They change only in
+  // CORE_BUSY, while the acknowledge and its synchronized copy are low.
+  always_ff @(posedge core_clk) begin
+    if (core_state == CORE_BUSY && target_done) begin
+      response_data  <= page_done ? page_rdata : reg_rdata;
+      response_error <= page_done && page_error;
     end
   end
 

@@ -106,12 +106,12 @@ reason = "event toggle that changes once per early strobe, many clk_core cycles 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ahb.held_addr", "u_ahb.held_write", "u_ahb.held_size", "u_ahb.held_wdata"]
-reason = "request words written in hclk before the request rises and held until it falls, and clk_core takes them on the synchronized request"
+reason = "request words written in hclk before the request rises and kept out of the AHB reset, so they hold until the next access while clk_core can still take them on the synchronized request"
 
 [[crossing]]
 scheme = "qualified"
 from   = ["u_ahb.response_data", "u_ahb.response_error"]
-reason = "response words written in clk_core before the acknowledge rises and held until the next request, and hclk takes them on the synchronized acknowledge"
+reason = "response words written in clk_core before the acknowledge rises and kept out of the core reset, so they hold until the next access completes in the core while hclk can still take them on the synchronized acknowledge"
 
 # ------------------------------------------------------------------------------
 #  Scan inserted after placement
