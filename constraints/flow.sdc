@@ -3,7 +3,8 @@
 # ============================================================================
 # Units are ps and fF. test_mode, scan_en and test_at_speed are left free,
 # so that placement, tree and repair see the functional and the shift paths
-# together. The mode files hold them by case analysis for sign-off.
+# together. The mode files hold them by case analysis for sign-off, apart
+# from scan_en and test_at_speed, which shift mode times against scan_clk.
 
 # ----------------------------------------------------------------------------
 # Clocks

@@ -16,10 +16,11 @@ set_clock_uncertainty -hold   10 [get_clocks scan_clk]
 # Mode
 # ----------------------------------------------------------------------------
 
-# Both controllers and the hclk multiplexer select scan_clk, and every scan
-# flop takes SI. test_at_speed is free.
+# Both controllers and the hclk multiplexer select scan_clk. scan_en and
+# test_at_speed are left free, so that the scan enable is timed from its pin
+# to every scan flop, clock gate and controller. The paths into D are then
+# timed on scan_clk too, as they are captured when test_at_speed is low.
 set_case_analysis 1 [get_ports test_mode]
-set_case_analysis 1 [get_ports scan_en]
 
 # The functional clocks reach only the controllers' sequencers, which wait
 # with their state fixed while scan_en is high, and hclk is blocked by its
@@ -41,8 +42,8 @@ source /opt/signoff/sdc.tcl
 set scan_arrival [at_mean_arrival scan_clk]
 
 # South, scan and test control
-set_input_delay  {*}$scan_arrival -max 5000 [get_ports {scan_in* test_at_speed}]
-set_input_delay  {*}$scan_arrival -min    0 [get_ports {scan_in* test_at_speed}]
+set_input_delay  {*}$scan_arrival -max 5000 [get_ports {scan_in* scan_en test_at_speed}]
+set_input_delay  {*}$scan_arrival -min    0 [get_ports {scan_in* scan_en test_at_speed}]
 set_output_delay {*}$scan_arrival -max 5000 [get_ports scan_out*]
 set_output_delay {*}$scan_arrival -min    0 [get_ports scan_out*]
 

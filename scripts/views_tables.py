@@ -168,9 +168,11 @@ rows = []
 for mode in arguments.modes.split():
     slow = port_slacks(mode, "SS")
     fast = port_slacks(mode, "FF")
+    # Test pins get a row each, since scan_en and scan_in reach different registers
     families = defaultdict(set)
     for name, (direction, _, _) in slow.items():
-        families[(name.split("_")[0], direction)].add(name)
+        family = base(name) if name.startswith(("scan_", "test_")) else name.split("_")[0]
+        families[(family, direction)].add(name)
     for (prefix, direction), names in sorted(families.items()):
         bases = sorted({base(name) for name in names})
         label = f"``{prefix}_*``" if len(bases) > 2 else ", ".join(f"``{name}``" for name in bases)
