@@ -34,19 +34,19 @@ The outputs hold the values below while the logic behind them is in reset.
 They reach these values within the minimum reset length of the Specification,
 section 8.1.
 
-==================================  ===============  ========================
+==================================  ===============  ===============================
 Outputs                             Value            Reset that holds them
-==================================  ===============  ========================
+==================================  ===============  ===============================
 ``sym_tready``, ``desc_ready``      0                ``rst_core_n``
 ``tx_valid``, ``tx_dwell``          0                ``rst_core_n``, ``rst_tx_n``
 ``tx_data``, ``tx_keep``            0                ``rst_core_n``, ``rst_tx_n``
 ``ahb_hreadyout``                   1                ``ahb_hresetn``
 ``ahb_hresp``                       0 (OKAY)         ``ahb_hresetn``
-``ahb_irq``                         0                ``ahb_hresetn``
+``ahb_irq``                         0                ``ahb_hresetn``, ``rst_core_n``
 ``scan_out``                        0 in the RTL     none
-==================================  ===============  ========================
+==================================  ===============  ===============================
 
-After a core reset ``ahb_irq`` rises, because IRQ_STATUS.RESTART and
+Once a core reset has ended ``ahb_irq`` rises, because IRQ_STATUS.RESTART and
 IRQ_ENABLE.RESTART both reset to 1. In the scan-inserted netlist ``scan_out``
 carries the last register of each chain and has a meaning only in shift mode.
 
@@ -139,24 +139,34 @@ which it was low. Consecutive strobes therefore need at least one low cycle
 between them. The output stage holds each dwell's first beat until a strobe
 starts the dwell.
 
-The hop latency is the number of clk_tx edges from the edge that samples the
-strobe to the edge that launches the dwell's first beat. It is at most 8 when
-the first beat is ready (figure ``hop_latency_cycles``, printed by every run
-that hops).
+The hop latency is counted in clk_tx edges. If the strobe is sampled at edge
+n and the dwell's first beat is launched by edge n + k, the hop latency is k.
+It is at most 8 when the first beat is ready, and the block gives 2. The
+testbench's figure ``hop_latency_cycles``, printed by every run that hops,
+counts to the edge after the launch, at which the pulse shaper takes the
+beat, so it reads k + 1 (3).
 
 The outcome of a strobe is given below. The output is armed when ENABLE is set
 and disarmed by a restart or a reset (section 5.2).
 
-=====================================================  =========================================
-Strobe arrives                                         Outcome
-=====================================================  =========================================
-armed, between dwells, first beat ready                the dwell starts within the latency
-armed, between dwells, first beat not ready            the dwell starts when the beat arrives,
-                                                       UNDER_COUNT and IRQ_STATUS.UNDERRUN
-armed, inside a dwell                                  ignored, IRQ_STATUS.EARLY
-armed, while a late start waits for its beat           ignored, IRQ_STATUS.EARLY
-not armed, or while the output side is in reset        ignored, no event
-=====================================================  =========================================
+.. list-table::
+   :header-rows: 1
+   :widths: 55 45
+
+   * - Strobe arrives
+     - Outcome
+   * - armed, between dwells, first beat ready
+     - the dwell starts within the latency
+   * - armed, between dwells, first beat not ready
+     - the dwell starts when the beat arrives, UNDER_COUNT and
+       IRQ_STATUS.UNDERRUN
+   * - armed, inside a dwell
+     - ignored, IRQ_STATUS.EARLY
+   * - armed, after the strobe that starts a dwell and before its first beat
+       (a late start included)
+     - ignored, IRQ_STATUS.EARLY
+   * - not armed, or while the output side is in reset
+     - ignored, no event
 
 A strobe in the cycle that presents a dwell's last beat, or later, is between
 dwells. A strobe one or two cycles before that cycle may be taken either as
@@ -278,7 +288,8 @@ The fields behave as follows.
   first, so the packer starts at entry 0 of the new active page.
 * STATUS.RUNNING is 1 from the start of the packer to the next restart or core
   reset. STATUS.ACTIVE_PAGE is 0 after a core reset and changes at each swap.
-  STATUS.ARMED is the output's armed state as seen in clk_tx.
+  STATUS.ARMED is the output's armed state in clk_tx, synchronized into
+  clk_core, so it reads 1 only once the output is armed.
 * IRQ_STATUS bits are set by their events and cleared by writing 1. DROP,
   FILL and UNDERRUN go with their counters. RESTART is set by a restart and by
   a core reset. EARLY is set by a strobe inside a dwell and has no counter.
@@ -507,6 +518,10 @@ the frames at its head. The cases are below.
        others and pairs with the next frame of the stream, and DROP_COUNT
        counts the drop once. The dropped frame's entry is freed once its
        input has ended, so a full queue opens ``desc_ready`` only then.
+   * - A full queue while its head frame is sent
+     - A sent frame's entry is freed once its payload has been read from the
+       buffer and its input has ended, so a full queue opens ``desc_ready``
+       only then.
    * - ENABLE cleared while frames are queued
      - Only the west port closes. The packer keeps running and the output
        stays armed, so buffered frames go out in their dwells and dummy
@@ -535,8 +550,8 @@ UNDERRUN and EARLY events (clk_tx to clk_core). The outcomes are below.
        the host writes it again.
    * - ``ahb_hresetn`` during a core-side access
      - The access completes in the core and its response is lost. The next
-       core-side access is served normally, after the earlier one has
-       finished in the core.
+       core-side access is served normally, within the 16 wait states of
+       section 4.1, after the earlier one has finished in the core.
    * - ``rst_tx_n`` during an AHB access
      - No effect on the access. IRQ_STATUS.RESTART is set and ENABLE cleared.
    * - ``rst_tx_n`` while a dwell starts, beats cross or an event crosses

@@ -109,7 +109,7 @@ Macro                           North row    South row    Pins face
 ==============================  ===========  ===========  ==========================
 west macro of a pair            R180         MY           east, into the channel
 east macro of a pair            MX           R0           west, into the channel
-HP0, HP1                        MX           R0           west, into their channel
+HP0, HP1                        R180         MY           east, into their channel
 ==============================  ===========  ===========  ==========================
 
 A channel is 14 um wide. It must carry the 278 signal pins of two macros
@@ -120,7 +120,7 @@ buffers (2 x 74 x 5 at 0.073 um2) and their read and write registers (about
 276 at 0.365 um2) need about 155 um2 there, a density of 37% (estimate).
 
 A row is 4 x (2 x 16.72 + 14) + (16.72 + 14) = 220.48 um long, which leaves
-10 um of the 230.69 um width east of HP0. The rows therefore fit at
+10 um of the 230.69 um width east of HP0's channel. The rows therefore fit at
 53% only while A_cells is at least 0.53 x 220.48^2 / 1.5 - A_macro, about
 4,070 um2. Below that, W is set by the rows and the utilization falls below
 53%.
@@ -285,9 +285,12 @@ Controller A is placed at the centre of the core and fed from the mid-west
 that sinks east and west of it are balanced, and ``scan_clk`` enters at the
 centre of the south edge, 77 um below A. Controller B sits beside the
 ``clk_tx`` port at mid-height of the east edge, and the hclk test multiplexer
-sits in the middle band under the ``hclk`` pin. Clock wires use M5 to M7 with
-a non-default rule, the tree uses SLVT buffers, and both controllers are SLVT
-cells.
+sits in the middle band under the ``hclk`` pin. Clock nets are routed on M4
+to M7, and their parasitics are estimated on M5 until the layout is routed.
+The flow creates no routing rule of its own. The tree builder gives the
+root net of each of its three trees and the net behind the first buffer a
+rule of double spacing at the default width, six nets in all. The tree uses
+SLVT buffers, and both controllers are SLVT cells.
 
 Below each controller every register hangs on a leaf driver placed at the
 centre of a group of at most 20 registers within 25 um. The leaf driver is

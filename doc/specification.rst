@@ -287,7 +287,9 @@ The head frame is dropped, without being sent, in any of these cases.
   (DWELL_SEQ - current) modulo 256 is 128 or more.
 * Its DWELL_SEQ equals the current dwell's and its BEAM does not.
 
-A frame whose DWELL_SEQ is later than the current dwell's waits, and dummy
+A head frame is dropped in the first cycle in which one of these cases holds
+for the dwell of the next field, wherever the packer is, inside the
+superframe header too. A frame whose DWELL_SEQ is later than the current dwell's waits, and dummy
 frames are sent until its dwell comes. A frame that does not fit before its
 dwell ends waits too, and is dropped at the next decision after the dwell
 ends. A drop frees the frame's lines, accepts and discards the rest of its
@@ -309,7 +311,8 @@ of that frame's input, up to ``sym_tlast``, is discarded on arrival, and
 FILL_COUNT and IRQ_STATUS.FILL record the event. With the output at 3.0 Gbaud
 and the input otherwise at full rate, a frame that started from a full buffer
 tolerates one input pause of up to 2,700 ns. A pause of 4,000 ns or more that
-begins within the first 8,192 payload symbols of such a frame causes zero fill.
+begins after such a frame has started and before its P symbols have all been
+accepted causes zero fill.
 
 The buffer takes the input a 16-symbol line at a time. A symbol is in the
 buffer once its line is complete or the frame's ``sym_tlast`` has been
@@ -413,7 +416,8 @@ set. SWAP_DONE and its enable reset to 0 (1.1). Setting
 ENABLE starts the packer at the plan's first dwell if it is not running, opens
 the west port, and arms the output. Clearing it closes the west port only.
 SWAP_PENDING, ACTIVE_PAGE and RUNNING are core state. ARMED is the output's
-armed state (section 6.1) as seen in clk_core. While a reset of the output
+armed state in clk_tx (section 6.1), synchronized into clk_core, so it reads 1
+only once the output is armed. While a reset of the output
 domain is seen in the core, ENABLE is held at 0 and a write of 1 is ignored.
 
 7.4 Plan pages

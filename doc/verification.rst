@@ -142,14 +142,17 @@ output reset against ENABLE                   resets       12 reset positions; E
 =========
 
 The figures below come from the function sign-off checks (``make bench``) on
-the five-lane RTL.
+the five-lane RTL. The hop latency is counted as in the Interface, section
+3.2, from the edge that samples the strobe to the edge that launches the
+first beat. The testbench's figure ``hop_latency_cycles`` counts one edge
+more and reads 3.
 
 =================================  ==========  ===================
 Figure                             Value       Target
 =================================  ==========  ===================
 sym_beats_per_cycle                1.0         1.0
 tx_beats_per_cycle                 1.0         1.0
-hop_latency_cycles, worst          3           at most 8
+hop latency, worst                 2           at most 8
 line coverage                      97.7%       at least 90%
 branch coverage                    96.8%       at least 90%
 mutants caught, all                30 of 30    at least 26 of 30
