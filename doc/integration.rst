@@ -26,9 +26,10 @@ collects eight ``ahb_irq`` lines.
 The tables of sections 2 to 8 are printed from a build by
 ``scripts/views_tables.py`` (``make views-tables``), which reads the checked
 views, the sign-off report and the clock tree report of one run. The
-figures below are those of release 1.2, from the build of run r18, its
-release run, whose views were written and read back in that build. The pin map is that of 1.1,
-which 1.2 keeps, and the tables of release 1.1 are in its release commit.
+figures below are those of release 1.3, from the build of run r19, its
+release run, whose views were written and read back in that build. The pin
+map is that of 1.1, which 1.2 and 1.3 keep, and the tables of earlier
+releases are in their release commits.
 
 2 Placement and supply
 ======================
@@ -176,13 +177,13 @@ port in the block's constraints, and is given below in ps.
 ========  =======  =====  =====  =====
 Clock     Mode     SS     TT     FF
 ========  =======  =====  =====  =====
-clk_core  func     248.4  195.9  169.2
-clk_tx    func     149.3  114.1  95.8
-hclk      func     125.9  94.5   77.9
-scan_clk  shift    249.8  195.4  167.1
-clk_core  capture  247.9  195.5  168.9
-clk_tx    capture  148.9  113.8  95.5
-scan_clk  capture  245.9  189.8  160.1
+clk_core  func     250.8  197.8  170.8
+clk_tx    func     149.8  114.4  96.1
+hclk      func     136.6  105.8  89.5
+scan_clk  shift    250.2  195.2  166.5
+clk_core  capture  250.4  197.5  170.4
+clk_tx    capture  149.4  114.1  95.7
+scan_clk  capture  258.0  202.3  172.7
 ========  =======  =====  =====  =====
 
 The spread of the insertion in each domain at the slow corner is given
@@ -193,21 +194,21 @@ mode scan_clk reaches the hclk domain only.
 ========  =======  ====================  =====  ==============  ====
 Clock     Mode     Domain                Sinks  Insertion       Skew
 ========  =======  ====================  =====  ==============  ====
-clk_core  func     clk_core              8595   243.2 to 301.0  57.8
-clk_tx    func     clk_tx                576    149.8 to 171.3  21.5
-hclk      func     hclk                  95     134.1 to 135.8  1.7
-clk_core  func     clk_core, macro pins  20     243.2 to 259.5  16.2
-clk_tx    func     clk_tx, macro pins    2      149.8 to 151.4  1.6
-scan_clk  shift    clk_core              8595   247.1 to 305.0  57.8
-scan_clk  shift    clk_tx                576    219.6 to 241.1  21.5
-scan_clk  shift    hclk                  95     265.7 to 267.4  1.7
-scan_clk  shift    clk_core, macro pins  20     247.1 to 263.4  16.2
-scan_clk  shift    clk_tx, macro pins    2      219.6 to 221.2  1.6
-clk_core  capture  clk_core              8595   243.2 to 301.0  57.8
-clk_tx    capture  clk_tx                576    149.8 to 171.3  21.5
-scan_clk  capture  hclk                  95     265.7 to 267.4  1.7
-clk_core  capture  clk_core, macro pins  20     243.2 to 259.5  16.2
-clk_tx    capture  clk_tx, macro pins    2      149.8 to 151.4  1.6
+clk_core  func     clk_core              8595   243.2 to 288.8  45.6
+clk_tx    func     clk_tx                576    149.3 to 171.7  22.3
+hclk      func     hclk                  95     124.3 to 161.4  37.1
+clk_core  func     clk_core, macro pins  20     243.2 to 256.9  13.7
+clk_tx    func     clk_tx, macro pins    2      149.3 to 152.0  2.7
+scan_clk  shift    clk_core              8595   244.5 to 290.1  45.6
+scan_clk  shift    clk_tx                576    223.7 to 246.0  22.3
+scan_clk  shift    hclk                  95     257.7 to 294.8  37.1
+scan_clk  shift    clk_core, macro pins  20     244.5 to 258.2  13.7
+scan_clk  shift    clk_tx, macro pins    2      223.7 to 226.4  2.7
+clk_core  capture  clk_core              8595   243.2 to 288.8  45.6
+clk_tx    capture  clk_tx                576    149.3 to 171.7  22.3
+scan_clk  capture  hclk                  95     257.7 to 294.8  37.1
+clk_core  capture  clk_core, macro pins  20     243.2 to 256.9  13.7
+clk_tx    capture  clk_tx, macro pins    2      149.3 to 152.0  2.7
 ========  =======  ====================  =====  ==============  ====
 
 4 Port budgets
@@ -243,40 +244,42 @@ netlist, SPEF and constraints.
 =======  =============================  ======  ========  =======  =======
 Mode     Ports                          Dir     Setup SS  Hold SS  Hold FF
 =======  =============================  ======  ========  =======  =======
-func     ``ahb_*``                      input   920.8     70.7     27.0
-func     ``ahb_*``                      output  1403.3    162.4    81.2
-func     ``desc_data``, ``desc_valid``  input   46.1      69.9     15.7
-func     ``desc_ready``                 output  303.2     221.2    106.4
-func     ``hop_strobe``                 input   571.8     92.8     38.1
-func     ``rst_core_n``, ``rst_tx_n``   input   867.4     -        -
-func     ``sym_*``                      input   24.1      52.3     13.6
-func     ``sym_tready``                 output  330.5     189.6    98.1
-func     ``tx_*``                       output  666.8     112.3    52.2
-shift    ``ahb_*``                      input   4098.9    49.5     17.7
-shift    ``ahb_*``                      output  4609.0    167.4    80.1
-shift    ``desc_data``, ``desc_valid``  input   4377.1    67.0     14.1
-shift    ``desc_ready``                 output  4631.1    222.9    107.8
-shift    ``hop_strobe``                 input   4636.4    114.8    55.7
-shift    ``rst_core_n``, ``rst_tx_n``   input   867.4     -        -
-shift    ``scan_en``, ``scan_in``       input   4632.8    41.0     11.9
-shift    ``scan_out``                   output  4558.6    211.6    103.0
-shift    ``sym_*``                      input   4355.1    49.4     12.1
-shift    ``sym_tready``                 output  4658.4    191.3    99.5
-shift    ``tx_*``                       output  4739.6    81.1     28.3
-capture  ``ahb_*``                      input   4105.5    53.9     15.9
-capture  ``ahb_*``                      output  4602.5    163.1    81.9
-capture  ``desc_data``, ``desc_valid``  input   45.3      69.1     14.9
-capture  ``desc_ready``                 output  303.2     221.2    106.4
-capture  ``hop_strobe``                 input   571.0     92.1     37.4
-capture  ``rst_core_n``, ``rst_tx_n``   input   867.4     -        -
-capture  ``sym_*``                      input   23.3      51.5     12.9
-capture  ``sym_tready``                 output  330.5     189.6    98.1
-capture  ``tx_*``                       output  666.8     112.3    52.2
+func     ``ahb_*``                      input   928.9     118.9    47.2
+func     ``ahb_*``                      output  1435.2    129.4    60.8
+func     ``desc_data``, ``desc_valid``  input   87.3      28.2     12.4
+func     ``desc_ready``                 output  313.0     205.1    109.5
+func     ``hop_strobe``                 input   579.6     87.5     35.0
+func     ``rst_core_n``, ``rst_tx_n``   input   800.9     -        -
+func     ``sym_*``                      input   54.4      58.7     13.0
+func     ``sym_tready``                 output  361.4     164.4    79.3
+func     ``tx_*``                       output  680.4     106.8    50.9
+shift    ``ahb_*``                      input   4121.6    86.4     24.3
+shift    ``ahb_*``                      output  4626.3    145.7    73.1
+shift    ``desc_data``, ``desc_valid``  input   4418.5    26.3     11.5
+shift    ``desc_ready``                 output  4640.9    206.1    110.7
+shift    ``hop_strobe``                 input   4648.6    104.8    48.6
+shift    ``rst_core_n``, ``rst_tx_n``   input   800.9     -        -
+shift    ``scan_en``                    input   2119.2    92.6     33.9
+shift    ``scan_in``                    input   4638.6    57.8     14.4
+shift    ``scan_out``                   output  4580.9    170.1    84.9
+shift    ``sym_*``                      input   4385.6    56.9     12.1
+shift    ``sym_tready``                 output  4689.4    165.4    80.5
+shift    ``test_at_speed``              input   4441.3    279.8    166.5
+shift    ``tx_*``                       output  4748.5    79.8     30.8
+capture  ``ahb_*``                      input   4121.3    95.0     36.6
+capture  ``ahb_*``                      output  4626.6    137.0    60.8
+capture  ``desc_data``, ``desc_valid``  input   86.4      27.3     11.6
+capture  ``desc_ready``                 output  313.0     205.1    109.5
+capture  ``hop_strobe``                 input   578.9     86.7     34.3
+capture  ``rst_core_n``, ``rst_tx_n``   input   800.9     -        -
+capture  ``sym_*``                      input   53.5      57.8     12.2
+capture  ``sym_tready``                 output  361.4     164.4    79.3
+capture  ``tx_*``                       output  680.4     106.8    50.9
 =======  =============================  ======  ========  =======  =======
 
 The resets have no hold check, since they are asynchronous. The scan and
 test ports are cut in func and capture mode, where scan_en is held low.
-Fast-corner hold at the west and north inputs is under 20 ps, so a chip path
+Fast-corner hold at the west inputs is under 15 ps, so a chip path
 that reaches a copy earlier than the mean clock arrival of section 3.2 needs
 hold repair on the chip side.
 
@@ -355,7 +358,9 @@ keep to step 4. Crossings between domains are not captured at speed, so the
 pattern generator treats the domains as asynchronous and masks any capture
 of data launched in another domain. With ``test_at_speed`` low the
 controllers pass scan_clk in capture as in shift. That mode is not in the
-Specification's table and is not checked.
+Specification's table and is not simulated. Its paths are timed in shift
+mode, which leaves ``scan_en`` and ``test_at_speed`` free and times every
+register input against scan_clk.
 
 6.2 Scan chains
 ---------------
@@ -393,11 +398,11 @@ copies draw eight times the power.
 ==============================  ===============
 Figure                          Value
 ==============================  ===============
-total power, workload           108.5 mW
+total power, workload           108.4 mW
 of which macros                 97.8 mW
 of which clock network          4.6 mW
 leakage                         3.2 mW
-worst static drop, either rail  2.19% (13.8 mV)
+worst static drop, either rail  2.20% (13.9 mV)
 ==============================  ===============
 
 The macro power and the drop rest on the macros' typical-only Liberty and on
@@ -475,24 +480,24 @@ view in the tool that consumes it.
 =======  ======  =====  ======  ========  ==========  ======  =======
 Mode     Corner  Check  Views   Sign-off  Difference  Limit   Verdict
 =======  ======  =====  ======  ========  ==========  ======  =======
-func     SS      setup  24.12   24.12     0.00        20.00   ok
-func     SS      hold   27.55   27.55     0.00        20.00   ok
-func     TT      setup  188.61  188.61    0.00        20.00   ok
-func     TT      hold   17.62   17.62     0.00        20.00   ok
-func     FF      setup  276.77  276.77    0.00        20.00   ok
-func     FF      hold   11.02   11.02     0.00        20.00   ok
-shift    SS      setup  867.45  867.45    0.00        200.00  ok
-shift    SS      hold   27.55   27.55     0.00        200.00  ok
-shift    TT      setup  904.28  904.28    0.00        200.00  ok
-shift    TT      hold   18.17   18.17     0.00        200.00  ok
-shift    FF      setup  921.28  921.28    0.00        200.00  ok
-shift    FF      hold   11.02   11.02     0.00        200.00  ok
-capture  SS      setup  23.26   23.26     0.00        20.00   ok
-capture  SS      hold   27.55   27.55     0.00        20.00   ok
-capture  TT      setup  187.88  187.88    0.00        20.00   ok
-capture  TT      hold   17.62   17.62     0.00        20.00   ok
-capture  FF      setup  276.02  276.01    0.00        20.00   ok
-capture  FF      hold   11.02   11.02     0.00        20.00   ok
+func     SS      setup  12.77   12.77     0.00        20.00   ok
+func     SS      hold   28.16   28.16     0.00        20.00   ok
+func     TT      setup  195.11  195.11    0.00        20.00   ok
+func     TT      hold   17.64   17.64     0.00        20.00   ok
+func     FF      setup  255.48  255.48    0.00        20.00   ok
+func     FF      hold   10.04   10.04     0.00        20.00   ok
+shift    SS      setup  800.95  800.95    0.00        200.00  ok
+shift    SS      hold   26.35   26.35     0.00        200.00  ok
+shift    TT      setup  855.80  855.81    0.00        200.00  ok
+shift    TT      hold   18.65   18.65     0.00        200.00  ok
+shift    FF      setup  881.60  881.60    0.00        200.00  ok
+shift    FF      hold   10.04   10.04     0.00        200.00  ok
+capture  SS      setup  12.77   12.77     0.00        20.00   ok
+capture  SS      hold   27.25   27.26     0.00        20.00   ok
+capture  TT      setup  194.34  194.34    0.00        20.00   ok
+capture  TT      hold   17.64   17.64     0.00        20.00   ok
+capture  FF      setup  254.67  254.67    0.00        20.00   ok
+capture  FF      hold   10.04   10.04     0.00        20.00   ok
 =======  ======  =====  ======  ========  ==========  ======  =======
 
 The timing models are not compared with the netlist, and no chip-level run
@@ -571,4 +576,35 @@ The spare cells let a later change of function be made in the metal layers
 alone (Implementation Plan, sections 2.6 and 7). The spare flops are on no
 clock net and in no chain, so they take no part in scan test until a change
 uses them.
+
+12 Release 1.3
+==============
+
+Release 1.3 is laid out again from synthesis in the outline, pins and
+supply pins of 1.2, so no floorplan, bus, clock or supply change is needed.
+The chip needs the new views of the table below.
+
+==========================  =============================================================
+View                        Change from 1.2
+==========================  =============================================================
+GDS                         a new placement and routing inside the same outline
+LEF                         none at the pins; the obstructions follow the new routing
+Liberty                     the same 411 ports and 1,182 arcs, with new values: the
+                            clock arrivals of section 3.2 and the port slacks of section 4
+netlist and SPEF            new, with the spare cells as unconnected instances
+SDC                         the shift mode file times ``scan_en`` and ``test_at_speed``
+                            against scan_clk with the 5 ns budget
+scan chains                 the same eight chains and lengths, in a new order on the
+                            new tree, so test patterns are generated again
+==========================  =============================================================
+
+The mean hclk arrival at the registers is 10.7 to 11.6 ps later than in
+1.2, and scan_clk's in capture mode 12.1 to 12.6 ps later, because the AHB
+slave's request words now have a clock gate of their own. clk_core's is up
+to 2.5 ps later, and the other clocks' within 0.6 ps of 1.2's (section
+3.2). The chip balances the fabric's registers to the new hclk figure. The
+register map is that of 1.2, and software needs no change. A core-side
+read that meets a core reset now ends with ERROR or with the word that the
+core read, and a plan write that the core refused always ends with ERROR
+(Interface, section 7.5).
 

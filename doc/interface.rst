@@ -545,7 +545,10 @@ UNDERRUN and EARLY events (clk_tx to clk_core). The outcomes are below.
      - Outcome
    * - ``rst_core_n`` during a core-side AHB access
      - The access ends with ERROR, or with OKAY if the core completed it
-       before the reset reached it. The bus does not wait for the reset to end.
+       before the reset reached it. An OKAY read carries the word that the
+       core read, and a write that the core refused, such as a shadow write
+       while a swap is pending, ends with ERROR. The bus does not wait for
+       the reset to end.
        A plan write that ends with ERROR may or may not have been written, so
        the host writes it again.
    * - ``ahb_hresetn`` during a core-side access

@@ -548,9 +548,9 @@ skew per domain                insertion script, limit 80 ps                 bel
 7 Engineering changes
 =====================
 
-A change of function after release 1.2 is made as an ECO on the routed
-database of 1.2, in the way that release 1.1 was made on that of 1.0. The
-RTL, constraints and flow scripts of 1.2 stay as they are, so its database
+A change of function after release 1.3 is made as an ECO on the routed
+database of 1.3, in the way that release 1.1 was made on that of 1.0. The
+RTL, constraints and flow scripts of 1.3 stay as they are, so its database
 is always rebuilt and signed off first.
 
 7.1 Inputs
@@ -559,7 +559,7 @@ is always rebuilt and signed off first.
 Each ECO has a name and a folder of that name under ``eco/``. The folder
 holds the RTL change as a patch, an optional patch of the model and
 testbench, and the settings of the ECO. The patches are applied to a copy
-of the sources from which 1.2 was built. The settings are listed below
+of the sources from which 1.3 was built. The settings are listed below
 with the values that release 1.1 used.
 
 ============================  ===============================================  ========================
@@ -579,16 +579,16 @@ Setting                       Meaning                                          R
 ---------
 
 The ECO is built by ``make eco-layout ECO_NAME=NAME``. The patched RTL is
-synthesized, and the new netlist is compared with that of 1.2 register by
+synthesized, and the new netlist is compared with that of 1.3 register by
 register. A register counts as changed when its next-state function
 differs, and the build stops when the registers found are not those
 expected. The fan-in cones of these registers are copied into the final
-database of 1.2, each new scan register enters the chain of its sibling,
+database of 1.3, each new scan register enters the chain of its sibling,
 and the gates that the change leaves without a load are removed. The new
-cells are placed in free sites beside their fan-in with every cell of 1.2
+cells are placed in free sites beside their fan-in with every cell of 1.3
 locked. The changed nets are routed incrementally under the rules of the
 route stage, and the layout is filled, extracted and timed in every mode at
-both corners. A cell of 1.2 that moved stops the build.
+both corners. A cell of 1.3 that moved stops the build.
 
 In release 1.1 this gave 2 new and 2 changed registers, 46 cells added and
 8 removed, and no cell moved or resized.
@@ -598,21 +598,21 @@ In release 1.1 this gave 2 new and 2 changed registers, 46 cells added and
 
 Each ECO has a sign-off configuration of its own, which includes the locked
 limits unchanged. Its frozen table holds the layout of the ECO to the final
-database of 1.2 in the items below.
+database of 1.3 in the items below.
 
 ===============  ====================================================
-Item             Unchanged from the final database of 1.2
+Item             Unchanged from the final database of 1.3
 ===============  ====================================================
 ports            every port of the block
 pins             the shape of every pin
 pin order        the edge and order of the pins
 outline          die and core
-placement        no cell of 1.2 moved or removed
+placement        no cell of 1.3 moved or removed
 clock tree       its cells, their places and the sinks of each net
 ===============  ====================================================
 
 The except list of the table names, with a reason, the new registers, which
-become sinks of existing clock leaf nets, and the gates of 1.2 that the
+become sinks of existing clock leaf nets, and the gates of 1.3 that the
 change removes. The goals of the ECO bound the cells added and removed and
 the nets routed again, and allow no cell to move or change size.
 

@@ -35,7 +35,8 @@ a chosen offset, trial after trial.
 ======
 
 The twelve runs are listed below. All of them end with ``BENCH PASS`` on the
-five-lane RTL, and together they take 6.5 s of simulation.
+five-lane RTL, and together they took 12.6 s of simulator time in the bench
+check of release 1.3, six runs at a time.
 
 ===========  ===================================================================================
 Run          Covers
@@ -66,7 +67,8 @@ resets       each reset alone in mid-traffic, an access in the first cycle after
              accesses during a core reset, the west port closed until ENABLE, each reset
              against a dwell start and an EARLY event in flight, an output reset against ENABLE
 minresets    the resets at their minimum length, alone and together, from a random start,
-             in each cycle of an AHB handshake
+             in each cycle of an AHB handshake, and core resets raced against core-side reads
+             and refused plan writes
 ===========  ===================================================================================
 
 2.1 Five-lane cases
@@ -355,3 +357,41 @@ path only. The fanout of every flop outside its scan input was compared
 before and after the tree stage on commit 046e951 and found equal, after
 the routed trial of run r15 had shown the equivalence check failing on a
 reorder that moved a shared buffer.
+
+8 Release 1.3
+=============
+
+Release 1.3 keeps the AHB slave's response words out of the core reset and
+its request words out of the AHB reset, so that a word that crosses with the
+handshake survives a reset of its own domain while the other side can still
+take it (Interface, section 7.5). The minresets run of the testbench adds
+the two races below.
+
+=============================================  ===========  ====================================================
+Case                                           Run          How it is reached and checked
+=============================================  ===========  ====================================================
+core reset during a core-side read             minresets    48 reads of IRQ_ENABLE and of a shadow word, each
+                                                            raced by a 40 ns core reset 8 to 32 ns after its
+                                                            address phase; an OKAY carries the word that the
+                                                            core held, or the read ends with ERROR
+core reset during a refused shadow write       minresets    24 shadow writes with a swap pending and the
+                                                            strobes stopped, each raced by a 40 ns core reset
+                                                            8 to 32 ns into it; each ends with ERROR and the
+                                                            word is unchanged
+=============================================  ===========  ====================================================
+
+On the RTL of 1.2 the minresets run ends with ``BENCH FAIL`` and 17
+errors: 6 reads of IRQ_ENABLE with the reset 16.0 to 21.25 ns into them, 5
+plan reads at 20.62 to 24.62 ns and 6 refused writes at 20.0 to 25.25 ns,
+each ending OKAY. On the RTL of 1.3 all twelve runs pass. Coverage passed
+(3 of 3) and the mutants passed (4 of 4) with the two survivors of section
+4, mutant 99 now on the core reset of ``page_request`` at its new line. In
+run r19 the sign-off ran every bench run on the synthesized and final
+netlists (gatesim 24 of 24), and the equivalence of the two netlists passed
+(6 of 6).
+
+An AHB reset while clk_core can still see a request is not reached by any
+run. The core takes the request words within three clk_core cycles of the
+request's rise, before the next hclk edge at which ``ahb_hresetn`` can
+clear the request, so no port can show whether those words were kept.
+

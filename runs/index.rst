@@ -37,6 +37,7 @@ r16    final        +23.1 ps      0              +11.0 ps    0             0    
 r17    final        +6.3 ps       0              +7.6 ps     0             0           55.4%  35,482       6,342.8 um2   r17_release12_signoff.rst
 r18    ECO trial    +6.3 ps       0              +11.0 ps    0             0           55.4%  35,476       6,342.2 um2   r18_release12_signoff.rst
 r18    final        +23.3 ps      0              +11.0 ps    0             0           55.4%  35,572       6,353.5 um2   r18_release12_signoff.rst
+r19    final        +12.8 ps      0              +10.0 ps    0             0           55.4%  35,376       6,338.8 um2   r19_release13_signoff.rst
 =====  ===========  ============  =============  ==========  ============  ==========  =====  ===========  ============  ==============================
 
 Rows marked ECO 1.1 give the release 1.1 ECO on the routed 1.0 layout of

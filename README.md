@@ -10,94 +10,116 @@ hopping plan with its beam's Gold code, and hands five symbols per cycle to a
 block has three functional clocks plus scan_clk, full scan, and two on-chip
 clock controllers, and is placed eight times on the chip.
 
-![Routed sfrm, release 1.2, run r18](doc/images/sfrm_final.png)
+![Routed sfrm, release 1.3, run r19](doc/images/sfrm_final.png)
 
-The routed five-lane block of release 1.2 (run r18) is shown above. Frame
+The routed five-lane block of release 1.3 (run r19) is shown above. Frame
 buffer macros fill the north and south rows with their pins in the channels,
 the output FIFO's two register files stand at the east edge, and the logic
 sits in the middle band.
 
 ## Status
 
-Release 1.2 is commit 4bc4085, run r18. It re-implements the function of
-1.1 from synthesis as a drop-in for 1.1 in the chip floorplan, with far
-fewer hold cells and with spare cells for metal-only changes (section
-Release 1.2). One uninterrupted `make signoff` in a fresh clone with an
+Release 1.3 is commit 29d89e3, run r19. It corrects two faults of 1.2
+(section Release 1.3): a core-side AHB access raced by a core reset could
+end OKAY with a word that the core never produced, and no sign-off mode
+timed `scan_en`. One uninterrupted `make signoff` in a fresh clone with an
 empty build folder built it from synthesis to GDS, ended the sign-off with
 `SIGNOFF PASS sfrm: 28 passed` with every goal met, and the project's own
-checks passed (exit 0 after 8,086 s). `signoff run signoff/sfrm.toml
+checks passed (exit 0 after 7,456 s). `signoff run signoff/sfrm.toml
 --release` on that build then passed (`SIGNOFF PASS sfrm: 29 passed`,
-record 18 of 18, 1,938 s). Every target of 1.2 is met, every margin of 1.1
-is kept, and `signoff/pending` is empty. The commits after 4bc4085 change
-the recorded figures (those of r18), records, documents and pictures, and
-one comment in `constraints/flow.sdc`, and no design, constraint or flow
-command. `.ci/run` passed with an empty `HOME` on commit 4bc4085 in
-1,766 s and on commit 8371efd in 1,566 s.
+record 18 of 18, 1,767 s). `make views` wrote the hand-off views and read
+them back within 0.00 ps of sign-off (371 s). `signoff/pending` is empty.
+The commits after 29d89e3 change the recorded figures (those of r19),
+records, documents and pictures, and no design, constraint or flow file.
+`.ci/run` passed with an empty `HOME` on commit 4afd9bf in 1,897 s.
 
-The earlier clean runs of 1.2 both signed off but left a margin open: r16
-(commit 046e951) failed the own spare reach check, and r17 (commit
-cae7523) kept only 7.6 ps of hold in shift mode at FF, because the ECO
-stage read its constraints before the extracted wires and took a later
-port reference than sign-off (run r18, sections 1 and 2).
+Releases 1.0 (commit c6affb2, run r11), 1.1 (commit bec195c, run r13) and
+1.2 (commit 4bc4085, run r18) are signed off.
+Section Earlier releases says how to build them.
 
-Releases 1.0 (commit c6affb2, run r11) and 1.1 (commit bec195c, run r13)
-are signed off, and the chip holds 1.1. Section Earlier releases says how
-to build them.
-
-The RTL was frozen at five lanes at commit efe7aaf and changed since only
-by the 1.1 change request (SWAP_DONE), folded into `rtl/` for 1.2. A later
-RTL change needs a reason from a report, a review or a failing test, given
-in its commit message.
+The RTL was frozen at five lanes at commit efe7aaf and changed since by the
+1.1 change request (SWAP_DONE), folded into `rtl/` for 1.2, and by the reset
+of the AHB slave's crossing words in 1.3. A later RTL change needs a reason
+from a report, a review or a failing test, given in its commit message.
 
 ## Targets and results
 
-The table gives each target against the figures of release 1.1, measured
-in run r13 on the ECO's layout, and of release 1.2, measured in run r18.
-Timing is at the slow corner (SS, 0.63 V, 100 C) with 5% OCV, hold also at
-the typical and fast corners, on parasitics extracted from the layout.
-Figures that rest on the SRAM macros' typical-only view (paths through the
-macros, IR drop and power) are estimates.
+The table gives each target against the figures of release 1.2, measured
+in run r18, and of release 1.3, measured in run r19. Timing is at the slow
+corner (SS, 0.63 V, 100 C) with 5% OCV, hold also at the typical and fast
+corners, on parasitics extracted from the layout. Figures that rest on the
+SRAM macros' typical-only view (paths through the macros, IR drop and
+power) are estimates.
 
-| Target | Limit | 1.1 (r13) | 1.2 (r18) |
+| Target | Limit | 1.2 (r18) | 1.3 (r19) |
 |---|---|---|---|
-| clk_core setup | WNS at least 0 | +15.2 ps | +23.3 ps (r17: +6.3 ps) |
-| clk_tx setup | WNS at least 0 | +595.0 ps | +570.9 ps |
-| Hold, every mode, SS, TT and FF | at least 0, 10 ps flow margin at FF | +10.9 ps (FF), +17.7 ps at TT | +11.0 ps at FF in every mode (r17: +7.6 ps in shift), +17.6 ps at TT |
-| Insertion delay, each clock and mode | at most 350 ps | clk_core 314 ps, shift 312 ps; clk_tx 181 ps, shift 258 ps; hclk 137 ps, shift 270 ps | clk_core 301 ps, shift 305 ps; clk_tx 171 ps, shift 241 ps; hclk 136 ps, shift 267 ps |
-| Skew within a domain, macro pins included | at most 80 ps | clk_core 73.1 ps; clk_tx 19.6 ps; hclk 5.3 ps | clk_core 57.8 ps; clk_tx 21.5 ps; hclk 1.7 ps |
-| Macro clock pins, clk_core | inside the domain's spread | 264.8 to 313.0 ps | 243.2 to 259.5 ps, ahead of the registers |
-| Hold cells, every stage and round | at most 2,000 (1.2) | 8,149 | 1,644 (tree 1,291, route 204, ECO 149) |
-| Cell area | at most 6,500 um2 (1.2) | 6,731.6 um2 | 6,353.5 um2, spares included |
-| Power of the workload | at most 109.0 mW (1.2) | 109.05 mW | 108.48 mW (estimate) |
-| Spare cells | about 1% of placed cells, a cluster within 20 um of every logic cell (1.2) | none | 45 clusters, 450 spares and 45 ties (1.3%), farthest logic cell 17.69 um (r16: 25.51 um with 39 clusters) |
-| Die, core, pins and pin order | equal to 1.1 (1.2) | 235.06 x 157.68 um die | equal: 409 signal and 2 supply pins, 0 lines differ |
-| SLVT share of cells | at most 28% | 5.1% | 5.8% |
-| Placed cells | as planned (Implementation Plan, section 1.1) | 41,667 | 35,572 |
-| Routing | signals on M1 to M7 | M2 to M7, 0 router violations | M2 to M7, 0 overflow, 0 router violations |
+| clk_core setup | WNS at least 0 | +23.3 ps | +12.8 ps |
+| clk_tx setup | WNS at least 0 | +570.9 ps | +578.8 ps |
+| Hold, every mode, SS, TT and FF | at least 0, 10 ps flow margin at FF | +11.0 ps at FF, +17.6 ps at TT | +10.0 ps at FF, +17.6 ps at TT |
+| `scan_en` in shift mode | 5 ns input budget against scan_clk | not timed in sign-off | setup +2,119.2 ps at SS, hold +33.9 ps at FF, 9,857 endpoints |
+| Core reset during a core-side AHB access | ERROR, or OKAY with the core's word (Interface, section 7.5) | OKAY with zero in 17 of the minresets races | minresets passes |
+| Insertion delay, each clock and mode | at most 350 ps | clk_core 301 ps, shift 305 ps; clk_tx 171 ps, shift 241 ps; hclk 136 ps, shift 267 ps | clk_core 289 ps, shift 290 ps; clk_tx 172 ps, shift 246 ps; hclk 161 ps, shift 295 ps |
+| Skew within a domain, macro pins included | at most 80 ps | clk_core 57.8 ps; clk_tx 21.5 ps; hclk 1.7 ps | clk_core 45.6 ps; clk_tx 22.3 ps; hclk 37.1 ps |
+| Macro clock pins, clk_core | inside the domain's spread | 243.2 to 259.5 ps, ahead of the registers | 243.2 to 256.9 ps, ahead of the registers |
+| Hold cells, every stage and round | at most 2,000 | 1,644 (tree 1,291, route 204, ECO 149) | 1,632 (tree 1,365, route 106, ECO 161) |
+| Cell area | at most 6,500 um2 | 6,353.5 um2, spares included | 6,338.8 um2, spares included |
+| Power of the workload | at most 109.0 mW | 108.48 mW (estimate) | 108.41 mW (estimate) |
+| Spare cells | about 1% of placed cells, a cluster within 20 um of every logic cell | 45 clusters, 450 spares and 45 ties (1.27%), farthest logic cell 17.69 um | 45 clusters, 450 spares and 45 ties (1.27%), farthest logic cell 17.74 um |
+| Die, core, pins and pin order | equal to 1.1 and 1.2 | equal: 409 signal and 2 supply pins, 0 lines differ | equal: 409 signal and 2 supply pins, 0 lines differ |
+| SLVT share of cells | at most 28% | 5.8% | 6.1% |
+| Placed cells | as planned (Implementation Plan, section 1.1) | 35,572 | 35,376 |
+| Routing | signals on M1 to M7 | M2 to M7, 0 overflow, 0 router violations | M2 to M7, 0 overflow, 0 router violations |
 | DRC and LVS | clean | clean | clean |
-| Static IR drop | at most 3% per rail | 2.20% (estimate) | 2.19% (estimate) |
+| Static IR drop | at most 3% per rail | 2.19% (estimate) | 2.20% (estimate) |
 | Input throughput | 1.0 beat per clk_core cycle | 1.0 | 1.0 |
 | Output throughput | 1.0 beat per clk_tx cycle | 1.0 | 1.0 |
-| Hop latency | at most 8 clk_tx cycles | 3 | 3 |
-| Line and branch coverage | at least 90% | 97.7% and 96.8% | passed (coverage 3 of 3) |
-| Mutants | as locked | 30 of 30, 18 of 20 | passed (4 of 4) |
+| Hop latency (Interface, section 3.2) | at most 8 clk_tx cycles | 2 | 2 (testbench figure `hop_latency_cycles` 3, one edge more) |
+| Line and branch coverage | at least 90% | passed (coverage 3 of 3) | passed (coverage 3 of 3) |
+| Mutants | as locked | passed (4 of 4) | passed (4 of 4), the same two survivors |
 | Gate simulation | every bench run on both netlists | 24 of 24 | 24 of 24 |
-| Capture pulses per trigger | exactly 2 full periods | controllers unchanged | controllers unchanged |
-| Scan shift through every chain | no wrong bit | 8 chains, 0 wrong bits | 8 chains as reordered on the tree, 0 wrong bits |
+| Capture pulses per trigger | exactly 2 full periods | controllers unchanged | controllers unchanged, controller simulation passed in CI |
+| Scan shift through every chain | no wrong bit | 8 chains as reordered on the tree, 0 wrong bits | 8 chains as reordered on the tree, 0 wrong bits |
 | Control outputs after reset | never unknown | none unknown | none unknown |
 
-Run records are in `runs/` (r18 is the release run of 1.2, r16 and r17
-its earlier clean runs, r15 the tree trials, r14 the hold census of 1.1, r13 the release run of 1.1, r11 that of
-1.0), and the documents in `doc/`: the specification, the interface, the
-implementation plan, the design review, the verification summary and the
-integration notes.
+Run records are in `runs/` (r19 is the release run of 1.3, r18 that of
+1.2, r16 and r17 its earlier clean runs, r15 the tree trials, r14 the hold
+census of 1.1, r13 the release run of 1.1, r11 that of 1.0), and the
+documents in `doc/`: the specification, the interface, the implementation
+plan, the design review, the verification summary and the integration
+notes.
 
-## Release 1.2
+## Release 1.3
+
+Release 1.3 keeps the function, outline, pins, pin order and implementation
+of 1.2, and changes the following:
+
+* The AHB slave's response words (`response_data`, `response_error`) are
+  kept out of the core reset, and its request words (`held_addr`,
+  `held_write`, `held_size`, `held_wdata`) out of the AHB reset. A word
+  that crosses with the request and acknowledge handshake then survives a
+  reset of its own domain while the other side can still take it, so a
+  core-side read raced by a core reset ends with ERROR or with the word
+  that the core read, and a refused plan write always ends with ERROR
+  (Interface, section 7.5). The locked testbench's minresets run races 72
+  such accesses and passes.
+* Shift mode's sign-off constraints leave `scan_en` and `test_at_speed`
+  free and time them against scan_clk with the 5 ns budget of the test
+  pins, so the scan enable is signed off from its pin to every scan flop,
+  clock gate and controller.
+
+The machine held no routed database of 1.2, and an ECO on it would have
+rebuilt and signed off 1.2 first, so 1.3 was laid out as a new run from
+synthesis in 1.2's outline and pins (`make check-pins`). The chip needs new
+views of the block (integration notes, section 12), and no floorplan, bus,
+clock or software change.
+
+## Implementation since release 1.2
 
 Release 1.1 spent about a fifth of its placed cells on hold repair, mostly
 chains of buffers ahead of the macro inputs and on the scan paths, and had
-no spare cells (run r14). Release 1.2 keeps the function, outline, pins and
-pin order of 1.1 and changes the implementation:
+no spare cells (run r14). Release 1.2 kept the function, outline, pins and
+pin order of 1.1 and changed the implementation as below, and 1.3 keeps
+every point:
 
 * The macro clock pins are taken one level up the clock tree and aimed 30 ps
   ahead of the registers of their clock, never ahead of the earliest one,
@@ -126,51 +148,62 @@ trial (run r15) also showed that the chain reorder could move logic loads
 of a shared buffer to a new chain tail, which the sign-off's equivalence
 check caught; the reorder now keeps every functional fanout.
 
-![Spare clusters of run r18](doc/images/spare_clusters.png)
+![Spare clusters of run r19](doc/images/spare_clusters.png)
 
-Known weaknesses of 1.2:
+Known weaknesses of 1.3:
 
-* Setup at SS moves with placement between runs of the same netlist:
-  +6.3 ps in r17 and +23.3 ps in r18, against +15.2 ps in 1.1.
+* Setup at SS moves with placement between runs of one netlist: +6.3 ps in
+  r17 and +23.3 ps in r18 of 1.2, and +12.8 ps in r19 of 1.3.
+* The placement's repair spreads `scan_en` as a string of buffers that
+  each drive about 30 loads and the next one, so the farthest scan flop is
+  42 cells and 2.65 ns from the pin at SS. The 5 ns budget is met with
+  2.1 ns to spare (run r19, section 4).
+* The AHB reset case of the held request words is not reached by any
+  test, since clk_core takes them before an AHB reset can clear the
+  request (verification summary, section 8).
 * DRT-1231 stopped the ECO stage's first routing attempt once in runs r16
   and r17, always on an M2-drawn pin of a descriptor queue flop, and the
-  second attempt finished clean. It did not appear in r18. The stored
-  access point of that pin differs from its neighbours', and the trigger
-  inside the router is not known.
+  second attempt finished clean. It did not appear in r18 or r19. The
+  stored access point of that pin differs from its neighbours', and the
+  trigger inside the router is not known.
 * The spare cover of the free places takes 45 clusters, 1.3% of the placed
   cells rather than about 1%.
 * The spare clusters hold one NAND, NOR, AOI22, OAI22, multiplexer and
   buffer each, so a larger fix takes cells from the next cluster. The spare
   check describes the unused pool, so a metal-only change must rename the
   spares it uses out of the `spare_*` pattern.
-* The known weaknesses of 1.0 stand where 1.2 did not change them: paths
-  through the macros, IR drop and power rest on typical-only macro views,
-  LVS traces metal without device extraction, and two control mutants are
-  argued unreachable (verification summary, section 4).
+* The tree and route stages pick the port reference registers before their
+  final parasitics, and the ECO stage corrects the hold that this leaves.
+* The known weaknesses of 1.0 stand where later releases did not change
+  them: paths through the macros, IR drop and power rest on typical-only
+  macro views, LVS traces metal without device extraction, and two control
+  mutants are argued unreachable (verification summary, section 4).
 
 ## Earlier releases
 
-Release 1.0 is commit c6affb2 and release 1.1 is commit bec195c. Each
-builds and signs off from its own clone with `make signoff` (1.1 adds the
-ECO stage on 1.0's layout and `signoff/sfrm-eco11.toml`). Neither commit
-passes the lock's testbench comparison any more, because the locked
-testbench is now 1.1's and both commits hold 1.0's copy in `tb/`; their
-runs r11 and r13 passed under the lock of their time.
+Release 1.0 is commit c6affb2, release 1.1 is commit bec195c and release
+1.2 is commit 4bc4085. Each builds and signs off from its own clone with
+`make signoff` (1.1 adds the ECO stage on 1.0's layout and
+`signoff/sfrm-eco11.toml`, which run at commit bec195c). None of these
+commits passes the lock's testbench comparison any more, because the
+locked testbench now holds the minresets races of 1.3. Their runs r11, r13
+and r18 passed under the lock of their time, and 1.2's RTL fails the
+present minresets run with 17 errors.
 
 ## Engineering changes
 
-A change of function after release 1.2 is made as an ECO on 1.2's routed
+A change of function after release 1.3 is made as an ECO on 1.3's routed
 database, as release 1.1 was made on 1.0's, so `make signoff` still builds
-and signs off 1.2 first. Each ECO has a folder `eco/NAME/` with the RTL
+and signs off 1.3 first. Each ECO has a folder `eco/NAME/` with the RTL
 change `rtl.patch`, an optional model and testbench change `bench.patch`,
 and its own settings `config.tcl` (Implementation Plan, section 7).
 `make eco-layout ECO_NAME=NAME` applies the patches to a copy of the
 sources, synthesizes them, finds the changed registers, copies their fan-in
-cones into `build/sfrm/final.odb`, places the new cells with every 1.2 cell
+cones into `build/sfrm/final.odb`, places the new cells with every 1.3 cell
 locked, routes the changed nets and finishes, all in `build/NAME/`. Without
 the patch or settings it stops at once and names the missing file. Its
 sign-off configuration `signoff/sfrm-NAME.toml` includes the locked limits
-and a frozen table against 1.2's final database.
+and a frozen table against 1.3's final database.
 
 ## Tools
 
