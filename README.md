@@ -34,8 +34,8 @@ records, documents and pictures, and no design, constraint or flow file.
 `.ci/run` passed with an empty `HOME` on commit 4afd9bf in 1,897 s.
 
 Releases 1.0 (commit c6affb2, run r11), 1.1 (commit bec195c, run r13) and
-1.2 (commit 4bc4085, run r18) are signed off.
-Section Earlier releases says how to build them.
+1.2 (commit 4bc4085, run r18) are signed off. Section Earlier releases
+says how to build them.
 
 The RTL was frozen at five lanes at commit efe7aaf and changed since by the
 1.1 change request (SWAP_DONE), folded into `rtl/` for 1.2, and by the reset
@@ -90,8 +90,8 @@ notes.
 
 ## Release 1.3
 
-Release 1.3 keeps the function, outline, pins, pin order and implementation
-of 1.2, and changes the following:
+Release 1.3 keeps the register map, outline, pins, pin order and
+implementation of 1.2, and changes the following:
 
 * The AHB slave's response words (`response_data`, `response_error`) are
   kept out of the core reset, and its request words (`held_addr`,
@@ -100,8 +100,8 @@ of 1.2, and changes the following:
   reset of its own domain while the other side can still take it, so a
   core-side read raced by a core reset ends with ERROR or with the word
   that the core read, and a refused plan write always ends with ERROR
-  (Interface, section 7.5). The locked testbench's minresets run races 72
-  such accesses and passes.
+  (Interface, section 7.5). The testbench's minresets run races 72 such
+  accesses and passes.
 * Shift mode's sign-off constraints leave `scan_en` and `test_at_speed`
   free and time them against scan_clk with the 5 ns budget of the test
   pins, so the scan enable is signed off from its pin to every scan flop,
