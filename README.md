@@ -31,7 +31,8 @@ record 18 of 18, 1,767 s). `make views` wrote the hand-off views and read
 them back within 0.00 ps of sign-off (371 s). `signoff/pending` is empty.
 The commits after 29d89e3 change the recorded figures (those of r19),
 records, documents and pictures, and no design, constraint or flow file.
-`.ci/run` passed with an empty `HOME` on commit 4afd9bf in 1,897 s.
+`.ci/run` passed with an empty `HOME` on commit 4afd9bf in 1,897 s and on
+commit 36420c6 (the run's records) in 1,272 s.
 
 Releases 1.0 (commit c6affb2, run r11), 1.1 (commit bec195c, run r13) and
 1.2 (commit 4bc4085, run r18) are signed off. Section Earlier releases
